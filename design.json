@@ -1,0 +1,51 @@
+{
+  "top": "fsp",
+  "files": [
+    "rtl/fsp_pkg.sv",
+    "rtl/fsp_reset_sync.sv",
+    "rtl/fsp_sync.sv",
+    "rtl/fsp_clock_gate.sv",
+    "rtl/fsp_sram_2048x39.sv",
+    "rtl/fsp_sram_128x64.sv",
+    "rtl/fsp_sram_64x28.sv",
+    "rtl/fsp_apb_regs.sv",
+    "rtl/fsp_ingress.sv",
+    "rtl/fsp_extractor.sv",
+    "rtl/fsp_linker.sv",
+    "rtl/fsp_point_store.sv",
+    "rtl/fsp_simplifier.sv",
+    "rtl/fsp_lane_egress.sv",
+    "rtl/fsp_lane.sv",
+    "rtl/fsp_egress.sv",
+    "rtl/fsp_bist.sv",
+    "rtl/fsp_tap.sv",
+    "rtl/fsp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "apb_rst_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fsp_tb",
+    "files": ["tb/fsp_fault_pkg.sv", "tb/models/fakeram7_2048x39.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/fakeram7_64x28.sv", "tb/fsp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fsp_model.py",
+  "macros": ["fakeram7_2048x39", "fakeregfile_128x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_sustained_rate_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,184 @@
+Suhail-FSP plan
+===============
+
+Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision SoC. It takes per-pixel segmentation labels from up to twelve cameras, marks each pixel drivable or not, traces the boundaries of the drivable regions row by row, and sends each region's outline and holes as simplified polygons. It is one flat block, ``fsp``, in ASAP7 at 800 MHz at the slow corner (SS, 0.63 V, 100 C), with four tracer lanes and twelve SRAM macros.
+
+This page is the specification. The model in ``model/`` follows it, and the RTL and the model must agree on every output word. Ports, registers and word formats are in the interface page.
+
+Data flow
+---------
+
+Labels arrive at the west edge on a 128-bit valid/ready stream, sixteen labels a beat. The shared ingress registers the beat, compares each label with the eight class IDs of the lane that owns the frame, and passes a 16-bit drivable mask to that lane. Each lane turns its frame into closed contours and simplifies them, and the shared egress sends whole frames in start-of-frame order on the 64-bit stream at the east edge.
+
+============= ======== ===================================================================== =================================
+Unit          Per      Function                                                              Storage
+============= ======== ===================================================================== =================================
+ingress       block    port flops, class match, camera map, lane binding, credits            beat FIFO, one snapshot per lane
+extractor     lane     transitions of each row, one a cycle, in column order                 input and transition FIFOs
+linker        lane     pairs boundary items, opens, continues, joins and closes chains       chain-end table (128x64), records
+point store   lane     chain vertices as linked lists                                        2048x39 macro
+simplifier    lane     Douglas-Peucker on each closed contour                                split stack (64x28 macro)
+lane egress   lane     headers, kept vertices and the trailer of the lane's frame            output FIFO
+egress        block    grants lanes whole frames in start-of-frame order                     order queue, skid buffer
+control       block    APB registers, clock-domain crossings, reset synchronizers
+BIST, TAP     block    March C- on every macro, IEEE 1149.1 access
+============= ======== ===================================================================== =================================
+
+The sustained rate is one beat a cycle within frames, while no lane sees more than one transition a cycle on average. A frame start needs a free lane, and a lane is freed only when its frame has been sent, so frames that end together can make the next start-of-frame wait.
+
+Frames and configuration
+------------------------
+
+A frame is W columns by H rows, with W from 16 to 2048 in steps of 16 and H from 1 to 1024. Pixel (x, y) is drivable, d(x, y) = 1, when its label matches an enabled class ID. Pixels outside the frame are not drivable, so d(x, -1), d(x, H), d(-1, y) and d(W, y) are 0.
+
+Each lane holds its own copy of the configuration (class IDs, enables, tolerance and frame size), taken when its frame is bound at the start-of-frame. The ingress classifies each beat with the copy of the beat's lane, so a configuration write never changes a frame that has started.
+
+Regions
+-------
+
+Drivable pixels form regions by 4-connectivity, which joins pixels that share an edge. Pixels that are not drivable form background components by 8-connectivity. The background component that touches the frame border is the outside. Each region has one outer contour, its boundary with the background around it, and one hole contour for each background component that it encloses.
+
+The parent of a hole is the outer contour of the region that encloses it. The parent of an outer contour is the hole contour of the background component that surrounds the region, and an outer contour that lies in the outside has no parent.
+
+Contours run along pixel edges, with vertices at pixel corners. Corner (x, y) is the top-left corner of pixel (x, y), so x runs from 0 to W and y from 0 to H.
+
+Tracing
+-------
+
+The frame is traced line by line. Line y is the horizontal line between row y - 1 and row y, for y from 0 to H. Line H is traced after the frame's last row, as if a row of pixels that are not drivable followed it.
+
+A transition of row y is a column x where d(x - 1, y) differs from d(x, y). It is rising when d(x, y) = 1 and falling otherwise. The transitions of a row alternate, rising first. Each transition of row y - 1 is a chain end waiting at line y. The boundary items of line y are the chain ends of row y - 1 (previous items) and the transitions of row y (current items).
+
+The items of a line are taken in column order, two at a time, and each pair makes one decision. Between the two items of a pair, d(x, y - 1) differs from d(x, y), so the pair bounds one stretch of horizontal boundary on line y. When a previous item and a current item share a column, the order depends on whether a pair is half taken:
+
+- If no item of the next pair has been taken, the two items have the same direction and form a pair together.
+- If one item has been taken, the falling one is taken first, whichever row it belongs to. The two regions that meet diagonally at that corner then stay apart, as 4-connectivity requires.
+
+A decision is one of:
+
+============= ================================= ======================================================================
+Case          Pair                              Action
+============= ================================= ======================================================================
+continue      one previous, one current         the previous end's chain continues to the current transition
+open          two current                       a new chain starts with both transitions as its ends
+join          two previous of two chains        the two chains become one
+close         two previous of one chain         the chain closes into a contour
+============= ================================= ======================================================================
+
+The items of a continue pair have the same direction, and the items of an open, join or close pair have opposite directions. The current transitions, with the chains that they now belong to, become the chain ends waiting at line y + 1.
+
+Chains and vertices
+-------------------
+
+A chain is an open piece of a contour. It is a list of vertices from its head to its tail. The end made by a rising transition is the head, and takes new vertices at the front. The end made by a falling transition is the tail, and takes new vertices at the back. Every join or close therefore meets a tail with a head.
+
+Each chain end adds one vertex a line, at its column on that line:
+
+- An open adds (x1, y) and (x2, y), the columns of its two transitions, as the chain's head and tail vertices.
+- A continue adds (xc, y), the current transition's column, at the chain end.
+- A join or close adds (xh, y) at the head and (xt, y) at the tail, the columns of the two previous ends, and links the tail to the head. A join makes one chain whose head is the head of the chain that held the tail, and whose tail is the tail of the chain that held the head. A close makes a ring.
+
+A continue that keeps the same column step overwrites the end's last vertex in place. A chain end remembers the step s = x1 - x0 between its last two vertices (x0, y - 2) and (x1, y - 1) when both were added by continues or the earlier one by an open. A new vertex (x2, y) with x2 - x1 = s lies on the same straight line, so it replaces (x1, y - 1) and the step stays s. Otherwise it is a new vertex and the step becomes x2 - x1. A chain end made by an open has no step, so its first continue always adds a vertex. Vertices added by an open, a join or a close are always new.
+
+Every new vertex takes one word of the lane's point store. Words are counted from 0 for each frame and freed only when the frame has been sent.
+
+Contours
+--------
+
+A close ends a contour. Its type follows from the closing pair: when the head comes first in column order, drivable pixels lie above the pair and the contour is an outer contour; when the tail comes first, the contour is a hole. Contours are numbered in close order from 0, over the lines from top to bottom and, within a line, in column order. This number is the contour ID.
+
+The ring of a contour starts at v0, the head vertex added by its close, and follows the list from head to tail and back to v0. An outer contour runs up its left side, along its top to the right and down its right side, which is clockwise on the image with y pointing down. A hole runs counterclockwise.
+
+Parents are final only at the end of the frame, because a contour can still join another after one of its holes has closed. Holes always close before their parents, so a parent's contour ID is always larger than its child's.
+
+Capacities and overflow
+-----------------------
+
+============================ =========
+Resource                     Capacity
+============================ =========
+chain ends waiting at a line 64
+chains opened in a frame     64
+point-store words a frame    2048
+split-stack entries          64
+============================ =========
+
+A frame overflows when a row has more than 64 transitions, when it opens a 65th chain, or when it needs a 2049th word. A region whose two sides bend at every row of a full-height frame needs 2 x 1025 words, so it overflows on its own. After an overflow the lane stops recording, takes the rest of the frame's beats at full rate, and sends only the trailer with the overflow flag set.
+
+Simplification
+--------------
+
+Each closed contour is simplified by Douglas-Peucker against the tolerance T, given in pixels in 8.4 fixed point. The ring's vertices are v0 to v(n-1) in ring order. The result is a set of kept vertices, sent in ring order from v0.
+
+The first split keeps v0 and vk, the vertex farthest from v0 by squared distance, the first in ring order on a tie. The ring then splits into two segments: v0 to vk, and vk to v0 across the end of the ring.
+
+A segment from a = vi to b = vj (where vj may be v0, reached by wrapping) has the interior vertices between them in ring order. A segment with no interior vertex is finished. Otherwise, for each interior vertex p, with dx = bx - ax, dy = by - ay, px = p.x - ax, py = p.y - ay:
+
+===================================== ===================================================
+Condition                             Measure m(p)
+===================================== ===================================================
+L2 = dx*dx + dy*dy = 0                px*px + py*py
+dx*px + dy*py <= 0                    (px*px + py*py) * L2
+dx*px + dy*py >= L2                   ((p.x - bx)^2 + (p.y - by)^2) * L2
+otherwise                             (dx*py - dy*px)^2
+===================================== ===================================================
+
+m(p) is the squared distance from p to the segment, times L2 (or times 1 when L2 = 0), so it is exact in integers. The vertex with the largest m(p), the first in ring order on a tie, is kept when m(p) * 256 > T * T * S, where S = L2, or 1 when L2 = 0. A vertex beyond an end of the segment is therefore measured to that end and not to the infinite line.
+
+Segments wait on a stack of 64 entries, and the last one pushed is taken next. A segment is pushed only when it has an interior vertex. The first split pushes vk to v0 and then v0 to vk. A kept vertex m in the segment a to b pushes m to b and then a to m. When those pushes would take the stack past 64 entries, every interior vertex of a to b is kept instead and nothing is pushed, so the result never lies outside the tolerance.
+
+Output
+------
+
+When a lane has linked its last line and simplified its last contour, it sends, for each contour in ID order, a header (ID, hole flag, parent, kept vertex count, camera, frame number) and the kept vertices, and then the trailer (camera, frame number, contour count, overflow and truncated flags). The egress grants lanes whole frames in the order of their start-of-frame beats, from a queue written at each binding, so frames of one camera never leave out of order.
+
+Ingress and lanes
+-----------------
+
+The ingress keeps a twelve-entry camera map. A start-of-frame binds its camera to a free lane, sends the lane the frame's settings (camera, frame number, tolerance, size) and appends the lane to the egress order queue. A frame is open from its start-of-frame until its last row has been received or it is truncated. For the stall rule, a truncated frame counts as having received its last row. The rules for invalid cameras, restarts, frames that find no lane and dropped beats are given in the interface page.
+
+The stall rule at a start-of-frame that finds no lane is what keeps the port from deadlocking. A lane is freed only after its frame has been sent, and frames are sent in start-of-frame order, so only the frame at the head of the order queue is sure to free its lane without further input. The ingress therefore waits only when that frame has received its last row, and drops the new frame otherwise.
+
+The dispatch bus to each lane is registered at the lane boundary, and flow control is by credits, so no ready signal crosses the die in one cycle. mask_ready comes straight from a flop.
+
+Each lane has a clock gate. Its enable is the lane's activity, the core reset or a running BIST, so a lane is clocked whenever it must be reset or tested.
+
+Clocks, resets and modes
+------------------------
+
+============ =================== ============================
+Clock        Period (functional) Domain
+============ =================== ============================
+core_clk     1.25 ns             ingress, lanes, egress, BIST
+apb_clk      5 ns                APB registers
+tck          20 ns               TAP
+============ =================== ============================
+
+The three clocks are asynchronous to each other. The configuration crosses from APB to core as a held word under a four-phase request and acknowledge. The core returns a synchronized "configured" level, which its own reset clears, and the APB side sends the whole word again whenever that level is low, after its own reset, and after each register write. Status returns by the same scheme in the other direction. The BIST start crosses from tck to core as a synchronized level, and the results return qualified by a synchronized done.
+
+========== ============ ============================ ====================================================================================
+Reset      Port         Minimum length               What a reset of this domain alone does
+========== ============ ============================ ====================================================================================
+core       core_rst_n   8 core_clk cycles            clears the ingress, lanes, egress, counters and BIST; mask_ready stays low until the
+                                                     configuration is sent again, and poly_tvalid falls, so a frame on the stream ends
+                                                     without its trailer
+APB        apb_rst_n    4 apb_clk cycles             returns the registers to their reset values and sends them to the core, so frames
+                                                     started afterwards use the reset configuration
+TAP        trst_n       one tck cycle                resets the TAP to IDCODE and clears the BIST start, which ends a running BIST
+========== ============ ============================ ====================================================================================
+
+Every register but the reset synchronizers and the TAP's uses a synchronous reset from its domain's synchronizer, which asserts at once and releases after two clock edges. The lengths above cover the synchronizer and two further edges at every lane. Every handshake between domains returns to idle when either side is reset.
+
+========= ========= ==================== ======== ============================================
+Mode      core_clk  apb_clk              tck      Held by case analysis
+========= ========= ==================== ======== ============================================
+func      1.25 ns   5 ns                 20 ns    test_mode 0, scan_en 0, BIST select 0
+shift     10 ns     10 ns, with core_clk 20 ns    test_mode 1, scan_en 1
+capture   1.25 ns   5 ns                 20 ns    test_mode 1, scan_en 0
+bist      1.25 ns   5 ns                 20 ns    test_mode 0, scan_en 0, BIST select 1
+========= ========= ==================== ======== ============================================
+
+BIST
+----
+
+BIST is started from the TAP. The core then holds mask_ready low, lets the egress finish the frame that it is sending, and ends every open frame with a truncated trailer. When every lane is free, the March C- controller takes all macros at once. When it ends, by done or because a TAP reset cleared the start bit, the lanes and the camera map are cleared as a core reset clears them, and only then can mask_ready rise. The test note gives the sequence and the data register.

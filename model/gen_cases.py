@@ -1,0 +1,633 @@
+"""Write the bench's test vectors under tests/cases from the reference model."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+import fsp_model as model
+
+GUARD = 16
+TRAPEZOID_WIDTH = 32
+
+
+# Shapes
+
+def empty_rows(width, height):
+    return [[0] * width for _ in range(height)]
+
+
+def paint(rows, y, start, stop):
+    for x in range(start, stop):
+        rows[y][x] = 1
+
+
+def runs_rows(width, height, runs):
+    rows = empty_rows(width, height)
+    for y, intervals in runs.items():
+        for start, stop in intervals:
+            paint(rows, y, start, stop)
+    return rows
+
+
+def split_legs_rows(width, height):
+    return runs_rows(width, height, {0: [(4, 28)], 1: [(4, 12), (20, 28)], 2: [(4, 12), (20, 28)]})
+
+
+def hole_from_below_rows(width, height):
+    # a peninsula rises into the hole from its lower edge, so the hole's contour has three chains
+    return runs_rows(width, height, {
+        0: [(4, 28)],
+        1: [(4, 8), (24, 28)],
+        2: [(4, 8), (14, 18), (24, 28)],
+        3: [(4, 28)],
+    })
+
+
+def side_steps(height, outward, repeats):
+    """Column steps of one side: out and back by turns, two out every 128th row."""
+    steps = [0]
+    direction = 1
+    for y in range(1, height):
+        if y in repeats:
+            steps.append(steps[-1])
+            continue
+        magnitude = 2 if direction == 1 and y % 128 == 1 else 1
+        steps.append(outward * direction * magnitude)
+        direction = -direction
+    return steps
+
+
+def trapezoid_rows(saved, height=1024, width=TRAPEZOID_WIDTH):
+    """A region whose sides bend at every row, widening slowly, needing 2050 - saved words.
+
+    Each saved word repeats one step of the right side, so that vertex is overwritten in place.
+    """
+    left_steps = side_steps(height, -1, set())
+    right_steps = side_steps(height, 1, {200 + 300 * k for k in range(saved)})
+    left = 12
+    right = 20
+    rows = empty_rows(width, height)
+    for y in range(height):
+        left += left_steps[y]
+        right += right_steps[y]
+        if not (0 < left < right < width):
+            raise ValueError("trapezoid leaves the frame")
+        paint(rows, y, left, right)
+    return rows
+
+
+def deep_split_ring(levels):
+    """Ring whose Douglas-Peucker splits nest one level deeper at each step.
+
+    The vertices q_i = (2i, b^i) with b > levels make q_(k-1) the farthest from the
+    chord q_0 q_k, and a midpoint between neighbours gives every right-hand segment an
+    interior vertex, so it waits on the stack. The coordinates only fit the model.
+    """
+    base = levels + 1 if levels % 2 == 0 else levels + 2
+    ring = [(0, 1)]
+    for i in range(1, levels + 1):
+        previous = ring[-1]
+        point = (2 * i, base ** i)
+        ring.append(((previous[0] + point[0]) // 2, (previous[1] + point[1]) // 2))
+        ring.append(point)
+    return ring
+
+
+def spiral_rows(width, height):
+    """A one-pixel corridor winding inward, which nests the simplifier's splits deepest."""
+    rows = empty_rows(width, height)
+    directions = [(1, 0), (0, 1), (-1, 0), (0, -1)]
+    x, y, d = 1, 1, 0
+    rows[y][x] = 1
+    while True:
+        moved = False
+        for _ in range(2):
+            dx, dy = directions[d]
+            ahead_x, ahead_y = x + 2 * dx, y + 2 * dy
+            if (0 <= ahead_x < width and 0 <= ahead_y < height
+                    and not rows[y + dy][x + dx] and not rows[ahead_y][ahead_x]):
+                x, y = x + dx, y + dy
+                rows[y][x] = 1
+                moved = True
+                break
+            d = (d + 1) % 4
+        if not moved:
+            return rows
+
+
+def blob_rows(width, height, generator, count, holes):
+    """Union of random rectangles and ellipses, with some cut back out."""
+    rows = empty_rows(width, height)
+    for index in range(count + holes):
+        value = 1 if index < count else 0
+        cx = generator.uniform(0, width)
+        cy = generator.uniform(0, height)
+        rx = generator.uniform(1, max(2, width / 5))
+        ry = generator.uniform(1, max(2, height / 4))
+        ellipse = generator.random() < 0.6
+        for y in range(max(0, int(cy - ry)), min(height, int(cy + ry) + 1)):
+            for x in range(max(0, int(cx - rx)), min(width, int(cx + rx) + 1)):
+                if ellipse and ((x + 0.5 - cx) / rx) ** 2 + ((y + 0.5 - cy) / ry) ** 2 > 1:
+                    continue
+                rows[y][x] = value
+    return rows
+
+
+def dense_rows(width, height, generator, chains=56):
+    """Blobs with small squares flipped in until the frame opens about as many chains as a lane holds."""
+    rows = blob_rows(width, height, generator, 8, 5)
+    while True:
+        trial = [row[:] for row in rows]
+        x = generator.randrange(width - 2)
+        y = generator.randrange(height - 1)
+        for row in (y, y + 1):
+            for column in (x, x + 1):
+                trial[row][column] = 1 - trial[row][column]
+        result = model.trace_frame(trial, width, height)
+        if result.overflow:
+            continue
+        rows = trial
+        if result.chains_opened >= chains:
+            return rows
+
+
+def noise_rows(width, height, generator, density):
+    return [[int(generator.random() < density) for _ in range(width)] for _ in range(height)]
+
+
+def stripe_rows(width, height, generator, stripes, bend):
+    """Separate stripes that wander sideways, two transitions each a row."""
+    pitch = width // stripes
+    edges = []
+    for k in range(stripes):
+        low = k * pitch
+        left = low + generator.randrange(1, pitch // 4 + 1)
+        right = low + pitch - generator.randrange(1, pitch // 4 + 1)
+        edges.append([left, right, 0, 0])
+    rows = empty_rows(width, height)
+    for y in range(height):
+        for k, edge in enumerate(edges):
+            low = k * pitch
+            high = low + pitch
+            for side in (0, 1):
+                if generator.random() < bend:
+                    edge[2 + side] = generator.choice((-1, 0, 1))
+                edge[side] += edge[2 + side]
+            edge[0] = min(max(edge[0], low + 1), high - 3)
+            edge[1] = min(max(edge[1], edge[0] + 1), high - 1)
+            paint(rows, y, edge[0], edge[1])
+    return rows
+
+
+# Beats
+
+def row_labels(bits, config, generator):
+    """Labels for one row: an enabled class for drivable pixels, anything else otherwise."""
+    enabled = [config.class_ids[k] for k in range(8) if (config.enables >> k) & 1]
+    others = [label for label in range(256) if not config.drivable(label)]
+    disabled = [config.class_ids[k] for k in range(8) if not (config.enables >> k) & 1]
+    disabled = [label for label in disabled if not config.drivable(label)]
+    labels = []
+    for bit in bits:
+        if bit:
+            labels.append(generator.choice(enabled))
+        elif disabled and generator.random() < 0.3:
+            labels.append(generator.choice(disabled))
+        else:
+            labels.append(generator.choice(others))
+    return labels
+
+
+def frame_beats(rows, config, camera, generator, trim=False):
+    """Beats of one frame as a list of rows of beats.
+
+    With trim, a row stops after its last drivable beat, and the ingress fills the rest.
+    """
+    width = config.width
+    beats_per_row = width // 16
+    result = []
+    for y, bits in enumerate(rows):
+        count = beats_per_row
+        if trim:
+            last = max((x for x in range(width) if bits[x]), default=-1)
+            count = max(1, last // 16 + 1)
+        labels = row_labels(bits[:16 * count], config, generator)
+        row = []
+        for b in range(count):
+            row.append(model.Beat(
+                labels=tuple(labels[16 * b:16 * b + 16]),
+                camera=camera,
+                sof=(y == 0 and b == 0),
+                eor=(b == count - 1),
+            ))
+        result.append(row)
+    return result
+
+
+def interleave(frames, generator, granularity):
+    """Merge rows of beats of several frames, keeping each frame's own order.
+
+    granularity is "beat", "row" or "chunk" (one to three rows at a time).
+    """
+    queues = [[beat for row in rows for beat in row] if granularity == "beat" else list(rows) for rows in frames]
+    positions = [0] * len(queues)
+    merged = []
+    live = [k for k in range(len(queues)) if queues[k]]
+    turn = 0
+    while live:
+        k = live[turn % len(live)]
+        take = generator.randrange(1, 4) if granularity == "chunk" else 1
+        for _ in range(take):
+            if positions[k] < len(queues[k]):
+                item = queues[k][positions[k]]
+                merged.extend([item] if granularity == "beat" else item)
+                positions[k] += 1
+        if positions[k] >= len(queues[k]):
+            live.remove(k)
+        else:
+            turn += 1
+    return merged
+
+
+def with_guard(beat, idle=GUARD):
+    return model.Beat(beat.labels, beat.camera, beat.sof, beat.eor, max(beat.idle, idle))
+
+
+def guard_starts(beats, idle=GUARD):
+    """Idle cycles before every start-of-frame, so that no start races the end of another frame."""
+    return [with_guard(beat, idle) if beat.sof else beat for beat in beats]
+
+
+def flat(rows):
+    return [beat for row in rows for beat in row]
+
+
+def loose_beat(camera, generator, sof=False, eor=False, idle=0):
+    labels = tuple(generator.randrange(256) for _ in range(16))
+    return model.Beat(labels, camera, sof, eor, idle)
+
+
+# Cases
+
+class Case:
+    def __init__(self, name, config, summary):
+        self.name = name
+        self.config = config
+        self.summary = summary
+        self.current = config
+        self.beats = []
+        self.later_writes = {}
+
+    def add(self, beats):
+        self.beats.extend(beats)
+
+    def write_before_next_beat(self, config):
+        """APB writes of the registers that change, done before the next beat is sent."""
+        old = model.config_writes(self.current)
+        writes = [write for write, before in zip(model.config_writes(config), old) if write != before]
+        self.later_writes.setdefault(len(self.beats), []).extend(writes)
+        self.current = config
+
+    def run(self):
+        ingress = model.Ingress(self.config)
+        ingress.run(self.beats, self.later_writes)
+        self.ingress = ingress
+        self.words = ingress.words()
+        for frame in ingress.frames:
+            check_rings(self.name, frame)
+        return self
+
+
+def check_rings(name, frame):
+    """Every ring closed, simple up to corner touches, and turning the way its type says."""
+    if frame.trace is None:
+        return
+    for contour in frame.trace.contours:
+        if len(contour.ring) <= 400:
+            faults = model.ring_faults(contour.ring)
+            if faults:
+                raise model.ModelError(f"{name}: camera {frame.camera} contour {contour.id}: {faults[0]}")
+        if (model.signed_area2(contour.ring) < 0) != contour.hole:
+            raise model.ModelError(f"{name}: camera {frame.camera} contour {contour.id} turns the wrong way")
+
+
+def sustained(width, height, seed):
+    """Four cameras interleaved at full rate, two frames each, dense stripes."""
+    generator = random.Random(seed)
+    config = model.Config((3, 5, 9, 0, 0, 0, 0, 0), 0b0111, 16, width // 16 - 1, height - 1)
+    case = Case(f"sustained_w{width}", config,
+                f"four cameras interleaved without idle cycles, {width} wide, about one transition a beat")
+    stripes = min(width // 32, 32)
+    bend = 0.7
+    granularity = {32: "beat", 256: "chunk", 2048: "row"}[width]
+    for round_index in range(2):
+        frames = []
+        for camera in range(4):
+            for _ in range(20):
+                rows = stripe_rows(width, height, generator, stripes, bend)
+                trace = model.trace_frame(rows, width, height)
+                if not trace.overflow:
+                    break
+            else:
+                raise RuntimeError("no stripe frame fits")
+            frames.append(frame_beats(rows, config, 3 * camera, generator))
+        beats = interleave(frames, generator, granularity)
+        if round_index:
+            beats[0] = with_guard(beats[0])
+        case.add(beats)
+    return case
+
+
+def random_frames(name, width, height, seed, cameras, count, summary):
+    """Random masks of mixed kinds on several cameras, at most three frames in flight."""
+    generator = random.Random(seed)
+    config = model.Config((1, 4, 6, 200, 201, 0, 0, 0), 0b11011, generator.choice([16, 24, 40]),
+                          width // 16 - 1, height - 1)
+    case = Case(name, config, summary)
+    pending = []
+    for index in range(count):
+        kind = index % 3
+        if kind == 0:
+            rows = noise_rows(width, height, generator, generator.choice([0.15, 0.5, 0.8]))
+            if width > 48:
+                # a noise patch, so that the frame mostly stays within the lane's 64 chains
+                patch_width = generator.randrange(8, 20)
+                patch_height = generator.randrange(6, 14)
+                left = generator.randrange(width - patch_width)
+                top = generator.randrange(height - patch_height)
+                rows = [[rows[y][x] if left <= x < left + patch_width and top <= y < top + patch_height else 0
+                         for x in range(width)] for y in range(height)]
+        elif kind == 1:
+            rows = blob_rows(width, height, generator, generator.randrange(2, 7), generator.randrange(0, 4))
+        else:
+            inner = generator.randrange(width // 2, width + 1)
+            rows = [row[:inner] + [0] * (width - inner) for row in
+                    blob_rows(width, height, generator, generator.randrange(3, 9), generator.randrange(1, 5))]
+        pending.append((cameras[index % len(cameras)], rows))
+    if width >= 64:
+        pending.insert(1, (cameras[-1], spiral_rows(width, height)))
+
+    # up to three frames at a time, started only where the ingress is sure to bind them
+    started = []
+    while pending or any(beats for _, beats in started):
+        active = [entry for entry in started if entry[1]]
+        oldest = next((k for k, entry in enumerate(started) if entry[1]), len(started))
+        can_start = (pending and len(active) < 3 and len(started) - oldest < model.LANES
+                     and all(camera != pending[0][0] for camera, _ in active))
+        if can_start and (not active or generator.random() < 0.3):
+            camera, rows = pending.pop(0)
+            trim = generator.random() < 0.5
+            beats = guard_starts(flat(frame_beats(rows, config, camera, generator, trim)))
+            started.append((camera, beats))
+            active.append(started[-1])
+        camera, beats = generator.choice(active)
+        take = generator.randrange(1, 9)
+        case.add(beats[:take])
+        del beats[:take]
+    return case
+
+
+def shapes_case():
+    config = model.Config((2, 0, 0, 0, 0, 0, 0, 0), 0b1, 16, 15, 7)
+    case = Case("shapes", config, "hand-worked shapes, one frame each, rows cut short after their last drivable beat")
+    generator = random.Random(11)
+    width, height = config.width, config.height
+    shapes = [
+        ("single pixel", runs_rows(width, height, {1: [(5, 6)]})),
+        ("rectangle", runs_rows(width, height, {y: [(2, 7)] for y in range(1, 4)})),
+        ("ring with hole", runs_rows(width, height, {0: [(0, 5)], 1: [(0, 1), (4, 5)], 2: [(0, 1), (4, 5)],
+                                                     3: [(0, 1), (4, 5)], 4: [(0, 5)]})),
+        ("island in a hole", runs_rows(width, height, {0: [(0, 7)], 1: [(0, 1), (6, 7)], 2: [(0, 1), (6, 7)],
+                                                       3: [(0, 1), (3, 4), (6, 7)], 4: [(0, 1), (6, 7)],
+                                                       5: [(0, 1), (6, 7)], 6: [(0, 7)]})),
+        ("split legs", split_legs_rows(width, height)),
+        ("hole entered from below", hole_from_below_rows(width, height)),
+        ("diagonal", runs_rows(width, height, {0: [(3, 5)], 1: [(5, 8)]})),
+        ("diagonal mirrored", runs_rows(width, height, {0: [(251, 253)], 1: [(248, 251)]})),
+        ("simplifier", runs_rows(width, height, {0: [(0, 200)], 1: [(100, 102)]})),
+        ("full rows", runs_rows(width, height, {y: [(0, width)] for y in range(height)})),
+        ("empty", empty_rows(width, height)),
+    ]
+    for index, (_, rows) in enumerate(shapes):
+        beats = [beat for row in frame_beats(rows, config, index % 4, generator, trim=True) for beat in row]
+        if index:
+            beats[0] = with_guard(beats[0])
+        case.add(beats)
+    case.shapes = [label for label, _ in shapes]
+    return case
+
+
+def trapezoid_case():
+    config = model.Config((2, 0, 0, 0, 0, 0, 0, 0), 0b1, 16, TRAPEZOID_WIDTH // 16 - 1, 1023)
+    case = Case("trapezoid", config,
+                "full-height region bending at every row: 2048 words that fit, then 2049 that overflow")
+    generator = random.Random(12)
+    for camera, saved in ((0, 2), (1, 1)):
+        rows = trapezoid_rows(saved)
+        beats = [beat for row in frame_beats(rows, config, camera, generator) for beat in row]
+        beats[0] = with_guard(beats[0])
+        case.add(beats)
+    return case
+
+
+def empty_after_dense_case():
+    config = model.Config((1, 2, 0, 0, 0, 0, 0, 0), 0b11, 16, 3, 31)
+    case = Case("empty_after_dense", config,
+                "empty frames start right after a dense frame and an overflowing one, and leave after them")
+    generator = random.Random(13)
+    dense = dense_rows(64, 32, generator)
+    case.add(flat(frame_beats(dense, config, 0, generator)))
+    case.add(flat(frame_beats(empty_rows(64, 32), config, 1, generator)))
+
+    # an overflowing noise frame with an empty frame of another camera in between its rows
+    noise = noise_rows(64, 32, generator, 0.5)
+    frames = [frame_beats(noise, config, 0, generator), frame_beats(empty_rows(64, 32), config, 5, generator)]
+    case.add(guard_starts(interleave(frames, generator, "row")))
+    return case
+
+
+def lanes_plus_one_case():
+    config = model.Config((1, 0, 0, 0, 0, 0, 0, 0), 0b1, 16, 1, 7)
+    case = Case("lanes_plus_one", config,
+                "five cameras interleaved by rows: the fifth start-of-frame is dropped, a later one waits for a lane")
+    generator = random.Random(14)
+
+    def rows_of(camera, count=3, holes=1):
+        return frame_beats(blob_rows(32, 8, generator, count, holes), config, camera, generator)
+
+    case.add(interleave([rows_of(camera) for camera in range(5)], generator, "row"))
+
+    # camera 0 ends while cameras 1 to 3 are open, so camera 6 waits for camera 0's lane
+    case.add(guard_starts(flat(rows_of(0))))
+    others = [rows_of(camera) for camera in (1, 2, 3)]
+    case.add(guard_starts(flat(rows[0] for rows in others)))
+    late = rows_of(6, 2, 0)
+    case.add(guard_starts(interleave([late] + [rows[1:] for rows in others], generator, "row")))
+
+    # camera 4 again once every lane is free, with frame number 1
+    case.add(guard_starts(flat(rows_of(4, 2, 1)), 200))
+    return case
+
+
+def restart_case():
+    config = model.Config((8, 0, 0, 0, 0, 0, 0, 0), 0b1, 16, 1, 9)
+    case = Case("restart", config, "cameras restart open frames, which end as truncated")
+    generator = random.Random(15)
+
+    def rows_of(camera, count=4, holes=1):
+        return frame_beats(blob_rows(32, 10, generator, count, holes), config, camera, generator)
+
+    first = rows_of(2)
+    other = rows_of(7)
+    again = rows_of(2, 4, 2)
+    case.add(interleave([first[:4], other[:3]], generator, "row"))
+    case.add(guard_starts(interleave([again, other[3:]], generator, "row")))
+
+    # with four frames open, a camera whose frame is not the oldest restarts, and its new frame is dropped
+    frames = [rows_of(camera, 3) for camera in (0, 1, 2, 3)]
+    case.add(guard_starts(interleave([rows[:2] for rows in frames], generator, "row")))
+    dropped = rows_of(2, 3, 0)
+    case.add(guard_starts(flat(dropped[:3])))
+    case.add(interleave([frames[0][2:], frames[1][2:], frames[3][2:]], generator, "row"))
+
+    # and the same camera starts cleanly afterwards
+    case.add(guard_starts(flat(rows_of(2, 3)), 200))
+    return case
+
+
+def config_case():
+    first = model.Config((10, 20, 30, 40, 50, 60, 70, 80), 0b00000011, 16, 1, 7)
+    case = Case("config_between_frames", first,
+                "configuration written between the starts of two cameras' frames, each frame keeps its own")
+    generator = random.Random(16)
+    second = model.Config((30, 40, 10, 20, 50, 60, 70, 80), 0b00010011, 48, 2, 5)
+    third = model.Config((99, 40, 10, 20, 50, 60, 70, 80), 0b00000010, 64, 15, 3)
+    pool = (10, 20, 30, 40, 50, 99)
+
+    def mixed_frame(config, camera, mask=None):
+        rows = []
+        for bits in mask or blob_rows(config.width, config.height, generator, 4, 1):
+            rows.append([generator.choice([label for label in pool if config.drivable(label)] or [0])
+                         if bit else generator.choice([label for label in pool if not config.drivable(label)])
+                         for bit in bits])
+        beats = []
+        for y, labels in enumerate(rows):
+            count = config.width // 16
+            for b in range(count):
+                beats.append(model.Beat(tuple(labels[16 * b:16 * b + 16]), camera, y == 0 and b == 0, b == count - 1))
+        return beats
+
+    # labels come from one pool, so each frame's mask depends on its own classes
+    frame_a = mixed_frame(first, 0)
+    head = len(frame_a) // 2
+    case.add(frame_a[:head])
+    case.write_before_next_beat(second)
+    frame_b = mixed_frame(second, 1)
+    case.add(guard_starts(interleave([[frame_a[head:]], [frame_b]], generator, "beat")))
+    case.write_before_next_beat(third)
+
+    # at tolerance 4.0 the simplifier frame keeps (200, 0) only because it is measured to the segment's end
+    simplifier = runs_rows(256, 4, {0: [(0, 200)], 1: [(100, 102)]})
+    case.add(guard_starts(mixed_frame(third, 0, simplifier) + mixed_frame(third, 1)))
+    return case
+
+
+def invalid_cameras_case():
+    config = model.Config((5, 0, 0, 0, 0, 0, 0, 0), 0b1, 16, 0, 0)
+    case = Case("invalid_cameras", config,
+                "16x1 frames among beats of cameras 12 to 15, beats with no open frame and rows with extra beats")
+    generator = random.Random(17)
+    beats = []
+    for _ in range(60):
+        choice = generator.random()
+        camera = generator.randrange(12)
+        if choice < 0.2:
+            beats.append(loose_beat(generator.randrange(12, 16), generator, sof=generator.random() < 0.5,
+                                    eor=generator.random() < 0.5))
+        elif choice < 0.35:
+            beats.append(loose_beat(camera, generator, eor=generator.random() < 0.5))
+        else:
+            bits = [int(generator.random() < 0.5) for _ in range(16)]
+            labels = tuple(row_labels(bits, config, generator))
+            extra = generator.randrange(3) if choice > 0.8 else 0
+            beats.append(model.Beat(labels, camera, True, extra == 0, GUARD))
+            for k in range(extra):
+                beats.append(loose_beat(camera, generator, eor=k == extra - 1))
+    case.add(beats)
+    return case
+
+
+def all_cases():
+    return [
+        sustained(32, 256, 1),
+        sustained(256, 64, 2),
+        sustained(2048, 12, 3),
+        random_frames("random_small", 32, 12, 4, list(range(6)), 30,
+                      "random noise and blob masks, 32x12, six cameras, three frames in flight"),
+        random_frames("random_wide", 128, 40, 5, [11, 3, 7, 0, 9], 10,
+                      "random noise and blob masks, 128x40, five cameras, three frames in flight"),
+        shapes_case(),
+        trapezoid_case(),
+        empty_after_dense_case(),
+        lanes_plus_one_case(),
+        restart_case(),
+        config_case(),
+        invalid_cameras_case(),
+    ]
+
+
+# Files
+
+def write_case(case, out):
+    initial = model.config_writes(case.config)
+    later = sorted(case.later_writes.items())
+    in_lines = []
+    for beat in case.beats:
+        if beat.idle > 255:
+            raise ValueError(f"{case.name}: idle {beat.idle} does not fit")
+        labels = sum(label << (8 * i) for i, label in enumerate(beat.labels))
+        value = (beat.idle << 136) | (int(beat.eor) << 133) | (int(beat.sof) << 132) | (beat.camera << 128) | labels
+        in_lines.append(f"{value:036x}")
+    out_lines = [f"{(tlast << 64) | data:017x}" for tlast, data in case.words]
+    dropped = case.ingress.dropped_frames or case.ingress.dropped_beats
+    flags = 1 | (2 if dropped else 0)
+    files = {
+        "len": [f"{len(in_lines):08x}", f"{len(out_lines):08x}", f"{len(initial):08x}", f"{flags:08x}"],
+        "apb": [f"{address:03x}{data:08x}" for address, data in initial],
+        "in": in_lines,
+        "out": out_lines,
+    }
+    if later:
+        files["apbmid"] = [f"{index:03x}{address:03x}{data:08x}" for index, writes in later for address, data in writes]
+    for suffix, lines in files.items():
+        (out / f"{case.name}.{suffix}.hex").write_text("".join(line + "\n" for line in lines))
+
+
+def describe(case):
+    ingress = case.ingress
+    outcomes = [frame.outcome for frame in ingress.frames]
+    return (f"{case.name:22} beats {len(case.beats):6} words {len(case.words):6} frames {len(outcomes):3} "
+            f"normal {outcomes.count(model.NORMAL):3} overflow {outcomes.count(model.OVERFLOW)} "
+            f"truncated {outcomes.count(model.TRUNCATED)} dropped {outcomes.count(model.DROPPED)} "
+            f"dropped beats {ingress.dropped_beats}")
+
+
+def default_out():
+    return Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=default_out())
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for case in all_cases():
+        case.run()
+        write_case(case, arguments.out)
+        print(describe(case))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,24 @@
+// Behavioural model of the kit's fakeram7_2048x39 single-port macro
+module fakeram7_2048x39 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [10:0] addr_in,
+  input  logic [38:0] wd_in,
+  output logic [38:0] rd_out
+);
+
+  logic [38:0] mem [2048];
+
+  // Reads hold rd_out across writes and idle cycles.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    // The model that the bench's fault selection names reads bit 0 as 0.
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in] & ~{38'b0, fsp_fault_pkg::fault_selects($sformatf("%m"))};
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// Behavioural model of the kit's fakeram7_64x28 single-port macro
+module fakeram7_64x28 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out
+);
+
+  logic [27:0] mem [64];
+
+  // Reads hold rd_out across writes and idle cycles.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    // The model that the bench's fault selection names reads bit 0 as 0.
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in] & ~{27'b0, fsp_fault_pkg::fault_selects($sformatf("%m"))};
+    end
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+// Behavioural model of the kit's fakeregfile_128x64 two-port macro
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [128];
+
+  // write port, masked per bit
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read port
+  always @(posedge rclk) begin
+    // The model that the bench's fault selection names reads bit 0 as 0.
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in] & ~{63'b0, fsp_fault_pkg::fault_selects($sformatf("%m"))};
+    end
+  end
+
+endmodule
