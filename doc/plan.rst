@@ -40,7 +40,7 @@ Drivable pixels form regions by 4-connectivity, which joins pixels that share an
 
 The parent of a hole is the outer contour of the region that encloses it. The parent of an outer contour is the hole contour of the background component that surrounds the region, and an outer contour that lies in the outside has no parent.
 
-Contours run along pixel edges, with vertices at pixel corners. Corner (x, y) is the top-left corner of pixel (x, y), so x runs from 0 to W and y from 0 to H.
+Contour vertices lie at pixel corners. Corner (x, y) is the top-left corner of pixel (x, y), so x runs from 0 to W and y from 0 to H. A contour keeps one vertex a line on each side of a region, so where a side steps from one column to another between two lines, the contour cuts the step diagonally instead of following the pixel edges.
 
 Tracing
 -------
@@ -103,7 +103,7 @@ point-store words a frame    2048
 split-stack entries          64
 ============================ =========
 
-A frame overflows when a row has more than 64 transitions, when it opens a 65th chain, or when it needs a 2049th word. A region whose two sides bend at every row of a full-height frame needs 2 x 1025 words, so it overflows on its own. After an overflow the lane stops recording, takes the rest of the frame's beats at full rate, and sends only the trailer with the overflow flag set.
+A frame overflows when a row has more than 64 transitions, when it opens a 65th chain, or when it needs a 2049th word. A region whose two sides bend at every row of a full-height frame needs 2 x 1025 words, so it overflows on its own. After an overflow the lane stops recording, takes the rest of the frame's beats at full rate, and sends only the trailer with the overflow flag set. A frame that is truncated after it has overflowed sends a trailer with both flags set.
 
 Simplification
 --------------
@@ -125,7 +125,7 @@ otherwise                             (dx*py - dy*px)^2
 
 m(p) is the squared distance from p to the segment, times L2 (or times 1 when L2 = 0), so it is exact in integers. The vertex with the largest m(p), the first in ring order on a tie, is kept when m(p) * 256 > T * T * S, where S = L2, or 1 when L2 = 0. A vertex beyond an end of the segment is therefore measured to that end and not to the infinite line.
 
-Segments wait on a stack of 64 entries, and the last one pushed is taken next. A segment is pushed only when it has an interior vertex. The first split pushes vk to v0 and then v0 to vk. A kept vertex m in the segment a to b pushes m to b and then a to m. When those pushes would take the stack past 64 entries, every interior vertex of a to b is kept instead and nothing is pushed, so the result never lies outside the tolerance.
+Segments wait on a stack of 64 entries, and the last one pushed is taken next. A segment is pushed only when it has an interior vertex. The first split pushes vk to v0 and then v0 to vk. A kept vertex m in the segment a to b pushes m to b and then a to m. When those pushes would take the stack past 64 entries, counted after a to b has been taken off it, every interior vertex of a to b is kept instead and nothing is pushed, so the result never lies outside the tolerance.
 
 Output
 ------

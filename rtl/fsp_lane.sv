@@ -86,6 +86,9 @@ module fsp_lane
   logic lane_rst;
 
   assign gate_enable = lane_active || dispatch_valid_q || rst || clear || bist_active || bist_clear || bist_compare;
+
+  // The BIST clear at the end of a run resets the lane's logic but not the macro wrappers,
+  // whose fail flags must survive until the TAP has read them.
   assign lane_rst = rst || clear;
 
   fsp_clock_gate u_clock_gate (
@@ -152,7 +155,6 @@ module fsp_lane
   logic [6:0]  closed_count;
   logic [5:0]  ca_id;
   logic [10:0] ca_head;
-  logic [11:0] ca_count;
   logic [5:0]  cb_id;
   logic [10:0] cb_head;
   logic        cb_hole;
@@ -187,7 +189,6 @@ module fsp_lane
     .closed_count    (closed_count),
     .ca_id           (ca_id),
     .ca_head         (ca_head),
-    .ca_count        (ca_count),
     .cb_id           (cb_id),
     .cb_head         (cb_head),
     .cb_hole         (cb_hole),
@@ -201,7 +202,7 @@ module fsp_lane
 
   fsp_sram_128x64 u_chain_table (
     .clk          (lane_clk),
-    .rst          (lane_rst),
+    .rst          (rst),
     .wr_en        (tab_wr_en),
     .wr_addr      (tab_wr_addr),
     .wr_data      (tab_wr_data),
@@ -224,7 +225,6 @@ module fsp_lane
   logic [10:0] sp_addr;
   logic [38:0] sp_wdata;
   logic        sp_gnt;
-  logic        sp_rvalid;
   logic        ep_req;
   logic [10:0] ep_addr;
   logic        ep_gnt;
@@ -247,7 +247,6 @@ module fsp_lane
     .sp_addr   (sp_addr),
     .sp_wdata  (sp_wdata),
     .sp_gnt    (sp_gnt),
-    .sp_rvalid (sp_rvalid),
     .ep_req    (ep_req),
     .ep_addr   (ep_addr),
     .ep_gnt    (ep_gnt),
@@ -262,7 +261,7 @@ module fsp_lane
 
   fsp_sram_2048x39 u_point_memory (
     .clk          (lane_clk),
-    .rst          (lane_rst),
+    .rst          (rst),
     .req          (mem_req),
     .we           (mem_we),
     .addr         (mem_addr),
@@ -286,9 +285,8 @@ module fsp_lane
   logic [27:0] st_wdata;
   logic [27:0] st_rdata;
   logic [6:0]  done_count;
+  logic [11:0] first_kept;
   logic        simplify_idle;
-  logic [5:0]  kc_id;
-  logic [11:0] kc_count;
 
   assign simplify_abort = frame_overflow || frame_truncated;
 
@@ -299,7 +297,6 @@ module fsp_lane
     .closed_count (closed_count),
     .ca_id        (ca_id),
     .ca_head      (ca_head),
-    .ca_count     (ca_count),
     .frame_start  (frame_start),
     .abort        (simplify_abort),
     .sp_req       (sp_req),
@@ -307,7 +304,6 @@ module fsp_lane
     .sp_addr      (sp_addr),
     .sp_wdata     (sp_wdata),
     .sp_gnt       (sp_gnt),
-    .sp_rvalid    (sp_rvalid),
     .rdata        (point_rdata),
     .st_req       (st_req),
     .st_we        (st_we),
@@ -316,13 +312,12 @@ module fsp_lane
     .st_rdata     (st_rdata),
     .done_count   (done_count),
     .idle         (simplify_idle),
-    .kc_id        (kc_id),
-    .kc_count     (kc_count)
+    .first_kept   (first_kept)
   );
 
   fsp_sram_64x28 u_split_stack (
     .clk          (lane_clk),
-    .rst          (lane_rst),
+    .rst          (rst),
     .req          (st_req),
     .we           (st_we),
     .addr         (st_addr),
@@ -350,13 +345,12 @@ module fsp_lane
     .closed_count    (closed_count),
     .done_count      (done_count),
     .simplify_idle   (simplify_idle),
+    .first_kept      (first_kept),
     .cb_id           (cb_id),
     .cb_head         (cb_head),
     .cb_hole         (cb_hole),
     .cb_has_parent   (cb_has_parent),
     .cb_parent       (cb_parent),
-    .kc_id           (kc_id),
-    .kc_count        (kc_count),
     .ep_req          (ep_req),
     .ep_addr         (ep_addr),
     .ep_gnt          (ep_gnt),
