@@ -313,17 +313,17 @@ def check_rings(name, frame):
 
 
 def sustained(width, height, seed):
-    """Four cameras interleaved at full rate, two frames each, dense stripes."""
+    """One camera a lane interleaved at full rate, two frames each, dense stripes."""
     generator = random.Random(seed)
     config = model.Config((3, 5, 9, 0, 0, 0, 0, 0), 0b0111, 16, width // 16 - 1, height - 1)
     case = Case(f"sustained_w{width}", config,
-                f"four cameras interleaved without idle cycles, {width} wide, about one transition a beat")
+                f"{model.LANES} cameras interleaved without idle cycles, {width} wide, about one transition a beat")
     stripes = min(width // 32, 32)
     bend = 0.7
     granularity = {32: "beat", 256: "chunk", 2048: "row"}[width]
     for round_index in range(2):
         frames = []
-        for camera in range(4):
+        for camera in range(model.LANES):
             for _ in range(20):
                 rows = stripe_rows(width, height, generator, stripes, bend)
                 trace = model.trace_frame(rows, width, height)
@@ -340,7 +340,7 @@ def sustained(width, height, seed):
 
 
 def random_frames(name, width, height, seed, cameras, count, summary):
-    """Random masks of mixed kinds on several cameras, at most three frames in flight."""
+    """Random masks of mixed kinds on several cameras, at most LANES - 1 frames in flight."""
     generator = random.Random(seed)
     config = model.Config((1, 4, 6, 200, 201, 0, 0, 0), 0b11011, generator.choice([16, 24, 40]),
                           width // 16 - 1, height - 1)
@@ -368,12 +368,12 @@ def random_frames(name, width, height, seed, cameras, count, summary):
     if width >= 64:
         pending.insert(1, (cameras[-1], spiral_rows(width, height)))
 
-    # up to three frames at a time, started only where the ingress is sure to bind them
+    # up to LANES - 1 frames at a time, started only where the ingress is sure to bind them
     started = []
     while pending or any(beats for _, beats in started):
         active = [entry for entry in started if entry[1]]
         oldest = next((k for k, entry in enumerate(started) if entry[1]), len(started))
-        can_start = (pending and len(active) < 3 and len(started) - oldest < model.LANES
+        can_start = (pending and len(active) < model.LANES - 1 and len(started) - oldest < model.LANES
                      and all(camera != pending[0][0] for camera, _ in active))
         if can_start and (not active or generator.random() < 0.3):
             camera, rows = pending.pop(0)
@@ -449,24 +449,26 @@ def empty_after_dense_case():
 
 def lanes_plus_one_case():
     config = model.Config((1, 0, 0, 0, 0, 0, 0, 0), 0b1, 16, 1, 7)
+    extra = model.LANES
     case = Case("lanes_plus_one", config,
-                "five cameras interleaved by rows: the fifth start-of-frame is dropped, a later one waits for a lane")
+                f"{model.LANES + 1} cameras interleaved by rows: start-of-frame {model.LANES + 1} is dropped, "
+                "a later one waits for a lane")
     generator = random.Random(14)
 
     def rows_of(camera, count=3, holes=1):
         return frame_beats(blob_rows(32, 8, generator, count, holes), config, camera, generator)
 
-    case.add(interleave([rows_of(camera) for camera in range(5)], generator, "row"))
+    case.add(interleave([rows_of(camera) for camera in range(extra + 1)], generator, "row"))
 
-    # camera 0 ends while cameras 1 to 3 are open, so camera 6 waits for camera 0's lane
+    # camera 0 ends while cameras 1 to LANES - 1 are open, so camera 6 waits for camera 0's lane
     case.add(guard_starts(flat(rows_of(0))))
-    others = [rows_of(camera) for camera in (1, 2, 3)]
+    others = [rows_of(camera) for camera in range(1, model.LANES)]
     case.add(guard_starts(flat(rows[0] for rows in others)))
     late = rows_of(6, 2, 0)
     case.add(guard_starts(interleave([late] + [rows[1:] for rows in others], generator, "row")))
 
-    # camera 4 again once every lane is free, with frame number 1
-    case.add(guard_starts(flat(rows_of(4, 2, 1)), 200))
+    # the dropped camera again once every lane is free, with frame number 1
+    case.add(guard_starts(flat(rows_of(extra, 2, 1)), 200))
     return case
 
 
@@ -484,12 +486,13 @@ def restart_case():
     case.add(interleave([first[:4], other[:3]], generator, "row"))
     case.add(guard_starts(interleave([again, other[3:]], generator, "row")))
 
-    # with four frames open, a camera whose frame is not the oldest restarts, and its new frame is dropped
-    frames = [rows_of(camera, 3) for camera in (0, 1, 2, 3)]
+    # with every lane open, a camera whose frame is not the oldest restarts, and its new frame is dropped
+    restarted = 2
+    frames = [rows_of(camera, 3) for camera in range(model.LANES)]
     case.add(guard_starts(interleave([rows[:2] for rows in frames], generator, "row")))
-    dropped = rows_of(2, 3, 0)
+    dropped = rows_of(restarted, 3, 0)
     case.add(guard_starts(flat(dropped[:3])))
-    case.add(interleave([frames[0][2:], frames[1][2:], frames[3][2:]], generator, "row"))
+    case.add(interleave([rows[2:] for camera, rows in enumerate(frames) if camera != restarted], generator, "row"))
 
     # and the same camera starts cleanly afterwards
     case.add(guard_starts(flat(rows_of(2, 3)), 200))
@@ -564,9 +567,9 @@ def all_cases():
         sustained(256, 64, 2),
         sustained(2048, 12, 3),
         random_frames("random_small", 32, 12, 4, list(range(6)), 30,
-                      "random noise and blob masks, 32x12, six cameras, three frames in flight"),
+                      f"random noise and blob masks, 32x12, six cameras, {model.LANES - 1} frames in flight"),
         random_frames("random_wide", 128, 40, 5, [11, 3, 7, 0, 9], 10,
-                      "random noise and blob masks, 128x40, five cameras, three frames in flight"),
+                      f"random noise and blob masks, 128x40, five cameras, {model.LANES - 1} frames in flight"),
         shapes_case(),
         trapezoid_case(),
         empty_after_dense_case(),
@@ -592,8 +595,9 @@ def write_case(case, out):
     out_lines = [f"{(tlast << 64) | data:017x}" for tlast, data in case.words]
     dropped = case.ingress.dropped_frames or case.ingress.dropped_beats
     flags = 1 | (2 if dropped else 0)
+    later_count = sum(len(writes) for index, writes in later)
     files = {
-        "len": [f"{len(in_lines):08x}", f"{len(out_lines):08x}", f"{len(initial):08x}", f"{flags:08x}"],
+        "len": [f"{len(in_lines):08x}", f"{len(out_lines):08x}", f"{len(initial):08x}", f"{flags:08x}", f"{later_count:08x}"],
         "apb": [f"{address:03x}{data:08x}" for address, data in initial],
         "in": in_lines,
         "out": out_lines,
@@ -621,6 +625,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=default_out())
     arguments = parser.parse_args()
+    if model.LANES != model.package_lanes():
+        # the cases must match the RTL's lane count, so the test-only override is refused here
+        print(f"FSP_LANES = {model.LANES} differs from LANES = {model.package_lanes()} in {model.PACKAGE}",
+              file=sys.stderr)
+        return 1
     arguments.out.mkdir(parents=True, exist_ok=True)
     for case in all_cases():
         case.run()

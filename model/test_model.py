@@ -240,19 +240,20 @@ def test_ingress_restart_truncates():
     assert ingress.words()[0] == (1, 0x9000_0000_0000_0000)
 
 
-def test_ingress_fifth_frame_dropped():
+def test_ingress_frame_past_lanes_dropped():
     config = model.Config((1, 0, 0, 0, 0, 0, 0, 0), 1, 16, 0, 1)
     ingress = model.Ingress(config)
-    beats = [one_beat(c, sof=True) for c in range(5)] + [one_beat(c) for c in range(5)]
+    cameras = range(model.LANES + 1)
+    beats = [one_beat(c, sof=True) for c in cameras] + [one_beat(c) for c in cameras]
     frames = ingress.run(beats)
-    assert [f.outcome for f in frames] == [model.NORMAL] * 4 + [model.DROPPED]
+    assert [f.outcome for f in frames] == [model.NORMAL] * model.LANES + [model.DROPPED]
     assert ingress.dropped_beats == 2
 
 
 def test_ingress_refuses_timing_dependent_start():
     config = model.Config((1, 0, 0, 0, 0, 0, 0, 0), 1, 16, 0, 1)
     ingress = model.Ingress(config)
-    beats = [one_beat(c, sof=True) for c in range(4)] + [one_beat(0), one_beat(4, sof=True)]
+    beats = [one_beat(c, sof=True) for c in range(model.LANES)] + [one_beat(0), one_beat(model.LANES, sof=True)]
     with pytest.raises(model.TimingDependent):
         ingress.run(beats)
 
@@ -265,14 +266,73 @@ def test_enables_and_short_rows():
     assert ingress.frames[0].rows == [[0, 1, 1] + [0] * 29]
 
 
+def test_lane_count_from_package(tmp_path):
+    assert model.package_lanes() in (3, 4)
+    package = tmp_path / "fsp_pkg.sv"
+    package.write_text("package fsp_pkg;\n  localparam int LANE_BITS = 2;\nendpackage\n")
+    with pytest.raises(RuntimeError):
+        model.package_lanes(package)
+    package.write_text("package fsp_pkg;\n  localparam int LANES = 4;\nendpackage\n")
+    assert model.package_lanes(package) == 4
+
+
 # Generated cases
 
-def test_cases_are_current(tmp_path):
+@pytest.fixture(scope="module")
+def cases():
+    return {case.name: case.run() for case in gen_cases.all_cases()}
+
+
+def open_frames(frames, time):
+    """Frames bound before a beat time and not complete until it or later."""
+    return [f for f in frames if f.outcome != model.DROPPED and f.start < time <= f.complete_at]
+
+
+def test_sustained_cases_fill_every_lane(cases):
+    for width in (32, 256, 2048):
+        frames = cases[f"sustained_w{width}"].ingress.frames
+        assert [f.outcome for f in frames] == [model.NORMAL] * (2 * model.LANES)
+        assert len({f.camera for f in frames[:model.LANES]}) == model.LANES
+        first = frames[:model.LANES]
+        assert max(f.start for f in first) < min(f.complete_at for f in first)
+
+
+def test_random_cases_stay_below_lanes(cases):
+    for name in ("random_small", "random_wide"):
+        frames = cases[name].ingress.frames
+        in_flight = [len([f for f in frames if f.start <= g.start < f.complete_at]) for g in frames]
+        assert max(in_flight) == model.LANES - 1, name
+
+
+def test_lanes_plus_one_drops_one_and_waits(cases):
+    frames = cases["lanes_plus_one"].ingress.frames
+    assert [f.outcome for f in frames[:model.LANES + 1]] == [model.NORMAL] * model.LANES + [model.DROPPED]
+    assert [f.outcome for f in frames].count(model.DROPPED) == 1
+
+    # camera 6 starts with every other lane open and camera 0's frame complete, so it must wait for that lane
+    late = next(f for f in frames if f.camera == 6)
+    assert late.outcome == model.NORMAL
+    assert len(open_frames(frames, late.start)) == model.LANES - 1
+    assert (frames[-1].camera, frames[-1].number, frames[-1].outcome) == (model.LANES, 1, model.NORMAL)
+
+
+def test_restart_with_every_lane_open(cases):
+    frames = cases["restart"].ingress.frames
+    assert [(f.camera, f.number) for f in frames if f.outcome == model.TRUNCATED] == [(2, 0), (2, 2)]
+    (dropped,) = [f for f in frames if f.outcome == model.DROPPED]
+    assert (dropped.camera, dropped.number) == (2, 3)
+    assert len(open_frames(frames, dropped.start)) == model.LANES
+    assert frames[-1].outcome == model.NORMAL
+
+
+def test_cases_are_current(cases, tmp_path):
     committed = gen_cases.default_out()
     names = sorted(path.name for path in committed.glob("*.hex"))
     assert names, f"no cases in {committed}"
-    for case in gen_cases.all_cases():
-        gen_cases.write_case(case.run(), tmp_path)
+    for case in cases.values():
+        gen_cases.write_case(case, tmp_path)
+    if model.LANES != model.package_lanes():
+        pytest.skip(f"the committed cases are for LANES = {model.package_lanes()}")
     assert sorted(path.name for path in tmp_path.glob("*.hex")) == names
     for name in names:
         assert (tmp_path / name).read_text() == (committed / name).read_text(), name
@@ -282,7 +342,10 @@ def test_case_files_parse():
     committed = gen_cases.default_out()
     for length_file in sorted(committed.glob("*.len.hex")):
         stem = length_file.name[:-len(".len.hex")]
-        beats, words, writes, flags = [int(line, 16) for line in length_file.read_text().split()]
+        beats, words, writes, flags, later = [int(line, 16) for line in length_file.read_text().split()]
+        later_file = committed / f"{stem}.apbmid.hex"
+        later_lines = later_file.read_text().split() if later_file.exists() else []
+        assert len(later_lines) == later, stem
         in_lines = (committed / f"{stem}.in.hex").read_text().split()
         out_lines = (committed / f"{stem}.out.hex").read_text().split()
         apb_lines = (committed / f"{stem}.apb.hex").read_text().split()
