@@ -1,9 +1,29 @@
 """Reference model of Suhail-FSP: tracing, simplification, stream words and ingress."""
 
+import os
+import re
 from collections import deque
 from dataclasses import dataclass, field
+from pathlib import Path
 
-LANES = 4
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "fsp_pkg.sv"
+
+
+def package_lanes(path=PACKAGE):
+    """Lane count from the RTL package's LANES line."""
+    match = re.search(r"^\s*localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", path.read_text(), re.MULTILINE)
+    if match is None:
+        raise RuntimeError(f"no 'localparam int LANES = N;' line in {path}")
+    lanes = int(match.group(1))
+    if lanes not in (3, 4):
+        raise RuntimeError(f"{path} sets LANES = {lanes}, but the block has 3 or 4 lanes")
+    return lanes
+
+
+# FSP_LANES overrides the package's lane count, only to run the model's tests at the other count
+LANES = int(os.environ["FSP_LANES"]) if os.environ.get("FSP_LANES") else package_lanes()
+if LANES not in (3, 4):
+    raise RuntimeError(f"FSP_LANES = {LANES}, but the block has 3 or 4 lanes")
 CAMERAS = 12
 MAX_ENDS = 64
 MAX_CHAINS = 64

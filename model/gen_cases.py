@@ -449,7 +449,7 @@ def empty_after_dense_case():
 
 def lanes_plus_one_case():
     config = model.Config((1, 0, 0, 0, 0, 0, 0, 0), 0b1, 16, 1, 7)
-    extra = model.LANES
+    dropped_camera = model.LANES
     case = Case("lanes_plus_one", config,
                 f"{model.LANES + 1} cameras interleaved by rows: start-of-frame {model.LANES + 1} is dropped, "
                 "a later one waits for a lane")
@@ -458,7 +458,7 @@ def lanes_plus_one_case():
     def rows_of(camera, count=3, holes=1):
         return frame_beats(blob_rows(32, 8, generator, count, holes), config, camera, generator)
 
-    case.add(interleave([rows_of(camera) for camera in range(extra + 1)], generator, "row"))
+    case.add(interleave([rows_of(camera) for camera in range(dropped_camera + 1)], generator, "row"))
 
     # camera 0 ends while cameras 1 to LANES - 1 are open, so camera 6 waits for camera 0's lane
     case.add(guard_starts(flat(rows_of(0))))
@@ -468,7 +468,7 @@ def lanes_plus_one_case():
     case.add(guard_starts(interleave([late] + [rows[1:] for rows in others], generator, "row")))
 
     # the dropped camera again once every lane is free, with frame number 1
-    case.add(guard_starts(flat(rows_of(extra, 2, 1)), 200))
+    case.add(guard_starts(flat(rows_of(dropped_camera, 2, 1)), 200))
     return case
 
 

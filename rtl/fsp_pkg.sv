@@ -1,7 +1,7 @@
 package fsp_pkg;
 
   // lane count, 3 or 4
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int LANE_BITS = 2;
   localparam int CAMERAS = 12;
 
