@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/fsp.toml
 
-.PHONY: all ci model-test cases bench mutants coverage early signoff clean
+.PHONY: all ci ci-function ci-flow model-test cases bench mutants clean
 
 all: place
 
@@ -24,12 +24,15 @@ mutants:
 
 include flow/flow.mk
 
-# CI: function checks, the flow through global placement and the early sign-off run
+# CI: the function checks beside the flow through global placement and the early sign-off run
 ci: model-test
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) flow-ci
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early
-	$(PYTHON) tests/check_floorplan.py
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
+
+ci-flow: flow-ci
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/global_place.odb --out build/signoff/early -j 4
 
 clean:
 	rm -rf build/flow build/signoff

@@ -93,7 +93,7 @@
       "+test=reset_sweep",
       "+test=reset_random +cases=shapes,config_between_frames",
       "+test=cases +cases=trapezoid,lanes_plus_one,restart,invalid_cameras",
-      "+test=cases +cases=shapes,config_between_frames,empty_after_dense:hold"
+      "+test=cases +cases=shapes,config_between_frames,empty_after_dense:hold,complex_lanes,class_neighbours"
     ]
   },
   "spec": "doc/plan.rst",

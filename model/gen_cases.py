@@ -152,6 +152,158 @@ def dense_rows(width, height, generator, chains=56):
             return rows
 
 
+def nested_squares(levels):
+    """Square rings one pixel wide around a centre pixel, so the parents nest 2 * levels - 1 deep."""
+    size = 4 * levels - 3
+    return [[int(min(x, y, size - 1 - x, size - 1 - y) % 2 == 0) for x in range(size)] for y in range(size)]
+
+
+def comb(prongs, length, upward):
+    """Prongs on a bar. Prongs that point up open a chain each and join at the bar, and
+    prongs that point down leave gaps that open chains and join at the prongs' ends."""
+    prong_row = [int(x % 2 == 0) for x in range(2 * prongs - 1)]
+    bar = [1] * (2 * prongs - 1)
+    rows = [prong_row[:] for _ in range(length)]
+    return rows + [bar] if upward else [bar] + rows
+
+
+def holed_block(width, height, generator):
+    """A block with one-pixel holes, at least two pixels apart."""
+    rows = [[1] * width for _ in range(height)]
+    for y in range(1, height - 1, 2):
+        for x in range(1 + generator.randrange(2), width - 1, 2 + generator.randrange(2)):
+            rows[y][x] = 0
+    return rows
+
+
+def peninsula_block(width):
+    """A hole that a peninsula enters from below, so its contour needs a join."""
+    middle = width // 2
+    return [
+        [1] * width,
+        [int(x in (0, width - 1)) for x in range(width)],
+        [int(x in (0, middle, width - 1)) for x in range(width)],
+        [1] * width,
+    ]
+
+
+def place(rows, blocked, piece, generator, area, tries=200):
+    """Puts a piece at a random free place inside area (left, top, right, bottom) with a
+    clear pixel around it, and blocks its box. A piece that finds no place is left out."""
+    left, top, right, bottom = area
+    height = len(piece)
+    width = len(piece[0])
+    if right - left < width or bottom - top < height:
+        return
+    for _ in range(tries):
+        x0 = generator.randrange(left, right - width + 1)
+        y0 = generator.randrange(top, bottom - height + 1)
+        if any(blocked[y][x] for y in range(y0, y0 + height) for x in range(x0, x0 + width)):
+            continue
+        for y in range(height):
+            for x in range(width):
+                rows[y0 + y][x0 + x] = piece[y][x]
+        for y in range(max(0, y0 - 1), min(len(rows), y0 + height + 1)):
+            for x in range(max(0, x0 - 1), min(len(rows[0]), x0 + width + 1)):
+                blocked[y][x] = True
+        return
+
+
+def complex_rows(width, height, generator, enclosed, band=7):
+    """A frame that opens all 64 chains a lane holds: joins, holes and a deep parent tree on
+    top, then small islands in the last rows.
+
+    A ring one pixel wide holds nested squares, combs and a peninsula, and more pieces lie
+    outside it. The islands open the frame's last chains, so each of the high chain numbers
+    closes a contour of its own. Enclosed islands lie in a ring's hole and have a parent.
+    Otherwise they have none, and prongs reaching down to the last row make the last line
+    join different chains.
+    """
+    for _ in range(100):
+        rows = empty_rows(width, height)
+        blocked = [[False] * width for _ in range(height)]
+        top_rows = height - band
+
+        # container ring, whose inside stays free for pieces
+        ring_width = generator.randrange(width // 2, 3 * width // 4)
+        ring_height = generator.randrange(top_rows - 8, top_rows - 2)
+        ring_left = generator.randrange(0, width - ring_width + 1)
+        ring_top = generator.randrange(0, top_rows - ring_height)
+        box(rows, ring_left, ring_top, ring_width, ring_height)
+        for y in range(max(0, ring_top - 1), ring_top + ring_height + 1):
+            for x in range(max(0, ring_left - 1), min(width, ring_left + ring_width + 1)):
+                blocked[y][x] = not (ring_top + 1 < y < ring_top + ring_height - 2
+                                     and ring_left + 1 < x < ring_left + ring_width - 2)
+        inside = (ring_left + 2, ring_top + 2, ring_left + ring_width - 2, ring_top + ring_height - 2)
+        whole = (0, 0, width, top_rows - 1)
+
+        pieces = [
+            (nested_squares(3), inside),
+            (comb(generator.randrange(3, 6), generator.randrange(2, 4), True), whole),
+            (comb(generator.randrange(3, 6), generator.randrange(2, 4), False), inside),
+            (holed_block(generator.randrange(6, 10), 5, generator), whole),
+            (peninsula_block(generator.choice([7, 9])), inside),
+            (nested_squares(2), whole),
+            (comb(generator.randrange(2, 5), 2, generator.random() < 0.5), whole),
+            (nested_squares(generator.choice([2, 3])), whole),
+        ]
+        for piece, area in pieces:
+            place(rows, blocked, piece, generator, area)
+        result = model.trace_frame(rows, width, height)
+        if not 30 <= result.chains_opened <= model.MAX_CHAINS - 14:
+            continue
+
+        # the band: a ring around the islands, or prongs down to the last row beside them
+        if enclosed:
+            box(rows, 0, top_rows, width, band)
+            spots = [(x, y) for y in range(top_rows + 2, height - 2, 2) for x in range(2, width - 3, 3)]
+        else:
+            prongs = generator.randrange(4, 7)
+            comb_left = generator.randrange(0, width - 2 * prongs + 2)
+            comb_right = comb_left + 2 * prongs - 1
+            for y, row in enumerate(comb(prongs, 2, False)):
+                rows[height - 3 + y][comb_left:comb_right] = row
+            spots = [(x, y) for y in range(top_rows + 1, height, 2) for x in range(0, width - 1, 3)
+                     if y < height - 4 or not comb_left - 3 < x < comb_right + 1]
+
+        # islands, one pixel or two, until the frame has opened every chain
+        generator.shuffle(spots)
+        result = model.trace_frame(rows, width, height)
+        for x, y in spots:
+            if result.chains_opened >= model.MAX_CHAINS:
+                break
+            rows[y][x] = 1
+            if generator.random() < 0.4:
+                rows[y][x + 1] = 1
+            result = model.trace_frame(rows, width, height)
+        if result.chains_opened == model.MAX_CHAINS and not result.overflow:
+            return rows
+    raise RuntimeError("no complex frame fits a lane")
+
+
+def late_overflow_rows(width, height):
+    """Islands open all but two of a lane's chains, two bars open the last two, and a hole
+    in the left bar opens one chain too many while both bars' ends wait to its right."""
+    rows = empty_rows(width, height)
+    islands = model.MAX_CHAINS - 2
+    for index in range(islands):
+        rows[2 * (index // (width // 2 - 1))][2 * (index % (width // 2 - 1))] = 1
+    bars_top = 2 * (islands // (width // 2 - 1)) + 2
+    middle = width // 2
+    for y in range(bars_top, height):
+        paint(rows, y, 0, middle - 2)
+        paint(rows, y, middle, width - 4)
+    rows[bars_top + 2][middle // 3] = 0
+    return rows
+
+
+def box(rows, left, top, width, height):
+    """A rectangle's border, one pixel wide."""
+    for y in range(top, top + height):
+        for x in range(left, left + width):
+            rows[y][x] = int(y in (top, top + height - 1) or x in (left, left + width - 1))
+
+
 def noise_rows(width, height, generator, density):
     return [[int(generator.random() < density) for _ in range(width)] for _ in range(height)]
 
@@ -561,6 +713,73 @@ def invalid_cameras_case():
     return case
 
 
+def complex_lanes_case():
+    """Every lane gets a frame that opens every chain it holds, then one that overflows at a
+    65th chain, then another that opens every chain. Islands without parents in the first
+    round and with them in the last leave each lane's contour records different from one
+    frame to the next."""
+    config = model.Config((0x2B, 0x4D, 0x96, 0x71, 0xE8, 0x13, 0xC5, 0x3A), 0b10111101, 16, 3, 31)
+    case = Case("complex_lanes", config,
+                f"{model.LANES} cameras start together three times, interleaved by rows: 64 chains each with "
+                "joins, holes, islands and parents six deep, then an overflow at chain 65, then 64 chains again")
+    generator = random.Random(18)
+    for round_index in range(3):
+        frames = []
+        for lane in range(model.LANES):
+            if round_index == 1:
+                rows = late_overflow_rows(config.width, config.height)
+            else:
+                rows = complex_rows(config.width, config.height, generator, enclosed=round_index == 2)
+            frames.append(frame_beats(rows, config, 4 * round_index + lane, generator))
+        beats = interleave(frames, generator, "row")
+        if round_index:
+            beats[0] = with_guard(beats[0])
+        case.add(beats)
+    return case
+
+
+def neighbour_labels(bits, config, generator):
+    """Labels for one row: an enabled class for drivable pixels, and for the others a label
+    one bit away from an enabled ID or a disabled class's ID."""
+    enabled = [config.class_ids[k] for k in range(8) if (config.enables >> k) & 1]
+    near = sorted({label ^ (1 << bit) for label in enabled for bit in range(8)} - set(enabled))
+    disabled = [config.class_ids[k] for k in range(8) if not (config.enables >> k) & 1]
+    others = [label for label in near + disabled if not config.drivable(label)]
+    return [generator.choice(enabled) if bit else generator.choice(others) for bit in bits]
+
+
+def class_neighbours_case():
+    """Labels one bit away from each enabled class ID, in every bit, on every lane.
+
+    The second configuration enables classes 4, 6 and 7 with 0 and 5 again and moves no ID,
+    so each class is seen enabled and disabled. Class 7's ID differs from class 5's only in bit 6.
+    """
+    ids = (0x5A, 0xA5, 0x3C, 0xC3, 0x0F, 0x2B, 0x96, 0x6B)
+    first = model.Config(ids, 0b00101111, 16, 3, 7)
+    second = model.Config(ids, 0b11110001, 16, 3, 7)
+    case = Case("class_neighbours", first,
+                "eight class IDs, some disabled, with labels one bit away from an enabled ID, "
+                f"{model.LANES} cameras together under each of two configurations")
+    generator = random.Random(19)
+    for round_index, config in enumerate((first, second)):
+        if round_index:
+            case.write_before_next_beat(config)
+        frames = []
+        for lane in range(model.LANES):
+            frame = []
+            for y, bits in enumerate(blob_rows(config.width, config.height, generator, 5, 2)):
+                labels = neighbour_labels(bits, config, generator)
+                count = config.width // 16
+                frame.append([model.Beat(tuple(labels[16 * b:16 * b + 16]), 8 + lane, y == 0 and b == 0,
+                                         b == count - 1) for b in range(count)])
+            frames.append(frame)
+        beats = interleave(frames, generator, "row")
+        if round_index:
+            beats[0] = with_guard(beats[0])
+        case.add(beats)
+    return case
+
+
 def all_cases():
     return [
         sustained(32, 256, 1),
@@ -577,6 +796,8 @@ def all_cases():
         restart_case(),
         config_case(),
         invalid_cameras_case(),
+        complex_lanes_case(),
+        class_neighbours_case(),
     ]
 
 

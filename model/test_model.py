@@ -325,6 +325,28 @@ def test_restart_with_every_lane_open(cases):
     assert frames[-1].outcome == model.NORMAL
 
 
+def test_complex_lanes_fill_every_lane_twice(cases):
+    frames = cases["complex_lanes"].ingress.frames
+    assert [f.outcome for f in frames] == ([model.NORMAL] * model.LANES + [model.OVERFLOW] * model.LANES
+                                           + [model.NORMAL] * model.LANES)
+    for first in range(0, len(frames), model.LANES):
+        together = frames[first:first + model.LANES]
+        assert max(f.start for f in together) < min(f.complete_at for f in together)
+    for frame in frames:
+        assert frame.trace.chains_opened == model.MAX_CHAINS + (frame.outcome == model.OVERFLOW)
+
+
+def test_class_neighbours_use_every_bit(cases):
+    case = cases["class_neighbours"]
+    seen = {label for beat in case.beats for label in beat.labels}
+    for config in (case.config, case.current):
+        enabled = {config.class_ids[k] for k in range(8) if (config.enables >> k) & 1}
+        assert 0 < len(enabled) < 8
+        assert {label ^ (1 << bit) for label in enabled for bit in range(8)} - enabled <= seen
+    frames = case.ingress.frames
+    assert {f.config for f in frames} == {case.config, case.current}
+
+
 def test_cases_are_current(cases, tmp_path):
     committed = gen_cases.default_out()
     names = sorted(path.name for path in committed.glob("*.hex"))

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/fsp_synth.v"
-odb = "build/flow/final/fsp_final.odb"
-gds = "build/flow/final/fsp_final.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # Modes
 
