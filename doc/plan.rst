@@ -182,3 +182,22 @@ BIST
 ----
 
 BIST is started from the TAP. The core then holds mask_ready low, lets the egress finish the frame that it is sending, and ends every open frame with a truncated trailer. When every lane is free, the March C- controller takes all macros at once. When it ends, by done or because a TAP reset cleared the start bit, the lanes and the camera map are cleared as a core reset clears them, and only then can mask_ready rise. The test note gives the sequence and the data register.
+
+Floorplan and clocking
+----------------------
+
+The lanes stand as columns from west to east in lane order, because data enters at the west edge and leaves at the east edge. Each point macro (20.3 by 166.6 um) stands in R0 at the east side of its lane's column, flush with the north edge of the core, with its pins on its west edge facing its own lane's logic. The chain-end table (8.4 by 33.6 um) and the split stack (14.6 by 6.0 um) stand at the west side of the column, mirrored so that their pins face east into the same logic. A 16 um strip along the west edge is kept for the ingress and a 12 um strip along the east edge for the egress, and the APB registers, crossings, BIST controller and TAP use the band along the south edge, under the macros. Macros block M1 to M4 only, so the dispatch and egress buses cross them on M5 to M7.
+
+=================== ===================================================
+Layer               Use
+=================== ===================================================
+M1, M2              rails
+M3 to M7            signals and clocks, with M5, M6 and M7 power straps
+M8, M9              power mesh only
+=================== ===================================================
+
+The outline follows from the first synthesis with three lanes: 19,370 um2 of standard cells and 11,270 um2 of macros at 53% starting utilization give a core of about 57,800 um2. With an aspect of 1.2, under the limit of 1.4, the die is 258.4 by 215.7 um.
+
+The mask port has the tightest budget. An input arrives 815 ps after the mean clock edge, so with 30 ps of uncertainty 1250 - 815 - 30 = 405 ps remain for the input buffer, the wire and the first flop's setup, less the port flop's offset from the mean arrival. The 136 port flops are therefore fixed within 10 um of their pins before placement, with only an input buffer ahead of them, and the class match happens in the next stage. mask_ready leaves a flop with the same 405 ps. The polygon outputs have 1250 - 560 - 30 = 660 ps from their flops, and poly_tready 720 ps to the skid buffer's select.
+
+The macros' clock pins are to hang on the tree about 40 ps ahead of their pin flops, which gives the macros' 50 ps of input hold (55 ps with the 10% derate) its margin without a buffer on every input. The same 40 ps add to the read path, whose budget is the macro's 218 ps access times 1.1, or 240 ps, then wire and setup into the read-data register at the pins. Skew among the core domain's flops must stay under 80 ps, and the port flops within 30 ps of the mean arrival.

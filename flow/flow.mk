@@ -67,3 +67,8 @@ place: global_place
 # CI: the flow through global placement, held to its checks and to the floorplan targets
 flow-ci: global_place
 	python3 tests/check_floorplan.py $(FLOW_DIR)/global_place.odb
+
+# Layout picture of the placed design
+picture: place
+	env PICTURE_ODB=$(FLOW_DIR)/place.odb PICTURE_LIST=$(FLOW_DIR)/place.txt $(OPENROAD_RUN) flow/picture.tcl
+	env PICTURE_LIST=$(FLOW_DIR)/place.txt PICTURE_PNG=runs/place.png klayout -zz -r flow/picture.py

@@ -87,12 +87,12 @@ module fsp_linker_records
 
   // alias table
   // The pass looks up its chain in the even phase and the left neighbour in
-  // the odd phase. Both come from one register, which keeps the index mux
-  // on the path of the ends read back from the table at two inputs.
-  logic [CHAIN_BITS-1:0] alias_index;
+  // the odd phase, both from one register. It has a read port of its own, so
+  // nothing of the pass lies on the path of the ends read back from the table.
+  logic [CHAIN_BITS-1:0] pass_alias;
 
-  assign alias_index = pass_running ? pass_lookup : lookup_chain;
-  assign alias_chain = chain_alias[alias_index];
+  assign alias_chain = chain_alias[lookup_chain];
+  assign pass_alias = chain_alias[pass_lookup];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CHAINS; i++) begin
@@ -212,7 +212,7 @@ module fsp_linker_records
       first_valid <= 1'b0;
       third_valid <= 1'b0;
     end else if (pass_running && !pass_odd) begin
-      first_valid <= pass_more && alias_chain == pass_chain;
+      first_valid <= pass_more && pass_alias == pass_chain;
       third_valid <= second_valid;
     end
   end
@@ -241,7 +241,7 @@ module fsp_linker_records
     if (pass_odd) begin
       second_alone <= first_alone;
       second_contour <= chain_contour_read;
-      second_around <= alias_chain;
+      second_around <= pass_alias;
     end
   end
 
