@@ -1,7 +1,7 @@
 First placement, three lanes
 ============================
 
-The first full run of the flow with three lanes (commit 37a90eb) went from synthesis to detailed placement with every stage check passing: no unconstrained endpoint, every constraint matching an object, legal macros and every supply pin connected. The floorplan check passed all 17 of its items: an outline of 258.4 by 215.7 um (aspect 1.198), 53.0% starting utilization, nine macros in three lane columns, and 136 mask-port flops fixed within 10 um of the west edge. The early sign-off run on the globally placed database passed its sdc, constrained, exceptions and tap checks in all four modes.
+The first full run of the flow with three lanes (commit 37a90eb) went from synthesis to detailed placement with every stage check passing: no unconstrained endpoint, every constraint matching an object, legal macros and every supply pin connected. The floorplan check passed all 17 of its items: an outline of 258.4 by 215.7 um (aspect 1.198), 53.0% starting utilization, nine macros in three lane columns, and 136 mask-port flops fixed within 10 um of the west edge. The check was also seen to fail on a deliberately broken copy of the database (a rotated split-stack macro, a port flop moved away from the west edge and poly_tlast on the wrong edge), with four failures and exit status 1, and to exit with status 2 on a missing database. The early sign-off run on the globally placed database passed its sdc, constrained, exceptions and tap checks in all four modes.
 
 Timing at SS, after detailed placement with placement parasitics, ideal clocks, 5% derates, the macros' 10% and 30 ps of uncertainty, before any timing repair:
 
