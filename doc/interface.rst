@@ -130,7 +130,7 @@ Every access takes one wait state. A write to a read-only or unmapped address, o
 ======= ================ ==== =========== =============================================================
 Offset  Name             Type Reset       Fields
 ======= ================ ==== =========== =============================================================
-0x000   ID               RO   0x46535041  bits 31:8 0x465350, bits 7:4 lane count, bits 3:0 version 1
+0x000   ID               RO   0x46535031  bits 31:8 0x465350, bits 7:4 lane count, bits 3:0 version 1
 0x004   STATUS           RO   0           bit 0 configured, bits 11:8 lane busy
 0x010   CLASS_ID_LO      RW   0           class IDs 0 to 3, one a byte, ID 0 in bits 7:0
 0x014   CLASS_ID_HI      RW   0           class IDs 4 to 7
@@ -143,7 +143,7 @@ Offset  Name             Type Reset       Fields
 0x03C   DROPPED_BEATS    RO   0           beats not traced
 ======= ================ ==== =========== =============================================================
 
-The ID reset value shown is for four lanes. The counters are 32 bits wide, wrap, and are cleared by the core reset. STATUS and the counters are copies that the core sends to the APB side continuously, so a read returns a value at most a few microseconds old. STATUS bit 0 is high when the core holds the current configuration. It falls at a configuration write and rises again once the core has taken the word that holds that write, so software can wait on it before starting a frame that needs the new values.
+The ID reset value shown is for three lanes. The counters are 32 bits wide, wrap, and are cleared by the core reset. STATUS and the counters are copies that the core sends to the APB side continuously, so a read returns a value at most a few microseconds old. STATUS bit 0 is high when the core holds the current configuration. It falls at a configuration write and rises again once the core has taken the word that holds that write, so software can wait on it before starting a frame that needs the new values.
 
 Configuration reaches the core as one word. The APB side sends it after every write to a configuration register, after its own reset, and whenever the core reports that it holds no configuration (after a core reset). Each lane takes a copy of the configuration at the start of its frame, so a write never changes a frame already started. Writes that arrive while a transfer is in flight are sent in the next transfer, and the last value written wins.
 

@@ -1,7 +1,7 @@
 Suhail-FSP plan
 ===============
 
-Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision SoC. It takes per-pixel segmentation labels from up to twelve cameras, marks each pixel drivable or not, traces the boundaries of the drivable regions row by row, and sends each region's outline and holes as simplified polygons. It is one flat block, ``fsp``, in ASAP7 at 800 MHz at the slow corner (SS, 0.63 V, 100 C), with four tracer lanes and twelve SRAM macros.
+Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision SoC. It takes per-pixel segmentation labels from up to twelve cameras, marks each pixel drivable or not, traces the boundaries of the drivable regions row by row, and sends each region's outline and holes as simplified polygons. It is one flat block, ``fsp``, in ASAP7 at 800 MHz at the slow corner (SS, 0.63 V, 100 C), with three tracer lanes and nine SRAM macros (the lane count is the package parameter LANES, 3 or 4).
 
 This page is the specification. The model in ``model/`` follows it, and the RTL and the model must agree on every output word. Ports, registers and word formats are in the interface page.
 

@@ -1,7 +1,7 @@
 Test note
 =========
 
-The block is tested by full scan, by a March C- memory BIST on all twelve macros, and through an IEEE 1149.1 TAP that starts the BIST and reads its result. Scan covers the logic, and the BIST covers the macros and their wrappers up to the read-data registers.
+The block is tested by full scan, by a March C- memory BIST on all 3 x LANES macros (nine with three lanes), and through an IEEE 1149.1 TAP that starts the BIST and reads its result. Scan covers the logic, and the BIST covers the macros and their wrappers up to the read-data registers.
 
 Scan
 ----
@@ -41,7 +41,7 @@ The instruction register has 4 bits and captures 0001. A TAP reset selects IDCOD
 Instruction Code   Data register
 =========== ====== ===============================================
 IDCODE      0001   32 bits, 0x1F5A0001
-BIST        1000   2 + 3 x lanes bits, 14 with four lanes
+BIST        1000   2 + 3 x lanes bits, 11 with three lanes
 BYPASS      1111   one bit, also selected by every other code
 =========== ====== ===============================================
 
@@ -73,4 +73,4 @@ Step TMS                         TDI                              Effect
 6    1 0 0, 0 (13 times) 1, 1 0  any, 0 (14 times), any           clears start, done falls
 ==== =========================== ================================ ==============================================
 
-Step 5 is repeated until done reads 1. Its TDI keeps the start bit set, since every Update-DR writes it. All macros pass when the twelve fail bits read 0. Step 6 ends the run, and so does a TAP reset by TMS or by ``trst_n``. Any of them before done reads 1 aborts the run.
+Step 5 is repeated until done reads 1. Its TDI keeps the start bit set, since every Update-DR writes it. All macros pass when every fail bit reads 0. Step 6 ends the run, and so does a TAP reset by TMS or by ``trst_n``. Any of them before done reads 1 aborts the run.
