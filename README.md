@@ -16,7 +16,7 @@ Closed:
 - The flow through detailed placement, with every stage check passing, the floorplan check passing, and the early sign-off run (sdc, constrained, exceptions, taps) passing on the placed database.
 
 Open (each is in signoff/pending):
-- Size. Three lanes synthesize to about 130,000 cells against the planned 50,000, so the block has nine macros, not twelve. The linker's records hold about 2,400 flip-flops a lane.
+- Size. Three lanes synthesize to 131,910 cells and place as 132,408 against the planned 50,000 and the limits file's ceiling of 100,000, and the block has nine macros, not twelve. Sign-off's size check, whose bar is 1.5 times the ceiling, passes. The linker's records hold about 2,400 flip-flops a lane.
 - Timing. Setup is met at SS after detailed placement by 2.7 ps in the functional and capture modes, with placement parasitics and ideal clocks. No clock tree, timing repair or routed parasitics yet.
 - Scan chains are not stitched, and there is no clock tree, routing, GDS or full sign-off run yet.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
