@@ -65,7 +65,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Commands
 
-The test command is `make ci`. It runs the model's tests, then sign-off's lock, design, bench and mutant checks beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the floorplan check and the early sign-off run on the placed database.
+The test command is `make ci`, which took about 35 minutes in a clean clone on this machine (15 cores). It runs the model's tests, then sign-off's lock, design, bench and mutant checks beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the floorplan check and the early sign-off run on the placed database.
 
 | Command | What it does |
 |---|---|
