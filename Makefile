@@ -6,7 +6,7 @@ CONFIG := signoff/fsp.toml
 
 .PHONY: all ci ci-function ci-flow model-test cases bench mutants clean
 
-all: place
+all: gds
 
 # reference model and cases
 model-test:
@@ -23,16 +23,36 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
 
 include flow/flow.mk
+include flow/macro_lib.mk
+include flow/power_sources.mk
+include flow/handoff.mk
+include tests/checks.mk
+
+
+# Full sign-off: the flow to GDS, the hand-off views, sign-off in every mode and corner, and our
+# own checks of the targets that sign-off does not judge. Run with -k to see every miss.
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-run own-checks
+
+signoff: signoff-run own-checks
+
+signoff-run: gds macro-libs power-sources-check
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+own-checks: gds
+	$(MAKE) -k layout-checks
 
 # CI: the function checks beside the flow through global placement and the early sign-off run
 ci: model-test
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function:
+ci-function: macro-libs
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
 
-ci-flow: flow-ci
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/global_place.odb --out build/signoff/early -j 4
+ci-flow: flow-ci macro-libs
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/stitch.odb --out build/signoff/early -j 4
 
 clean:
 	rm -rf build/flow build/signoff

@@ -22,7 +22,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) FLOW_RTL_FILES="$(FLOW_RTL_FILES)" \
             DONT_USE_CELLS="$(ORFS_DONT_USE)"
 
-.PHONY: synth floorplan pdn scan global_place place flow-ci
+.PHONY: synth floorplan pdn scan global_place stitch place place-timing layout-picture cts repair global_route route eco final gds flow-ci
 
 synth:
 	$(STAGE) synth --inputs $(FLOW_RTL_FILES) flow/config.mk $(FLOW_SDC) \
@@ -53,20 +53,83 @@ scan: pdn
 global_place: scan
 	$(call openroad_stage,global_place,$(FLOW_DIR)/scan.odb)
 
-# Placement ends with a timing report of every mode at the slow corner.
+stitch: global_place
+	$(call openroad_stage,stitch,$(FLOW_DIR)/global_place.odb)
+
 FLOW_MODES := func shift capture bist
 
-place: global_place
-	$(call openroad_stage,place,$(FLOW_DIR)/global_place.odb)
+# Placement repairs on the flow's own SDC, which leaves the test pins free, so that scan enable
+# and test mode are buffered here and not after the clock tree.
+place: stitch
+	$(STAGE) place --inputs $(FLOW_DIR)/stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/flow.sdc \
+	  --outputs $(FLOW_DIR)/place.odb --keys "$(OPENROAD_VERSION)" -- \
+	  env FLOW_INPUT=$(FLOW_DIR)/stitch.odb FLOW_OUTPUT=$(FLOW_DIR)/place.odb $(OPENROAD_RUN) flow/place.tcl
+
+# Timing of every mode at the slow corner on the placed database, with ideal clocks
+place-timing: place
 	$(STAGE) timing --inputs $(FLOW_DIR)/place.odb flow/report_timing.tcl $(FLOW_COMMON) \
 	  --outputs $(foreach mode,$(FLOW_MODES),$(FLOW_DIR)/timing_$(mode).rpt) --keys "$(OPENROAD_VERSION)" -- \
 	  sh -c 'for mode in $(FLOW_MODES); do \
 	    env FLOW_INPUT=$(FLOW_DIR)/place.odb FLOW_MODE=$$mode $(OPENROAD_RUN) flow/report_timing.tcl \
 	      > $(FLOW_DIR)/timing_$$mode.rpt || exit 1; done'
 
-# CI: the flow through global placement, held to its checks and to the floorplan targets
-flow-ci: global_place
+# Clock tree to GDS
+# These stages read both corners and the flow's own SDC, which leaves the test pins free.
+LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl constraints/flow.sdc
+
+define late_stage
+$(STAGE) $(1) --inputs $(2) flow/$(1).tcl $(LATE_COMMON) --outputs $(FLOW_DIR)/$(1).odb $(3) \
+  --keys "$(OPENROAD_VERSION)" -- \
+  env FLOW_INPUT=$(2) FLOW_OUTPUT=$(FLOW_DIR)/$(1).odb $(OPENROAD_RUN) flow/$(1).tcl
+endef
+
+cts: place
+	$(call late_stage,cts,$(FLOW_DIR)/place.odb)
+
+repair: cts
+	$(call late_stage,repair,$(FLOW_DIR)/cts.odb)
+
+global_route: repair
+	$(call late_stage,global_route,$(FLOW_DIR)/repair.odb)
+
+route: global_route
+	$(call late_stage,route,$(FLOW_DIR)/global_route.odb)
+
+eco: route
+	$(call late_stage,eco,$(FLOW_DIR)/route.odb)
+
+final: eco
+	$(call late_stage,final,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v)
+
+# GDS
+# The layer file finds its LEFs relative to the DEF's folder, so both stay in the flow folder.
+# The SRAM views have no layout and stream as empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(foreach macro,fakeram7_2048x39 fakeregfile_128x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+FLOW_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+gds: final
+	$(STAGE) gds --inputs $(FLOW_DIR)/final.def flow/flow.mk --outputs $(FLOW_DIR)/final.gds -- \
+	  sh -c '$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	           --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR) && \
+	         env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=fsp -rd in_def=$(FLOW_DIR)/final.def \
+	           -rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/final.gds \
+	           -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+
+# CI: the flow through global placement and scan stitching, held to its checks and to the
+# floorplan and scan targets
+flow-ci: stitch
+	python3 flow/power_sources.py $(FLOW_DIR)/pdn.odb signoff/fsp.power.toml --check
 	python3 tests/check_floorplan.py $(FLOW_DIR)/global_place.odb
+	python3 tests/check_chains.py $(FLOW_DIR)/stitch.odb --definition $(FLOW_DIR)/scan_chains.json
+
+# Routed layout picture from the GDS
+layout-picture: gds
+	klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=runs/layout.png \
+	  -r flow/layout_picture.py
 
 # Layout picture of the placed design
 picture: place

@@ -9,15 +9,18 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Core grid
-# The mesh pitch of 25 um puts a VDD and a VSS strap under every bump of the 50 um grid.
+# The M8 and M9 mesh carries the bump current across the block, so each net takes a quarter of
+# both layers: 1.6 um straps in VDD and VSS pairs every 6.25 um, which puts several straps of each
+# net under every pad of the 50 um bump grid. One pair every 25 um dropped twice the limit in a
+# trial drop analysis.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -3,7 +3,7 @@
 
 source flow/setup.tcl
 read_stage_input
-read_mode_sdc func
+read_mode_sdc flow
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 

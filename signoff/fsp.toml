@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block fsp
-include = "signoff/fsp.limits.toml"
+include = ["signoff/fsp.limits.toml", "signoff/fsp.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -27,17 +27,22 @@ name = "bist"
 sdc = ["constraints/bist.sdc"]
 
 # Macros
+# The Liberty copies are the kit's views with their power groups removed by flow/macro_lib.py, so
+# that the specification's SRAM power estimates alone stand for the macros.
 
 [[macro]]
 name = "fakeram7_2048x39"
+lib = "build/views/lib/fakeram7_2048x39.lib"
 model = ["tb/fsp_fault_pkg.sv", "tb/models/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "build/views/lib/fakeregfile_128x64.lib"
 model = ["tb/fsp_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
+lib = "build/views/lib/fakeram7_64x28.lib"
 model = ["tb/fsp_fault_pkg.sv", "tb/models/fakeram7_64x28.sv"]
 
 # Scan, added after synthesis

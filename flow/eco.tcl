@@ -1,0 +1,71 @@
+# fsp ECO on the routed database
+# Extracted parasitics at both corners show what routing left. Any setup or hold miss is
+# repaired, the moved and new cells are legalized, and only the touched nets are routed again.
+
+source flow/corners.tcl
+read_stage_input_corners
+set ::clock_tree_built 1
+read_mode_sdc flow
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_corner_slack "eco: routed"
+
+set misses 0
+foreach corner {slow fast} {
+  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+    incr misses
+  }
+}
+if {!$misses} {
+  puts "eco: nothing to repair"
+  write_stage_output
+  return
+}
+
+# Unchanged cells stay where they are, so that only new and resized cells move.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+global_route -end_incremental
+puts "eco: $touched net wires removed for rerouting"
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -or_seed 1 -verbose 1
+global_connect
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_corner_slack "eco: repaired"
+check_supplies
+write_stage_output

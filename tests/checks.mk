@@ -1,0 +1,40 @@
+# Own layout checks of the targets that sign-off does not judge
+# Each prints its figures and one PASS or FAIL line into build/checks/NAME.txt, and fails the
+# target on a miss (exit 1) or when it cannot run (exit 2). Run with make -k to see them all.
+
+CHECK_ODB ?= build/flow/final.odb
+CHECK_START_ODB ?= build/flow/scan.odb
+CHECK_CHAINS ?= build/flow/scan_chains.json
+CHECK_DIR := build/checks
+CHECK_SPEF = $(CHECK_DIR)/$(notdir $(CHECK_ODB:.odb=.spef))
+
+define check_run
+mkdir -p $(CHECK_DIR); $(2) > $(CHECK_DIR)/$(1).txt; status=$$?; cat $(CHECK_DIR)/$(1).txt; exit $$status
+endef
+
+.PHONY: layout-checks check-slvt check-clocks check-utilization check-chains check-scan-wiring check-macro-hold
+
+layout-checks: check-slvt check-clocks check-utilization check-chains check-scan-wiring check-macro-hold
+
+check-slvt:
+	$(call check_run,slvt,python3 tests/check_slvt.py $(CHECK_ODB))
+
+check-utilization:
+	$(call check_run,utilization,python3 tests/check_utilization.py $(CHECK_START_ODB) $(CHECK_ODB))
+
+check-chains:
+	$(call check_run,chains,python3 tests/check_chains.py $(CHECK_ODB) --definition $(CHECK_CHAINS))
+
+check-scan-wiring:
+	$(call check_run,scan_wiring,python3 tests/check_scan_wiring.py $(CHECK_ODB))
+
+# Parasitics, extracted once for both timing checks (an empty file before routing)
+$(CHECK_SPEF): $(CHECK_ODB) tests/timing_session.tcl
+	mkdir -p $(CHECK_DIR)
+	python3 tests/layout_database.py $(CHECK_ODB) $@
+
+check-clocks: $(CHECK_SPEF)
+	$(call check_run,clocks,python3 tests/check_clocks.py $(CHECK_ODB) --spef $(CHECK_SPEF) --logs $(CHECK_DIR)/clocks)
+
+check-macro-hold: $(CHECK_SPEF)
+	$(call check_run,macro_hold,python3 tests/check_macro_hold.py $(CHECK_ODB) --spef $(CHECK_SPEF) --logs $(CHECK_DIR)/macro_hold)
