@@ -29,6 +29,7 @@ include flow/handoff.mk
 include tests/checks.mk
 
 
+
 # Full sign-off: the flow to GDS, the hand-off views, sign-off in every mode and corner, and our
 # own checks of the targets that sign-off does not judge. Run with -k to see every miss.
 SIGNOFF_OUT := build/signoff/full
@@ -49,7 +50,7 @@ ci: model-test
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function: macro-libs
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 6
 
 ci-flow: flow-ci macro-libs
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/stitch.odb --out build/signoff/early -j 4

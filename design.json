@@ -93,7 +93,8 @@
       "+test=reset_sweep",
       "+test=reset_random +cases=shapes,config_between_frames",
       "+test=cases +cases=trapezoid,lanes_plus_one,restart,invalid_cameras",
-      "+test=cases +cases=shapes,config_between_frames,empty_after_dense:hold,complex_lanes,class_neighbours"
+      "+test=cases +cases=shapes,config_between_frames,empty_after_dense:hold,complex_lanes,class_neighbours",
+      "+test=cases +cases=deep_splits,last_line_overflow,shapes:slow"
     ]
   },
   "spec": "doc/plan.rst",

@@ -74,3 +74,17 @@ Step TMS                         TDI                              Effect
 ==== =========================== ================================ ==============================================
 
 Step 5 is repeated until done reads 1. Its TDI keeps the start bit set, since every Update-DR writes it. All macros pass when every fail bit reads 0. Step 6 ends the run, and so does a TAP reset by TMS or by ``trst_n``. Any of them before done reads 1 aborts the run.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all twelve runs of the top-level testbench together, with every lane instance counted as one module. Both must reach 90%. Cases from the reference model cover the functional paths, and two of them were written for coverage. One is a notched spiral whose ring needs 65 split-stack entries, so the simplifier keeps every vertex of one segment. The other has zigzag stripes that use up the point-store words while their vertices still fit and then overflow at the first close of the last line. A slow ``poly_tready`` (one cycle in eight) on a third case leaves a lane's output FIFO full when its trailer is due. The BIST runs also inject faults into each kind of macro, the TAP scans pass through both pause states, and a run resets the core and APB domains in test mode.
+
+Nine branches that no input can reach are left out of the count, each with its reason in the sign-off configuration. Three are the defaults of state registers with unused codes. The other six follow from the contour format and the frame order. A ring's second and last vertices are never its farthest from v0, every ring has at least four vertices, a segment's ends never meet, and the lane egress reads the point store only after the linker and the simplifier have finished with it. Without these exclusions the runs cover 99.1% of the lines and 98.9% of the branches. With them, sign-off's check gives these figures.
+
+========= ====== ======= ========
+Measure   Points Covered Coverage
+========= ====== ======= ========
+Lines     1,824  1,824   100%
+Branches  782    782     100%
+========= ====== ======= ========

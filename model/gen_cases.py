@@ -297,6 +297,71 @@ def late_overflow_rows(width, height):
     return rows
 
 
+def notched_spiral_rows(size, margin=3):
+    """A one-pixel corridor winding inward at a pitch of three pixels, with a notch on every
+    long horizontal run that points to the centre, and one on top of the outermost run.
+
+    Each notch gives the ring one more vertex between two corners, so every corner that the
+    simplifier splits at leaves a segment on the stack, and the ring needs 65 entries.
+    """
+    rows = empty_rows(size + 2 * margin, size + 2 * margin)
+    runs = []
+    left, top, right, bottom = 0, 0, size - 1, size - 1
+    while True:
+        runs.append(((left, top), (right, top)))
+        runs.append(((right, top), (right, bottom)))
+        if bottom - top < 3 or right - left < 3:
+            break
+        runs.append(((right, bottom), (left, bottom)))
+        left, top, right, bottom = left + 3, top + 3, right - 3, bottom - 3
+        runs.append(((left - 3, bottom + 3), (left - 3, top)))
+        if right <= left or bottom <= top:
+            break
+        runs.append(((left - 3, top), (left, top)))
+    for (x0, y0), (x1, y1) in runs:
+        for y in range(min(y0, y1), max(y0, y1) + 1):
+            paint(rows, y + margin, min(x0, x1) + margin, max(x0, x1) + margin + 1)
+    for (x0, y0), (x1, y1) in runs:
+        if y0 == y1 and abs(x1 - x0) >= 4:
+            x = int(x0 + (x1 - x0) * 0.7)
+            rows[y0 + margin + (1 if y0 < size / 2 else -1)][x + margin] = 1
+    rows[margin - 1][margin + size // 2] = 1
+    return rows
+
+
+def zigzag_rows(width, height, stripes, straight):
+    """Stripes whose sides step out and back at every row, so each side adds a vertex a row.
+    The first stripe's right side runs straight for its first rows, one vertex fewer for
+    each row after the first."""
+    pitch = width // stripes
+    rows = empty_rows(width, height)
+    for y in range(height):
+        swing = y % 2
+        for k in range(stripes):
+            left = k * pitch + pitch // 4 - swing
+            right = k * pitch + 3 * pitch // 4 + (0 if k == 0 and y < straight else swing)
+            paint(rows, y, left, right)
+    return rows
+
+
+def last_line_overflow_rows(width, stripes):
+    """Zigzag stripes with 2049 - stripes to 2047 vertices before the line that closes them.
+
+    The linker reserves a word for each open chain, so it runs out of point-store words a few
+    rows before the end while the vertex count still fits. The first close on the last line
+    then overflows the vertex count, with the other closes still waiting.
+    """
+    first = model.MAX_WORDS // (2 * stripes) - 2
+    for height in range(first, first + 8):
+        for straight in range(0, 2 * stripes + 2):
+            rows = zigzag_rows(width, height, stripes, straight)
+            result = model.trace_frame(rows, width, height)
+            before_last = result.words - 2 * stripes
+            if model.MAX_WORDS + 1 - stripes <= before_last < model.MAX_WORDS:
+                return rows
+    raise RuntimeError("no stripe height overflows on the last line")
+
+
 def box(rows, left, top, width, height):
     """A rectangle's border, one pixel wide."""
     for y in range(top, top + height):
@@ -780,6 +845,36 @@ def class_neighbours_case():
     return case
 
 
+def deep_splits_case():
+    """The notched spiral on every lane, each simplified with a full split stack."""
+    config = model.Config((0x47, 0x19, 0, 0, 0, 0, 0, 0), 0b11, 16, 6, 101)
+    case = Case("deep_splits", config,
+                f"a notched spiral on {model.LANES} cameras whose rings need 65 split-stack entries, "
+                "so one segment keeps every vertex")
+    generator = random.Random(20)
+    spiral = notched_spiral_rows(96)
+    rows = [row + [0] * (config.width - len(row)) for row in spiral]
+    for contour in model.trace_frame(rows, config.width, config.height).contours:
+        if model.simplify(contour.ring, config.tolerance) == model.simplify(contour.ring, config.tolerance, 1000):
+            raise RuntimeError("the spiral leaves the split stack room")
+    frames = [frame_beats(rows, config, 2 + lane, generator) for lane in range(model.LANES)]
+    case.add(interleave(frames, generator, "row"))
+    return case
+
+
+def last_line_overflow_case():
+    """Every lane runs out of point-store words before the last line, which then overflows."""
+    rows = last_line_overflow_rows(128, 4)
+    config = model.Config((0x33, 0, 0, 0, 0, 0, 0, 0), 0b1, 16, 7, len(rows) - 1)
+    case = Case("last_line_overflow", config,
+                f"four zigzag stripes on {model.LANES} cameras that use up the point-store words while "
+                "the vertices still fit, and overflow at the first close of the last line")
+    generator = random.Random(21)
+    frames = [frame_beats(rows, config, 5 + lane, generator) for lane in range(model.LANES)]
+    case.add(interleave(frames, generator, "row"))
+    return case
+
+
 def all_cases():
     return [
         sustained(32, 256, 1),
@@ -798,6 +893,8 @@ def all_cases():
         invalid_cameras_case(),
         complex_lanes_case(),
         class_neighbours_case(),
+        deep_splits_case(),
+        last_line_overflow_case(),
     ]
 
 

@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block fsp
-include = ["signoff/fsp.limits.toml", "signoff/fsp.power.toml"]
+include = ["signoff/fsp.limits.toml", "signoff/fsp.power.toml", "signoff/fsp.coverage.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,19 +1,28 @@
 // Fault selection for the memory models
 package fsp_fault_pkg;
 
-  // A memory model whose hierarchical name contains this string reads data
-  // bit 0 as 0. Empty selects no model.
+  // A memory model whose hierarchical name contains one of these strings,
+  // separated by commas, reads data bit 0 as 0. Empty selects no model.
   string fault_macro = "";
 
-  function automatic bit fault_selects(string path);
-    int part;
-    part = fault_macro.len();
-    if (part == 0) begin
-      return 1'b0;
-    end
-    for (int i = 0; i + part <= path.len(); i++) begin
-      if (path.substr(i, i + part - 1) == fault_macro) begin
+  function automatic bit path_contains(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
         return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit fault_selects(string path);
+    int start;
+    start = 0;
+    for (int i = 0; i <= fault_macro.len(); i++) begin
+      if (i == fault_macro.len() || fault_macro.getc(i) == ",") begin
+        if (i > start && path_contains(path, fault_macro.substr(start, i - 1))) begin
+          return 1'b1;
+        end
+        start = i + 1;
       end
     end
     return 1'b0;

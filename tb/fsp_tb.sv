@@ -582,6 +582,7 @@ module fsp_tb;
   typedef enum int {
     READY_HIGH,
     READY_RANDOM,
+    READY_SLOW,
     READY_LOW
   } ready_mode_t;
 
@@ -589,7 +590,8 @@ module fsp_tb;
   int          ready_low_left;
 
   // Random mode takes about three words in four and now and then holds
-  // poly_tready low for a few hundred cycles.
+  // poly_tready low for a few hundred cycles. Slow mode takes one in eight, so
+  // the lane FIFOs stay full.
   always @(negedge core_clk) begin
     case (ready_mode)
       READY_RANDOM: begin
@@ -603,8 +605,9 @@ module fsp_tb;
           poly_tready = $urandom_range(3) != 0;
         end
       end
-      READY_LOW: poly_tready = 0;
-      default:   poly_tready = 1;
+      READY_SLOW: poly_tready = $urandom_range(7) == 0;
+      READY_LOW:  poly_tready = 0;
+      default:    poly_tready = 1;
     endcase
   end
 
@@ -908,7 +911,7 @@ module fsp_tb;
   endtask
 
 
-  // A case spec is a name with options after colons: random or hold for
+  // A case spec is a name with options after colons: random, slow or hold for
   // poly_tready, shiftN to move its cameras by N.
   int hold_cycles;
 
@@ -917,6 +920,8 @@ module fsp_tb;
       hold_cycles = 20000;
     end else if (option == "random") begin
       ready_mode = READY_RANDOM;
+    end else if (option == "slow") begin
+      ready_mode = READY_SLOW;
     end else if (option.len() > 5 && option.substr(0, 4) == "shift") begin
       case_shift = option.substr(5, option.len() - 1).atoi();
     end else begin
@@ -1413,6 +1418,7 @@ module fsp_tb;
     logic [63:0]          captured;
     logic [BIST_BITS-1:0] result;
     logic [3:0]           codes [5];
+    logic [3:0]           code_captured;
 
     // instruction register, IDCODE and BYPASS
     phase = "IDCODE and BYPASS";
@@ -1430,6 +1436,25 @@ module fsp_tb;
       if (captured[32:0] != {32'hDEAD_BEEF, 1'b0}) begin
         fail($sformatf("BYPASS with code %b shifted out 0x%0h", codes[i], captured[32:0]));
       end
+    end
+
+    // scans that stop in Pause-IR and Pause-DR part way through
+    phase = "scans through the pause states";
+    u_jtag.scan_ir_paused(IR_IDCODE, 2, code_captured);
+    if (code_captured != IR_CAPTURE) begin
+      fail($sformatf("the instruction register captured %b through Pause-IR", code_captured));
+    end
+    u_jtag.scan_dr_paused(64'h0, 32, 13, captured);
+    if (captured[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE reads 0x%08h through Pause-DR", captured[31:0]));
+    end
+    u_jtag.scan_ir_paused(IR_BYPASS, 3, code_captured);
+    if (code_captured != IR_CAPTURE) begin
+      fail($sformatf("the instruction register captured %b through Pause-IR", code_captured));
+    end
+    u_jtag.scan_dr_paused(64'h0000_0000_1234_5678, 33, 20, captured);
+    if (captured[32:0] != {32'h1234_5678, 1'b0}) begin
+      fail($sformatf("BYPASS shifted out 0x%0h through Pause-DR", captured[32:0]));
     end
     load_ir(IR_BIST);
     u_jtag.scan_dr(64'h0, BIST_BITS, captured);
@@ -1466,6 +1491,10 @@ module fsp_tb;
     phase = "TAP reset during BIST";
     load_ir(IR_BIST);
     u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+
+    // An update straight from Capture-DR writes back the captured start bit,
+    // so the run goes on.
+    u_jtag.capture_update_dr();
     repeat (500) @(posedge core_clk);
     if (mask_ready) begin
       fail("mask_ready is high while BIST runs");
@@ -1501,6 +1530,20 @@ module fsp_tb;
       fail($sformatf("BIST after the fault was removed reads fail bits 0x%0h", result[BIST_BITS-1:2]));
     end
     wait_ready("after the second BIST");
+
+    // then the two other kinds of macro at once, in the first and last lanes
+    expected = '0;
+    expected[2] = 1;
+    expected[4 + 3 * (LANES - 1)] = 1;
+    fsp_fault_pkg::fault_macro = $sformatf("g_lane[0].u_lane.u_point_memory,g_lane[%0d].u_lane.u_split_stack",
+                                           LANES - 1);
+    run_bist(result, "BIST with two faults");
+    if (result[BIST_BITS-1:2] != expected[BIST_BITS-1:2]) begin
+      fail($sformatf("BIST with faults in %s reads fail bits 0x%0h, expected 0x%0h", fsp_fault_pkg::fault_macro,
+                     result[BIST_BITS-1:2], expected[BIST_BITS-1:2]));
+    end
+    fsp_fault_pkg::fault_macro = "";
+    wait_ready("after the third BIST");
   endtask
 
   // Each reset alone in mid-traffic, with an access in its first cycle after.
@@ -1614,6 +1657,26 @@ module fsp_tb;
         wait_frames("probes after an APB reset");
       end
     end
+
+    // In test mode each reset pin drives its domain directly. The APB domain
+    // leaves reset with its pin, so the first access has its usual single wait
+    // state, and the block works on once test_mode falls again.
+    phase = "core and APB resets in test mode";
+    finish_cases("before test mode");
+    test_mode = 1;
+    core_reset_pulse();
+    apb_reset_pulse();
+    apb_read(REG_ID, data);
+    if (data != ID_VALUE) begin
+      fail($sformatf("the first read after an APB reset in test mode returned 0x%08h", data));
+    end
+    apb_expect(REG_CLASS_ENABLE, 32'h0, "after an APB reset in test mode");
+    repeat (4) @(posedge core_clk);
+    test_mode = 0;
+    program_probe(8'h01);
+    wait_configured("probe configuration after test mode");
+    send_probe(PROBE_LABEL_A);
+    send_probe(PROBE_LABEL_B, 4, 11);
     finish_cases("resets");
   endtask
 

@@ -48,6 +48,28 @@ module fsp_tb_jtag (
     move(0);
   endtask
 
+  // As shift, with a stop in Pause after the first pause_at bits and another
+  // after the last bit, leaving through Exit2 to Update.
+  task automatic shift_paused(input logic [63:0] data_in, input int length, input int pause_at,
+                              output logic [63:0] data_out);
+    bit out_bit;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      step(i == pause_at - 1 || i == length - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+      if (i == pause_at - 1 && i != length - 1) begin
+        move(0);
+        move(0);
+        move(1);
+        move(0);
+      end
+    end
+    move(0);
+    move(1);
+    move(1);
+    move(0);
+  endtask
+
   task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
     logic [63:0] out_bits;
     move(1);
@@ -63,6 +85,33 @@ module fsp_tb_jtag (
     move(0);
     move(0);
     shift(data_in, length, data_out);
+  endtask
+
+  task automatic scan_ir_paused(input logic [3:0] code, input int pause_at, output logic [3:0] captured);
+    logic [63:0] out_bits;
+    move(1);
+    move(1);
+    move(0);
+    move(0);
+    shift_paused(64'(code), 4, pause_at, out_bits);
+    captured = out_bits[3:0];
+  endtask
+
+  task automatic scan_dr_paused(input logic [63:0] data_in, input int length, input int pause_at,
+                                output logic [63:0] data_out);
+    move(1);
+    move(0);
+    move(0);
+    shift_paused(data_in, length, pause_at, data_out);
+  endtask
+
+  // Capture-DR straight to Exit1 and Update, shifting nothing
+  task automatic capture_update_dr();
+    move(1);
+    move(0);
+    move(1);
+    move(1);
+    move(0);
   endtask
 
 endmodule
