@@ -27,7 +27,7 @@ include flow/macro_lib.mk
 include flow/power_sources.mk
 include flow/handoff.mk
 include tests/checks.mk
-
+include tests/netlist/netlist.mk
 
 
 # Full sign-off: the flow to GDS, the hand-off views, sign-off in every mode and corner, and our
@@ -43,7 +43,7 @@ signoff-run: gds macro-libs power-sources-check
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
 own-checks: gds
-	$(MAKE) -k layout-checks
+	$(MAKE) -k layout-checks netlist-sims
 
 # CI: the function checks beside the flow through global placement and the early sign-off run
 ci: model-test
