@@ -54,7 +54,7 @@ First round
      - The lane clock gate is closed during reset and during BIST, so lane state is never reset and the macros are never tested.
      - high
      - The gate's enable includes the core reset and a running BIST.
-     - ``test=bist_fault`` (one macro's fail bit alone); the four-state reset simulation is not written yet
+     - ``test=bist_fault`` (one macro's fail bit alone), the four-state reset simulation and BIST through the TAP with a forced fault, both on the netlist (``make netlist-reset``, ``make netlist-bist``)
    * - 9
      - BIST taken while frames are in flight sends March data as vertices and leaves lanes stuck.
      - medium
@@ -64,7 +64,7 @@ First round
      - SRAM power is counted twice in the drop analysis, once from the Liberty files and once from the estimates.
      - medium
      - The flow gives sign-off run-time copies of the macros' Liberty files with power removed.
-     - the sign-off power report (later stage)
+     - the sign-off power report, with the Liberty copies written by flow/macro_lib.py
    * - 11
      - Four frames that end together make the next four start-of-frames wait for four sends in series.
      - medium
@@ -74,7 +74,7 @@ First round
      - Every SRAM input misses hold without buffers.
      - medium
      - The macros' clock pins are clocked about 40 ps ahead of their pin flops, and the table's write mask is tied off.
-     - fast-corner hold on the routed database (later stage)
+     - fast-corner hold at the SRAM inputs and the count of hold buffers on them (tests/check_macro_hold.py), which needs the detailed route that is still open
 
 Second round
 ------------

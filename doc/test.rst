@@ -6,9 +6,9 @@ The block is tested by full scan, by a March C- memory BIST on all 3 x LANES mac
 Scan
 ----
 
-Every flop except those of the reset synchronizers and the TAP is a scan flop. There are sixteen chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. They are stitched after global placement in placement order and balanced to within two flops of each other. A chain never ends on the first stage of a synchronizer. Where a chain passes from one clock domain to another, a lockup latch (DLLx1) is inserted. The chain lengths, the lockup latch count and the scan wirelength are recorded in runs/ after stitching.
+Every flop except those with an asynchronous reset (the reset synchronizers and most of the TAP) is a scan flop. There are sixteen chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. They are stitched after global placement in placement order and balanced to within two flops of each other. A chain never ends on the first stage of a synchronizer. Where a chain passes from one clock domain to another, a lockup latch (DLLx1) is inserted. The chain lengths, the lockup latch count and the scan wirelength are recorded in runs/ after stitching.
 
-In shift mode (``test_mode`` and ``scan_en`` high) the tester drives core_clk and apb_clk from one 100 MHz clock. Capture runs at the functional clocks with ``scan_en`` low. While ``test_mode`` is high, each reset pin drives its domain directly, because the reset synchronizers are not scanned. The lane clock gates take ``scan_en`` on their test enable, so every lane is clocked during shift.
+In shift mode (``test_mode`` and ``scan_en`` high) the tester drives core_clk and apb_clk from one 100 MHz clock, and pulses tck with them. Tck is needed because chain 9 holds the two flops of the TAP's done synchronizer, which run on tck, between two lockup latches. The other TAP flops keep their asynchronous reset and are not scanned. Capture runs at the functional clocks with ``scan_en`` low. While ``test_mode`` is high, each reset pin drives its domain directly, because the reset synchronizers are not scanned. The lane clock gates take ``scan_en`` on their test enable, so every lane is clocked during shift.
 
 Memory BIST
 -----------

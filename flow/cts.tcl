@@ -129,7 +129,7 @@ proc hang_group {name iterms master target x y taps} {
   global groups hook_reach
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_hook_$name"]
-  set net [odb::dbNet_create $block "clock_hook_$name"]
+  set net [odb::dbNet_create $block "clock_hook_${name}_clock"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {

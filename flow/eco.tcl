@@ -62,8 +62,7 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 puts "eco: $touched net wires removed for rerouting"
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -or_seed 1 -verbose 1
+detailed_route -or_seed 1 -verbose 1
 global_connect
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_corner_slack "eco: repaired"

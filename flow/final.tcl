@@ -3,8 +3,12 @@
 source flow/setup.tcl
 read_stage_input
 
-# Plain filler only: decap cells placed after routing can break spacing to the wires.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain filler only: decap cells placed after routing can break spacing to the wires. Each
+# flavour needs fillers of its own implant.
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -7,8 +7,7 @@ set_thread_count 12
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set flow_dir [file dirname $::env(FLOW_OUTPUT)]
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $flow_dir/route_drc.rpt -or_seed 1 -save_guide_updates -verbose 1
+detailed_route -output_drc $flow_dir/route_drc.rpt -or_seed 1 -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after the last iteration"
 

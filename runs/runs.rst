@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line a run of the flow. Slack is at SS with the specification's derates and uncertainty, with placement parasitics and ideal clocks. Overflow and DRC count need global and detailed routing, which no run has reached yet.
+One line a run of the flow. Slack is at SS with the specification's derates and uncertainty. Up to detailed placement it uses placement parasitics and ideal clocks.
 
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 Run                       Commit   Stage reached        WNS (ps)   TNS (ps)   Hold (ps) Overflow  DRC       Area
@@ -10,8 +10,15 @@ synthesis, four lanes     (a)      synthesis                                    
 synthesis, three lanes    d26ca0f  synthesis                                                                130,456 cells, 27,250 um2
 place-first               37a90eb  detailed placement   -68.6      -1,348     +17.7                         130,956 cells
 place-second              4fe5f7e  detailed placement   +2.7       0          +17.7                         132,408 cells
+route-first, repair       e1f2e75  clock tree, repair   -9.4       -20.9      +14.0                         (b)
+route-first, global       e1f2e75  global route         -79.6      -79.6      +5.3      0                   (b)
+route-first, detailed     e1f2e75  detailed route (c)                                             70,927    145,457 cells
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
+
+(b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
+
+(c) Stopped by the machine's memory in the router's second iteration. The DRC count is the first iteration's.
 
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 
-Records: area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst.
+Records: area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.

@@ -52,3 +52,63 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after global placement"
+
+# Structure of the final netlist
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one clock domain to another"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are word aligned, so the byte address bits are not decoded, and the block gives every protection type the same access"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_valid", "u_apb_regs.u_config_acknowledge.ack", "u_apb_regs.u_config_request.req", "u_apb_regs.u_status_acknowledge.ack", "u_apb_regs.u_status_request.req", "u_tap.start"]
+reason = "request, acknowledge and configured levels of the four-phase handshakes, and the BIST start, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done"]
+gated_by = ["u_tap.state"]
+reason = "BIST done into a two-flop synchronizer on tck, which the TAP's Test-Logic-Reset state clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_held"]
+to = ["u_apb_regs.config_word"]
+reason = "configuration word held under the four-phase handshake, taken only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_held"]
+to = ["u_apb_regs.busy_field", "u_apb_regs.status_copy"]
+reason = "status word held under the four-phase handshake, taken only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.u_chain_table.bist_fail", "g_lane[*].u_lane.u_point_memory.bist_fail", "g_lane[*].u_lane.u_split_stack.bist_fail"]
+to = ["u_tap.bist_shift"]
+reason = "sticky BIST fail flags, static once BIST is done, captured only while the synchronized done is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous reset pins, asserted at once and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, so that the tester drives each domain's reset directly and synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP reset of IEEE 1149.1, asynchronous by the standard; BIST sees it only through the synchronized start, which it clears"

@@ -6,44 +6,49 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit 4fe5f7e unless a row says otherwise.
+The design is **not signed off**. The flow reaches a globally routed, filled database and its GDS, but detailed routing has not finished: the router ran out of the machine's 47 GB in its second iteration (runs/route-first.rst). Sign-off was run in full on the globally routed database, so every check that needs routed wires (parasitics, slack, clocks, electrical, sdc, constrained, exceptions, routing) fails for that reason alone. Figures below come from commit 4fe5f7e (RTL) and the runs named in each row; the flow figures are from the working tree of this README's commit.
+
+**RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 Closed:
 - The specification (doc/plan.rst), interface (doc/interface.rst), review table (doc/design_review.rst) and test note (doc/test.rst).
-- The reference model, which passes its 72 checks, and fourteen generated cases.
-- The whole RTL with three lanes. All eleven runs of the self-checking testbench pass on the RTL under sign-off's own build, including the sustained workload at 99.9% of a beat a cycle, BIST through the TAP with a forced fault, and every reset alone and together.
-- Sign-off's mutant check: 27 of 30 mutants caught over all modules (bar 26) and 19 of 20 in control logic (bar 14).
-- The flow through detailed placement, with every stage check passing, the floorplan check passing, and the early sign-off run (sdc, constrained, exceptions, taps) passing on the placed database.
+- The reference model (72 checks) and sixteen generated cases.
+- The whole RTL with three lanes. All twelve bench runs pass on the RTL under sign-off's own build, including the sustained workload at 99.9% of a beat a cycle.
+- Coverage, now in CI: 100% of lines and branches with nine exclusions of unreachable branches, each with its reason (99.1% and 98.9% without them).
+- Mutants: 27 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14).
+- Scan: sixteen chains of 1,169 to 1,170 flops, six lockup latches, none ending on a synchronizer's first stage, with the chain definition written as JSON and DEF.
+- Netlist simulations on the stitched netlist: a shift through every chain, BIST through the TAP passing on all nine macros and failing on the one with a forced fault, and a four-state reset with no control output unknown.
+- Global route with no overflow.
 
 Open (each is in signoff/pending):
-- Size. Three lanes synthesize to 131,910 cells and place as 132,408 against the planned 50,000 and the limits file's ceiling of 100,000, and the block has nine macros, not twelve. Sign-off's size check, whose bar is 1.5 times the ceiling, passes. The linker's records hold about 2,400 flip-flops a lane.
-- Timing. Setup is met at SS after detailed placement by 2.7 ps in the functional and capture modes, with placement parasitics and ideal clocks. No clock tree, timing repair or routed parasitics yet.
-- Scan chains are not stitched, and there is no clock tree, routing, GDS or full sign-off run yet.
+- Detailed routing, which ran out of memory (70,927 violations after its first iteration, 46 GB). The next run needs fewer threads and fewer cells to route, above all the 10,500 hold buffers.
+- Timing. The flow's own figures after global routing are -79.6 ps setup at SS on one mask input and +5.3 ps hold at FF. Sign-off's timing checks have not run on routed parasitics.
+- Clock skew among the core domain's flops is about 80 ps at SS with placement parasitics, at the limit, and the mask-port flops arrive up to 55 ps after the mean, against 30 ps.
+- Size: 132,223 placed cells after stitching and 145,457 after the tree and repair (10,500 of them hold buffers), against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
-- The four-state reset simulation, the chain shift simulation, BIST on the netlist, and the SLVT, skew, IR and scan-wiring scripts are not written yet.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | +2.7 ps setup, +17.7 ps hold, after detailed placement, ideal clocks | runs/place-second.rst |
+| Clock at SS | 800 MHz (1.25 ns) | -79.6 ps setup at SS, +5.3 ps hold at FF, flow's own figures after global route | runs/route-first.rst |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | constraints/ |
-| Mask inputs | 815 ps input delay | +315.0 ps slack at placement | runs/place-second.rst |
-| mask_ready | 815 ps output delay, from a flop | +143.0 ps slack at placement | runs/place-second.rst |
-| Polygon outputs | 560 ps output delay | +338.7 ps slack at placement | runs/place-second.rst |
-| poly_tready | 500 ps input delay | +360.0 ps slack at placement | runs/place-second.rst |
-| APB and test pins | 40% of their clock | constrained, early sign-off passes | runs/place-first.rst |
-| Core skew | 80 ps | not measured, no clock tree yet | |
-| SLVT share | at most 35% of cells | 22.7% of 132,408 cells | runs/place-second.rst |
+| Mask inputs | 815 ps input delay | -79.6 ps on one input after global route, behind nine hold buffers | runs/route-first.rst |
+| Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | not judged on routed parasitics yet | |
+| Core skew | 80 ps | 80 ps at SS (390 to 470 ps), placement parasitics | runs/clock-tree.rst |
+| Port flops | within 30 ps of the mean | up to +55 ps at SS | runs/clock-tree.rst |
+| SLVT share | at most 35% of cells | 20.8% of 145,457 cells (final database, globally routed) | runs/signoff-first.rst |
 | Outline | rectangle, aspect within 1.4 | 258.4 x 215.7 um, 1.198 | runs/place-first.rst |
-| Starting utilization | 53% | 53.0% | runs/place-first.rst |
-| Layers | signals M1 to M7, power on M8 and M9 | set in flow/settings.tcl, held by the floorplan check | runs/place-first.rst |
-| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | not run | |
-| Scan wiring | under 8% of routed wirelength | not measured, chains not stitched | |
-| Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% | bench run test=workload, commit 4fe5f7e |
-| Size | about 50,000 placed instances, 12 macros | 132,408 cells, 9 macros (three lanes) | runs/place-second.rst |
-| BIST | March C- on every macro | passes, and a forced fault sets its macro's bit alone | bench runs test=bist and test=bist_fault |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | runs/mutants.rst |
+| Starting utilization | 53% | 52.99%, and 55.69% after repair | runs/signoff-first.rst |
+| Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
+| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | see the sign-off run | runs/signoff-first.rst |
+| Scan chains | sixteen, within two flops, lockups | 1,169 to 1,170, six DLLx1 | runs/clock-tree.rst |
+| Scan wiring | under 8% of routed wirelength | not measured, no detailed route | |
+| Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% | bench run test=workload |
+| Size | about 50,000 placed instances, 12 macros | 145,457 cells, 9 macros (three lanes) | runs/signoff-first.rst |
+| BIST | March C- on every macro, through the TAP | passes on the stitched netlist, a forced fault sets its macro's bit alone | runs/netlist-sims.rst |
+| Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions | runs/coverage.rst |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | runs/coverage.rst |
 
 ## Layout of the repository
 
@@ -53,25 +58,30 @@ Open (each is in signoff/pending):
 | tb/ | the top-level testbench and the SRAM macro models |
 | model/ | the reference model, its tests and the case generator |
 | tests/cases/ | cases written by `model/gen_cases.py` |
-| constraints/ | one SDC per mode, with the part they share |
-| flow/ | synthesis settings, the OpenROAD stages and the layout picture |
-| signoff/ | sign-off configuration, locked limits and the list of open items |
+| tests/ | our own checks of the placed and routed database (floorplan, SLVT, clocks, utilization, chains, scan wiring, macro hold) |
+| tests/netlist/ | the netlist simulations: scan shift, BIST through the TAP, four-state reset |
+| constraints/ | one SDC per mode, the part they share, and the flow's own SDC |
+| flow/ | synthesis settings, the OpenROAD stages, bump sources, SRAM Liberty copies, hand-off views and pictures |
+| signoff/ | sign-off configuration, locked limits, bump sources, coverage exclusions and the list of open items |
 | doc/ | the plan (specification), interface, design review and test note |
 | runs/ | the run table and a record of each run that decided something |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS from `signoff run signoff/fsp.toml` counts as signed off. It also needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, KLayout and Python 3.11 with pytest.
+The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS from `signoff run signoff/fsp.toml` counts as signed off. It also needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.11 with pytest.
 
 ## Commands
 
-The test command is `make ci`, which took about 35 minutes in a clean clone on this machine (15 cores). It runs the model's tests, then sign-off's lock, design, bench and mutant checks beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the floorplan check and the early sign-off run on the placed database.
+The test command is `make ci`. It runs the model's tests, then sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone took about 35 minutes before stitching and coverage joined it.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
+| `make signoff` | the flow to GDS, sign-off in every mode and corner, and our own checks and netlist simulations; hours, and needs more than the machine's 47 GB at detailed routing today |
 | `make model-test` | the reference model's own tests |
 | `make cases` | writes `tests/cases` again from the model |
 | `make bench` | sign-off's lock, design and bench checks |
-| `make synth`, `make floorplan`, `make pdn`, `make scan`, `make global_place`, `make place` | the flow, one stage at a time, each saving a database under `build/flow` and redone only when its inputs change |
-| `make picture` | the layout picture in runs/ |
+| `make synth` ... `make gds` | the flow, one stage at a time (synth, floorplan, pdn, scan, global_place, stitch, place, cts, repair, global_route, route, eco, final, gds), each saving a database under `build/flow` and redone only when its inputs' content changes |
+| `make layout-checks`, `make netlist-sims` | our own checks, on `CHECK_ODB` and `NETLIST` |
+| `make handoff` | GDS, netlist, abstract, Liberty and SPEF at SS and FF, mode SDCs and the chain definition, under `build/handoff` |
+| `make picture`, `make layout-picture` | the placed picture, and the routed one from the GDS |
