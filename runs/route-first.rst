@@ -78,7 +78,10 @@ usually clear. The second iteration reached 47 GB at 20% and the kernel ended th
   stage route: failed with status -9
 
 No later stage had a routed database to work on. For the sign-off run we filled the globally
-routed database and streamed it (runs/signoff-first.rst).
+routed database with flow/final.tcl and streamed it (runs/signoff-first.rst). Yosys then could
+not read the final netlist, since each SRAM clock buffer and its net shared one name; the nets
+were renamed in that database by a one-off script, as flow/cts.tcl now names them, and the
+netlist, DEF and GDS written again.
 
 Next run: the router's memory grows with the design it holds, not only with its threads, so
 fewer threads alone may not be enough. The 10,521 hold buffers (7% of the cells) are the first

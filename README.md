@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Status
 
-The design is **not signed off**. The flow reaches a globally routed, filled database and its GDS, but detailed routing has not finished: the router ran out of the machine's 47 GB in its second iteration (runs/route-first.rst). Sign-off was run in full on the globally routed database, so every check that needs routed wires (parasitics, slack, clocks, electrical, sdc, constrained, exceptions, routing) fails for that reason alone. Figures below come from commit 4fe5f7e (RTL) and the runs named in each row; the flow figures are from the working tree of this README's commit.
+The design is **not signed off**. The flow reaches a globally routed, filled database and its GDS, but detailed routing has not finished: the router ran out of the machine's 47 GB in its second iteration (runs/route-first.rst). Sign-off was run in full on the globally routed database, so every check that needs routed wires (parasitics, slack, clocks, electrical, sdc, constrained, exceptions, routing) fails for that reason alone. The RTL is that of commit 4fe5f7e. Flow and sign-off figures come from the flow of commit a3b8dcd, run stage by stage, and from the runs named in each row.
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -17,12 +17,13 @@ Closed:
 - Coverage, now in CI: 100% of lines and branches with nine exclusions of unreachable branches, each with its reason (99.1% and 98.9% without them).
 - Mutants: 27 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14).
 - Scan: sixteen chains of 1,169 to 1,170 flops, six lockup latches, none ending on a synchronizer's first stage, with the chain definition written as JSON and DEF.
-- Netlist simulations on the stitched netlist: a shift through every chain, BIST through the TAP passing on all nine macros and failing on the one with a forced fault, and a four-state reset with no control output unknown.
-- Global route with no overflow.
+- On the final netlist (runs/signoff-first.rst): equivalence with the synthesized netlist, gate simulation of every bench run, clock-domain crossings (fifteen listed, all passing), structure, placement, macros and the power grid pass in sign-off, and our own simulations shift every chain, run BIST through the TAP on all nine macros (a forced fault reads its macro alone) and find no control output unknown after reset.
+- Global route with no overflow, and sign-off's DRC on the streamed layout (cells and power grid, no signal wires yet).
 
 Open (each is in signoff/pending):
 - Detailed routing, which ran out of memory (70,927 violations after its first iteration, 46 GB). The next run needs fewer threads and fewer cells to route, above all the 10,500 hold buffers.
-- Timing. The flow's own figures after global routing are -79.6 ps setup at SS on one mask input and +5.3 ps hold at FF. Sign-off's timing checks have not run on routed parasitics.
+- Timing, power and drop. The flow's own figures after global routing are -79.6 ps setup at SS on one mask input and +5.3 ps hold at FF. Sign-off's timing, clock, power and drop checks need extracted parasitics and have not run. An own drop estimate on the denser power mesh gave an implausible result that is not settled.
+- Sign-off's rtl check finds 1,139 registers whose next state differs from the RTL, while equivalence and gate simulation pass; the cause is not found yet.
 - Clock skew among the core domain's flops is about 80 ps at SS with placement parasitics, at the limit, and the mask-port flops arrive up to 55 ps after the mean, against 30 ps.
 - Size: 132,223 placed cells after stitching and 145,457 after the tree and repair (10,500 of them hold buffers), against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
@@ -41,7 +42,7 @@ Open (each is in signoff/pending):
 | Outline | rectangle, aspect within 1.4 | 258.4 x 215.7 um, 1.198 | runs/place-first.rst |
 | Starting utilization | 53% | 52.99%, and 55.69% after repair | runs/signoff-first.rst |
 | Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
-| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | see the sign-off run | runs/signoff-first.rst |
+| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | not run: sign-off's power figure needs extracted parasitics | runs/signoff-first.rst |
 | Scan chains | sixteen, within two flops, lockups | 1,169 to 1,170, six DLLx1 | runs/clock-tree.rst |
 | Scan wiring | under 8% of routed wirelength | not measured, no detailed route | |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% | bench run test=workload |
