@@ -37,6 +37,16 @@ proc read_stage_input_corners {} {
   read_db $::env(FLOW_INPUT)
 }
 
+# A stage after the tree: both corners, the flow's SDC read with the tree built, so that port
+# budgets count from the mean clock arrival, and propagated clocks
+proc read_stage_after_tree {} {
+  read_stage_input_corners
+  set ::clock_tree_built 1
+  read_mode_sdc flow
+  set_propagated_clock [all_clocks]
+  set_dont_use $::dont_use_cells
+}
+
 # Parasitics before routing
 # Clock nets are routed on M5 and above, whose resistance is well under the platform's
 # average clock value.

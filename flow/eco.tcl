@@ -3,11 +3,7 @@
 # repaired, the moved and new cells are legalized, and only the touched nets are routed again.
 
 source flow/corners.tcl
-read_stage_input_corners
-set ::clock_tree_built 1
-read_mode_sdc flow
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
+read_stage_after_tree
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -1,11 +1,7 @@
 # fsp global route, with repair on its parasitics at both corners
 
 source flow/corners.tcl
-read_stage_input_corners
-set ::clock_tree_built 1
-read_mode_sdc flow
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
+read_stage_after_tree
 source $platform_dir/setRC.tcl
 
 # Layers

@@ -1,13 +1,7 @@
 # fsp timing repair after the clock tree, at the slow and the fast corner
-# The SDC is read again with the tree built, so that port budgets count from the mean clock
-# arrival.
 
 source flow/corners.tcl
-read_stage_input_corners
-set ::clock_tree_built 1
-read_mode_sdc flow
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
+read_stage_after_tree
 estimate_placed_parasitics
 report_clock_arrivals repair
 report_corner_slack "repair: before"
