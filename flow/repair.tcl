@@ -10,8 +10,11 @@ repair_design
 estimate_placed_parasitics
 
 # Setup first, then hold with a margin for the routed parasitics
+# The SDC's hold uncertainty is already 10 ps. A further 15 ps of margin put hold buffers on
+# 7,268 of the 18,708 scan hops, whose slack between flops of one leaf is 17 to 22 ps at the
+# fast corner; 5 ps leaves 794 of them, and the stage after routing repairs what extraction shows.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 global_connect
 
 detailed_placement
