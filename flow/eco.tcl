@@ -7,7 +7,20 @@ read_stage_after_tree
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction has one rule set for the kit. Its SPEF is read for each corner in turn: read once,
+# it leaves the fast corner's hold a few ps off.
+set flow_dir [file dirname $::env(FLOW_OUTPUT)]
+define_process_corner -ext_model_index 0 X
+proc extract_routed {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_routed $flow_dir/eco_routed.spef
 report_corner_slack "eco: routed"
 
 set misses 0
@@ -60,7 +73,7 @@ global_route -end_incremental
 puts "eco: $touched net wires removed for rerouting"
 detailed_route -or_seed 1 -verbose 1
 global_connect
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $flow_dir/eco_repaired.spef
 report_corner_slack "eco: repaired"
 check_supplies
 write_stage_output

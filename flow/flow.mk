@@ -80,7 +80,7 @@ LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl constraints/flow.sdc
 define late_stage
 $(STAGE) $(1) --inputs $(2) flow/$(1).tcl $(LATE_COMMON) --outputs $(FLOW_DIR)/$(1).odb $(3) \
   --keys "$(OPENROAD_VERSION)" -- \
-  env FLOW_INPUT=$(2) FLOW_OUTPUT=$(FLOW_DIR)/$(1).odb $(OPENROAD_RUN) flow/$(1).tcl
+  env FLOW_INPUT=$(2) FLOW_OUTPUT=$(FLOW_DIR)/$(1).odb $(4) $(OPENROAD_RUN) flow/$(1).tcl
 endef
 
 cts: place
@@ -92,14 +92,20 @@ repair: cts
 global_route: repair
 	$(call late_stage,global_route,$(FLOW_DIR)/repair.odb)
 
+# ROUTE_END_ITER=N stops detailed routing after N iterations (flow/route.tcl); it is part of the
+# stage's command and so of its key.
+ROUTE_END_ITER ?=
 route: global_route
-	$(call late_stage,route,$(FLOW_DIR)/global_route.odb)
+	$(call late_stage,route,$(FLOW_DIR)/global_route.odb,,ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 eco: route
 	$(call late_stage,eco,$(FLOW_DIR)/route.odb)
 
-final: eco
-	$(call late_stage,final,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v)
+# FINAL_FROM=route takes the routed database to filler without the ECO stage, for a sign-off
+# run before the ECO's repairs; the default is the repaired database.
+FINAL_FROM ?= eco
+final: $(FINAL_FROM)
+	$(call late_stage,final,$(FLOW_DIR)/$(FINAL_FROM).odb,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v)
 
 # GDS
 # The layer file finds its LEFs relative to the DEF's folder, so both stay in the flow folder.

@@ -7,7 +7,14 @@ set_thread_count 12
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set flow_dir [file dirname $::env(FLOW_OUTPUT)]
-detailed_route -output_drc $flow_dir/route_drc.rpt -or_seed 1 -save_guide_updates -verbose 1
+# ROUTE_END_ITER, when set, ends the router after that many iterations with its markers left in
+# place, so that extraction and sign-off can read a fully wired database while the router's
+# convergence is still open. Unset, the router runs its own schedule to the end.
+set end_iter {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+detailed_route -output_drc $flow_dir/route_drc.rpt -or_seed 1 -save_guide_updates -verbose 1 {*}$end_iter
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after the last iteration"
 

@@ -1,0 +1,138 @@
+Second routed run
+=================
+
+The run from the clock tree to GDS after the first routed run (runs/route-first.rst), on the flow
+of commit 9ab9768. The first run's detailed route was ended by the machine's memory in its second
+iteration; this one set out to cut the cells that routing must carry, above all the hold buffers
+on the scan hops. Timing here is the flow's own, on its own SDC (test pins free), at both
+corners, with the 5% derates and the macros' 10%. It is not sign-off's figure.
+
+Hold margin
+-----------
+
+The hold slack of every scan input (SI) at FF on the clock-tree database, before any repair, with
+placement parasitics (an own session, not committed):
+
+=================== ==========
+Slack below         SI pins
+=================== ==========
+0 ps                458
++5 ps               794
++10 ps              2,046
++15 ps              7,268
+=================== ==========
+
+That is 18,708 pins in all, with a median of +16.7 ps. A hop between two flops on one leaf
+reads +17 to +22 ps, for example::
+
+  g_lane[0].u_lane/info[32]$_DFFE_PP_/QN -> g_lane[0].u_lane/info[35]$_DFFE_PP_/SI
+     34.56   clock-to-QN at FF
+     10.00   clock uncertainty (the SDC's, for hold)
+      6.64   library hold time
+     17.72   slack (MET)
+
+The 15 ps margin on top of the SDC's 10 ps of hold uncertainty thus asked for a buffer on most
+hops that were already safe. The margin is now 5 ps (flow/repair.tcl), and the stage after
+routing repairs whatever extraction still shows. The chains were not ordered again after the
+tree: with the smaller margin only 458 hops miss at all, most of them between leaves.
+
+=============== ============ ============ ============ ============ ============
+Stage           Setup SS     Setup FF     Hold SS      Hold FF      Hold buffers
+=============== ============ ============ ============ ============ ============
+after the tree  -267.7 ps    +269.1 ps    -116.5 ps    -95.6 ps
+repair, first   -9.4 ps      +227.0 ps    +15.7 ps     +14.0 ps     10,521
+repair, now     +9.3 ps      +237.0 ps    +6.3 ps      +3.1 ps      3,241
+=============== ============ ============ ============ ============ ============
+
+Global route
+------------
+
+A first try held back more of M2 and M3 for pin access (adjustments 0.55 and 0.4, 0.2 above),
+since 60% of the first detailed route's markers lay on those layers while M4 to M7 were 2 to
+18% used. It was stopped after 42 minutes, still in extra iteration 59 of 100 against overflow,
+where the adjustment of 0.25 on every layer had needed 15 and 7 minutes in all. Hot spots that
+already overflowed at 0.25 before the extra iterations got worse, so the setting went back to
+0.25.
+
+With 0.25, global routing needed 12 extra iterations and ended with no overflow, at 19% of the
+derated resources (M2 38%, M3 34%, M4 17%) and 1,024,896 um of wire (1,061,463 in the first
+run), in 5 minutes 34 seconds. 138,618 nets were routed.
+
+=============== ============ ============ ============ ============
+Stage           Setup SS     Setup FF     Hold SS      Hold FF
+=============== ============ ============ ============ ============
+routed estimate -195.4 ps    +131.6 ps    -69.8 ps     -56.8 ps
+after repair    +5.0 ps      +206.9 ps    +1.5 ps      -17.7 ps
+=============== ============ ============ ============ ============
+
+Repair found 518 setup and 331 hold endpoints. It removed 43 buffers, resized 49 gates and
+inserted six hold buffers, then stopped short of the hold margin (RSZ-0064): a few hold
+endpoints at FF stay up to 17.7 ps short (-40.4 ps in all), for the stage after routing. The
+first run had ended at -79.6 ps of setup on a mask input, whose paths then carried 983 hold
+buffers.
+
+Detailed route
+--------------
+
+The router ran with twelve threads on 146,799 instances and 139,145 nets. The machine had been
+given a swap file of 48 GB (not part of the build), since the first run had been ended at 47 GB.
+Pin access took 8 minutes; then:
+
+========== ============ ============ ============
+Iteration  Markers      Minutes      Peak (GB)
+========== ============ ============ ============
+0          68,836       31.8         45.2
+1          26,772       42.2         47.8
+2          24,371       28.4         47.8
+3          16,945       27.6         47.8
+4          15,485       22.5         47.8
+========== ============ ============ ============
+
+The swap held the peak: under 1 GB of it was used. But the markers fell by only 9% in the fourth
+iteration, which kept 5.5 of the twelve threads busy on average (2 hours 2 minutes of CPU in 22.5
+minutes), so a few slow regions set its length. At that rate the router would have needed many
+more hours than the session had, and it was stopped in its fifth iteration after 2 hours 45
+minutes. The markers of the fourth iteration, by layer:
+
+============== ====== ====== ====== ====== ====== ====== ====== ======
+Kind           M2     M3     V3     M4     V4     M5     M6     other
+============== ====== ====== ====== ====== ====== ====== ====== ======
+eolKeepOut     1,962  1,685         2,479         847    180    15
+Short          1,617  1,149  37     957    34     199    100    154
+Metal spacing  326    586           214           133    31     5
+EOL            479    489           410           152    30     4
+Cut spacing                  590           520                  64
+Recheck        21     14            2
+============== ====== ====== ====== ====== ====== ====== ====== ======
+
+M4 holds the most end-of-line keep-out markers. The SRAMs' pins lie on M4, along one edge of
+each macro, and M4 is the lowest clock layer.
+
+Sign-off's rtl check
+--------------------
+
+Sign-off's rtl check on the first run's database found 1,139 of 18,398 registers failing (141
+whose next state differs and 998 left unmatched) and 12 undecided, while equivalence of the
+synthesized and final netlists passed. Its list of points shows the failing registers to be
+arrays that synthesis infers as memories, such as frame_number, camera_rows_left,
+lane_class_id and hold_beat, or registers that read them. Synthesis also widens some of those
+memories: frame_number, twelve words of 16 bits in the RTL, comes out as flops named
+frame_number[0..2][0..63].
+
+Two synthesis trials, each checked by sign-off's rtl check alone on an unplaced database of
+its netlist (scratch configuration, not committed):
+
+=================================== ============ ============ ==========================
+Synthesis                           Differ or    Undecided    Registers without a
+                                    unmatched                 partner (RTL / netlist)
+=================================== ============ ============ ==========================
+as committed (first run's layout)   1,139        12           294 / 304
+read_slang --no-implicit-memories   258          23           1,219 / 1,219
+memories mapped to flops unwidened  930          15           209 / 221
+=================================== ============ ============ ==========================
+
+Without implicit memories the flops are named by a flat index (frame_number[100]), which the
+check does not pair with the RTL's frame_number[6][4]. Mapped unwidened, the flops carry the
+RTL's names (frame_number[0][0] to [11][15]), yet the check still lists both sides' names as
+having no partner. Neither trial clears the check, so synthesis was left as it is and the item
+stays open.
