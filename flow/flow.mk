@@ -92,8 +92,8 @@ repair: cts
 global_route: repair
 	$(call late_stage,global_route,$(FLOW_DIR)/repair.odb)
 
-# ROUTE_END_ITER=N stops detailed routing after N iterations (flow/route.tcl); it is part of the
-# stage's command and so of its key.
+# ROUTE_END_ITER=N stops detailed routing after its iteration N, counted from 0, so that 1 runs two
+# (flow/route.tcl); it is part of the stage's command and so of its key.
 ROUTE_END_ITER ?=
 route: global_route
 	$(call late_stage,route,$(FLOW_DIR)/global_route.odb,,ROUTE_END_ITER=$(ROUTE_END_ITER))

@@ -13,12 +13,17 @@ place-second              4fe5f7e  detailed placement   +2.7       0          +1
 route-first, repair       e1f2e75  clock tree, repair   -9.4       -20.9      +14.0                         (b)
 route-first, global       e1f2e75  global route         -79.6      -79.6      +5.3      0                   (b)
 route-first, detailed     e1f2e75  detailed route (c)                                             70,927    145,457 cells
+route-second, repair      9ab9768  clock tree, repair   +9.3       0          +3.1                          3,241 hold buffers
+route-second, global      9ab9768  global route         +5.0       0          -17.7     0
+route-second, detailed    9ab9768  detailed route (d)                                             15,485    146,799 instances
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
 
 (c) Stopped by the machine's memory in the router's second iteration. The DRC count is the first iteration's.
 
+(d) Stopped in the fifth iteration, since the markers fell by only 9% an iteration; the DRC count is the fourth iteration's.
+
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 
-Records: area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
+Records: area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.

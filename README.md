@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Status
 
-The design is **not signed off**. The flow reaches a globally routed, filled database and its GDS, but detailed routing has not finished: the router ran out of the machine's 47 GB in its second iteration (runs/route-first.rst). Sign-off was run in full on the globally routed database, so every check that needs routed wires (parasitics, slack, clocks, electrical, sdc, constrained, exceptions, routing) fails for that reason alone. The RTL is that of commit 4fe5f7e. Flow and sign-off figures come from the flow of commit a3b8dcd, run stage by stage, and from the runs named in each row.
+The design is **not signed off**. Detailed routing does not converge yet: in the second routed run (runs/route-second.rst) the router's markers fell from 68,836 to 15,485 over five iterations and then by only 9% an iteration, at 20 to 40 minutes each, so it was stopped. The flow can now end the router early (`ROUTE_END_ITER`) and take the routed database to filler without the ECO stage (`FINAL_FROM=route`), so that sign-off reads a fully wired database with extracted parasitics while routing stays open. The last whole sign-off run on record (runs/signoff-first.rst) read the globally routed database of the first run. The RTL is that of commit 4fe5f7e. Flow figures below come from the flow of commit d28ca85 unless a row names another run.
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -14,27 +14,28 @@ Closed:
 - The specification (doc/plan.rst), interface (doc/interface.rst), review table (doc/design_review.rst) and test note (doc/test.rst).
 - The reference model (72 checks) and sixteen generated cases.
 - The whole RTL with three lanes. All twelve bench runs pass on the RTL under sign-off's own build, including the sustained workload at 99.9% of a beat a cycle.
-- Coverage, now in CI: 100% of lines and branches with nine exclusions of unreachable branches, each with its reason (99.1% and 98.9% without them).
+- Coverage, in CI: 100% of lines and branches with nine exclusions of unreachable branches, each with its reason (99.1% and 98.9% without them).
 - Mutants: 27 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14).
 - Scan: sixteen chains of 1,169 to 1,170 flops, six lockup latches, none ending on a synchronizer's first stage, with the chain definition written as JSON and DEF.
-- On the final netlist (runs/signoff-first.rst): equivalence with the synthesized netlist, gate simulation of every bench run, clock-domain crossings (fifteen listed, all passing), structure, placement, macros and the power grid pass in sign-off, and our own simulations shift every chain, run BIST through the TAP on all nine macros (a forced fault reads its macro alone) and find no control output unknown after reset.
-- Global route with no overflow, and sign-off's DRC on the streamed layout (cells and power grid, no signal wires yet).
+- On the first run's final netlist (runs/signoff-first.rst): equivalence with the synthesized netlist, gate simulation of every bench run, clock-domain crossings, structure, placement, macros and the power grid pass in sign-off, and our own simulations shift every chain, run BIST through the TAP on all nine macros (a forced fault reads its macro alone) and find no control output unknown after reset.
+- Hold buffers: a hold margin of 5 ps over the SDC's 10 ps uncertainty cut them from 10,521 to 3,241, and the flow's own slack after global route is now +5.0 ps setup at SS (runs/route-second.rst).
+- Global route with no overflow.
 
 Open (each is in signoff/pending):
-- Detailed routing, which ran out of memory (70,927 violations after its first iteration, 46 GB). The next run needs fewer threads and fewer cells to route, above all the 10,500 hold buffers.
-- Timing, power and drop. The flow's own figures after global routing are -79.6 ps setup at SS on one mask input and +5.3 ps hold at FF. Sign-off's timing, clock, power and drop checks need extracted parasitics and have not run. An own drop estimate on the denser power mesh gave an implausible result that is not settled.
-- Sign-off's rtl check finds 1,139 registers whose next state differs from the RTL, while equivalence and gate simulation pass; the cause is not found yet.
+- Detailed routing, which stalls at about 15,000 markers (runs/route-second.rst). It peaks at 47.8 GB, more than the machine's 47 GB: a swap file was added by hand for it.
+- Sign-off's checks that need extracted parasitics (slack, clocks, electrical, power, drop, corners, parasitics, sdc, constrained, exceptions) have not yet run on a wired database. The flow's own figures after global route are +5.0 ps setup at SS and -17.7 ps hold at FF on a few endpoints, left for the ECO stage.
+- Sign-off's rtl check finds 1,139 registers failing against the RTL, while equivalence and gate simulation pass. The failing registers are arrays that synthesis maps from inferred memories; two synthesis trials did not clear it (runs/route-second.rst).
 - Clock skew among the core domain's flops is about 80 ps at SS with placement parasitics, at the limit, and the mask-port flops arrive up to 55 ps after the mean, against 30 ps.
-- Size: 132,223 placed cells after stitching and 145,457 after the tree and repair (10,500 of them hold buffers), against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
+- Size: 146,799 instances with taps at detailed routing, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | -79.6 ps setup at SS, +5.3 ps hold at FF, flow's own figures after global route | runs/route-first.rst |
+| Clock at SS | 800 MHz (1.25 ns) | +5.0 ps setup at SS, -17.7 ps hold at FF, flow's own figures after global route | runs/route-second.rst |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | constraints/ |
-| Mask inputs | 815 ps input delay | -79.6 ps on one input after global route, behind nine hold buffers | runs/route-first.rst |
+| Mask inputs | 815 ps input delay | met in the flow's own figures after global route (worst setup +5.0 ps) | runs/route-second.rst |
 | Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | not judged on routed parasitics yet | |
 | Core skew | 80 ps | 80 ps at SS (390 to 470 ps), placement parasitics | runs/clock-tree.rst |
 | Port flops | within 30 ps of the mean | up to +55 ps at SS | runs/clock-tree.rst |
@@ -78,7 +79,7 @@ The test command is `make ci`. It runs the model's tests, then sign-off's lock, 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
-| `make signoff` | the flow to GDS, sign-off in every mode and corner, and our own checks and netlist simulations; hours, and needs more than the machine's 47 GB at detailed routing today |
+| `make signoff` | the flow to GDS, sign-off in every mode and corner, and our own checks and netlist simulations; hours; detailed routing peaks at 47.8 GB, so a 48 GB machine needs swap |
 | `make model-test` | the reference model's own tests |
 | `make cases` | writes `tests/cases` again from the model |
 | `make bench` | sign-off's lock, design and bench checks |
