@@ -136,3 +136,29 @@ check does not pair with the RTL's frame_number[6][4]. Mapped unwidened, the flo
 RTL's names (frame_number[0][0] to [11][15]), yet the check still lists both sides' names as
 having no partner. Neither trial clears the check, so synthesis was left as it is and the item
 stays open.
+
+Where the markers are
+---------------------
+
+A run with the router ended after two iterations (`make ... ROUTE_END_ITER=1`) repeated the
+counts above exactly (68,836, then 26,772) and wrote its marker report. Binned in 20 um tiles
+(an own scratch script over route_drc.rpt, not committed), 121 tiles hold markers, and the tenth
+of them with the most hold 19,974 of the 24,147 markers with a location. Nearly all lie in the
+column from x = 0 to 20 um, at the west edge, mostly between y = 40 and 180 um:
+
+================================================ ==========
+Nets named in the west column's markers          Count
+================================================ ==========
+g_lane[0].u_lane/u_linker/u_records              28,874
+u_ingress                                        4,832
+g_lane[0].u_lane/u_simplifier/u_measure          2,632
+VDD and VSS                                      632
+================================================ ==========
+
+(A marker names one or two nets.) Lane 0's linker records, the lane's largest block of flops
+and read multiplexers, are placed in the strip of about 17 um between the die's west edge and
+the lane's chain table and split stack, which stand at x = 17 um, and the mask input pins come
+in along that edge too. A strip that short of tracks on M2 to M4 would explain why the router's
+later iterations gain little there; that reading is not yet tested. The other two lanes carry
+few markers. The fix is in the floorplan: room for the records beside lane
+0's macros, or the macros moved off the west edge, before any further routing run.
