@@ -155,10 +155,71 @@ g_lane[0].u_lane/u_simplifier/u_measure          2,632
 VDD and VSS                                      632
 ================================================ ==========
 
-(A marker names one or two nets.) Lane 0's linker records, the lane's largest block of flops
-and read multiplexers, are placed in the strip of about 17 um between the die's west edge and
-the lane's chain table and split stack, which stand at x = 17 um, and the mask input pins come
-in along that edge too. A strip that short of tracks on M2 to M4 would explain why the router's
-later iterations gain little there; that reading is not yet tested. The other two lanes carry
-few markers. The fix is in the floorplan: room for the records beside lane
-0's macros, or the macros moved off the west edge, before any further routing run.
+(A marker names one or two nets.) The picture of the final database (runs/place.png, cells by
+unit) shows lane 0's logic and the ingress running right up to the west edge, where the mask
+input pins stand in a column, with lane 0's chain table and split stack at x = 17 um. Lane 0's
+linker records, the lane's largest block of flops and read multiplexers, thus share the
+edge's first 20 um with the mask inputs' wires. A region that short of tracks on M2 to M4
+would explain why the router's later iterations gain little there; that reading is not yet
+tested. The other two lanes carry few markers. The fix belongs in the floorplan: a keep-out
+or lower density along the pin edge, and lane 0's records kept off it, before any further
+routing run.
+
+Sign-off on the wired database
+------------------------------
+
+`make -j2 signoff FINAL_FROM=route ROUTE_END_ITER=1 SIGNOFF_JOBS=10` took that database (two
+router iterations, 26,772 markers) through filler and the GDS, then ran sign-off in full beside
+the project's own checks. It is the first sign-off run with every signal net wired, so
+extraction, timing and power could run at all. What it had printed when this record was
+written:
+
+=============== ======== ===================================================================
+Check           Verdict  Detail
+=============== ======== ===================================================================
+lock            pass
+size            pass
+design          pass
+structure       pass
+bench           pass     17 of 17 items
+coverage        pass
+equiv           pass
+mutants         pass
+placement       pass
+gatesim         pass     24 of 24 items
+lvs             open     706 shorts, all from the router's markers; no open net
+drc             fail     14 of 17 rules, every marker shown near x = 12 to 20 um, y = 145 to
+                         170 um, the router's cluster; the deck ran on 115 of 572 windows
+rtl             open     1,139 of 18,398 registers, as in the first run
+=============== ======== ===================================================================
+
+Worst slack in the timing sessions that had finished (sign-off's own reports, extracted
+parasitics):
+
+======== ====== ============ ============
+Mode     Corner Setup (ps)   Hold (ps)
+======== ====== ============ ============
+func     SS     -33.3        +7.6
+func     TT     +131.3       -3.0
+shift    SS     +78.5        -199.4
+shift    TT     +389.8       -154.5
+capture  FF     +217.6       -13.8
+bist     FF     +217.6       -13.8
+======== ====== ============ ============
+
+The shift-mode hold miss is the APB request's crossing into its core-clock synchronizer::
+
+  Startpoint: u_apb_regs/u_config_request/req$_SDFFE_PP0P_ (apb_clk)
+  Endpoint: u_apb_regs/u_config_acknowledge/u_req_sync/first_stage$_SDFF_PP0_ (core_clk)
+                                       -0.1994   slack (VIOLATED)
+
+The flow's own SDC does not time that crossing for hold, so no repair saw it. Whether shift
+mode should time a synchronizer's D input at all, with scan enable high, is for the shift
+constraints to settle; it is open.
+
+Own checks in the same run: SLVT 21.8% (pass), utilization 52.99% at the start and 54.78% at
+the end, aspect 1.198 (pass), chains as defined (pass), scan wiring 4.18% of routed wirelength
+against 8% (pass; the wires include the router's unresolved shorts), hold at every SRAM input
+met at FF in four modes with no hold buffer on those paths (pass; 2,836 hold buffers in the
+design), and the netlist simulations: every chain shifted, BIST through the TAP on all nine
+macros with the forced fault read alone, and no control output unknown after reset (all pass).

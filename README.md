@@ -2,7 +2,7 @@
 
 Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision SoC. It takes per-pixel segmentation labels from up to twelve cameras on a 128-bit stream, marks each pixel drivable when its label matches one of eight programmed classes, traces the outlines and holes of the drivable regions row by row, simplifies each contour with Douglas-Peucker against a programmed tolerance, and sends the polygons on a 64-bit AXI4-Stream. It is one flat block, `fsp`, implemented in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C), with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Layout after the clock tree, repair and global routing, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red, egress orange, control cyan, macros dark grey](runs/place.png)
+![Final database of the second routed run, routed with two router iterations, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red, egress orange, control cyan, macros dark grey; the router's markers cluster along the west edge](runs/place.png)
 
 ## Status
 
