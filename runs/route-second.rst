@@ -203,6 +203,7 @@ func     SS     -33.3        +7.6
 func     TT     +131.3       -3.0
 shift    SS     +78.5        -199.4
 shift    TT     +389.8       -154.5
+shift    FF     +551.4       -130.0
 capture  FF     +217.6       -13.8
 bist     FF     +217.6       -13.8
 ======== ====== ============ ============
@@ -223,3 +224,16 @@ against 8% (pass; the wires include the router's unresolved shorts), hold at eve
 met at FF in four modes with no hold buffer on those paths (pass; 2,836 hold buffers in the
 design), and the netlist simulations: every chain shifted, BIST through the TAP on all nine
 macros with the forced fault read alone, and no control output unknown after reset (all pass).
+
+The own clock check on the same final database, with its own extraction
+(tests/check_clocks.py), fails:
+
+====== ============ ============ ============== ===================
+Corner Flops        Skew (ps)    Port flops     SRAM clock pins
+====== ============ ============ ============== ===================
+SS     18,325       119.2        +71.6 ps       -50.2 to +21.6 ps
+FF     18,325       90.8         +69.1 ps       -33.2 to +14.4 ps
+====== ============ ============ ============== ===================
+
+The specification allows 80 ps of skew and 30 ps for the mask-port flops. The tree had read 80 ps
+with placement parasitics (runs/clock-tree.rst).
