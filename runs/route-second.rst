@@ -204,7 +204,9 @@ func     TT     +131.3       -3.0
 shift    SS     +78.5        -199.4
 shift    TT     +389.8       -154.5
 shift    FF     +551.4       -130.0
+capture  SS     -33.3        +7.6
 capture  FF     +217.6       -13.8
+bist     TT     +131.3       -3.0
 bist     FF     +217.6       -13.8
 ======== ====== ============ ============
 
@@ -217,6 +219,10 @@ The shift-mode hold miss is the APB request's crossing into its core-clock synch
 The flow's own SDC does not time that crossing for hold, so no repair saw it. Whether shift
 mode should time a synchronizer's D input at all, with scan enable high, is for the shift
 constraints to settle; it is open.
+
+Sessions for func at FF, capture at TT and bist at SS had not finished, nor had sign-off's
+power, drop, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, routing,
+antenna, grid and macros checks, when the session's time ran out; they are not recorded.
 
 Own checks in the same run: SLVT 21.8% (pass), utilization 52.99% at the start and 54.78% at
 the end, aspect 1.198 (pass), chains as defined (pass), scan wiring 4.18% of routed wirelength
