@@ -82,7 +82,7 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
 # Crossings between core_clk and apb_clk
-# In shift mode the two clocks come from one tester clock, so their paths keep full setup and hold checks there.
+# In shift mode the two clocks come from one tester clock, so the scan hops between them keep full setup and hold checks there.
 if {$fsp_mode ne "shift"} {
   # The configuration word is held under a four-phase handshake and its request crosses through a synchronizer, so we bound the crossing to one core period.
   set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]

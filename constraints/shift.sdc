@@ -13,3 +13,29 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.sdc
+
+# Functional inputs across the core_clk and apb_clk crossing
+# Scan enable holds every scan flop on its SI input for the whole of shift, so a functional D input
+# that crosses between the two clocks is never captured in this mode, and its hold check against
+# the other clock has no meaning here. The D inputs of the scan flops in each domain are named one
+# by one; the scan hops between the two clocks, and every flop without a scan input, keep their
+# full checks.
+proc shift_scan_data_pins {clock} {
+  set pins {}
+  foreach flop [all_registers -clock $clock -edge_triggered -cells] {
+    if {[string match SDF* [get_property $flop ref_name]]} {
+      foreach pin [get_pins -of_objects $flop -filter "lib_pin_name == D"] {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+set core_scan_data [shift_scan_data_pins core_clk]
+set apb_scan_data [shift_scan_data_pins apb_clk]
+if {[llength $core_scan_data] && [llength $apb_scan_data]} {
+  # A D input that SI replaces for the whole of shift has no hold relation to the other clock.
+  set_false_path -hold -from [get_clocks apb_clk] -to $core_scan_data
+  # The same holds in the other direction.
+  set_false_path -hold -from [get_clocks core_clk] -to $apb_scan_data
+}

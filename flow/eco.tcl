@@ -71,7 +71,8 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 puts "eco: $touched net wires removed for rerouting"
-detailed_route -or_seed 1 -verbose 1
+detailed_route -output_drc $flow_dir/eco_drc.rpt -or_seed 1 -verbose 1
+puts "eco: [detailed_route_num_drvs] violations after rerouting"
 global_connect
 extract_routed $flow_dir/eco_repaired.spef
 report_corner_slack "eco: repaired"

@@ -117,10 +117,18 @@ global_placement -timing_driven -density $place_density -timing_driven_net_rewei
 global_connect
 
 # The region keeps the port flops in reach through later legalization. It is made only now,
-# since the placer fails on a region whose members are all fixed.
+# since the placer fails on a region whose members are all fixed. The legalizer keeps every
+# other cell out of a region, so the region is only the flops' own column: one that spanned the
+# whole reach pushed the strip's logic east of it, to 97% in the next 10 um, and the router's
+# markers gathered there (runs/route-second.rst).
+set column_left [$core xMax]
+foreach entry [dict values $port_flops] {
+  set column_left [expr {min($column_left, [[[lindex $entry 0] getBBox] xMin])}]
+}
 set region [odb::dbRegion_create $block mask_port_flops]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] $reach [$core yMax]
+odb::dbBox_create $region $column_left [$core yMin] $reach [$core yMax]
+puts "global_place: port-flop column from [format %.3f [um $column_left]] to [format %.3f [um $reach]] um"
 set group [odb::dbGroup_create $region mask_port_flops]
 dict for {name entry} $port_flops {
   $group addInst [lindex $entry 0]

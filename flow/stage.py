@@ -50,9 +50,12 @@ def main():
     print(f"stage {args.name}: running, log in {log_path}")
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        # Lines go out as they come, so that a long stage's progress can be followed.
         for line in process.stdout:
             sys.stdout.write(line)
+            sys.stdout.flush()
             log.write(line)
+            log.flush()
         status = process.wait()
     if status != 0:
         print(f"stage {args.name}: failed with status {status}", file=sys.stderr)
