@@ -15,6 +15,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
+# Register arrays
+# They become flops word by word before synthesis, so that each flop keeps its name in the RTL.
+export SYNTH_CANONICALIZE_TCL = flow/synth_memories.tcl
+
 # Mapping
 # The first flavour gives the flops and clock buffers. The stock adder map and the ABC pass
 # inside synth left 8x8 products far short of 800 MHz, so ABC maps once, with the speed script.

@@ -25,7 +25,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 .PHONY: synth floorplan pdn scan global_place stitch place place-timing layout-picture cts repair global_route route eco final gds flow-ci
 
 synth:
-	$(STAGE) synth --inputs $(FLOW_RTL_FILES) flow/config.mk $(FLOW_SDC) \
+	$(STAGE) synth --inputs $(FLOW_RTL_FILES) flow/config.mk flow/synth_memories.tcl $(FLOW_SDC) \
 	  --outputs $(FLOW_DIR)/synth.v --keys "$(ORFS_DONT_USE)" "$(YOSYS_VERSION)" -- \
 	  sh -c '$(ORFS_MAKE) clean_synth && $(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v && \
 	         cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth.v && \
