@@ -16,6 +16,10 @@ route-first, detailed     e1f2e75  detailed route (c)                           
 route-second, repair      9ab9768  clock tree, repair   +9.3       0          +3.1                          3,241 hold buffers
 route-second, global      9ab9768  global route         +5.0       0          -17.7     0
 route-second, detailed    9ab9768  detailed route (d)                                             15,485    146,799 instances
+route-third, repair       27b0029  clock tree, repair   +10.1      0          +2.6                          3,518 hold buffers
+route-third, global       27b0029  global route         +5.5       0          +5.0      0
+route-third, detailed     27b0029  detailed route                                                 0         146,744 instances
+route-third, extracted    27b0029  detailed route (e)   +33.9      0          -10.1
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -24,6 +28,8 @@ route-second, detailed    9ab9768  detailed route (d)                           
 
 (d) Stopped in the fifth iteration, since the markers fell by only 9% an iteration; the DRC count is the fourth iteration's.
 
+(e) The ECO stage's extraction of the routed database, before its repair, which changed almost nothing (route-third.rst).
+
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 
-Records: area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
+Records: area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.

@@ -2,11 +2,11 @@
 
 Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision SoC. It takes per-pixel segmentation labels from up to twelve cameras on a 128-bit stream, marks each pixel drivable when its label matches one of eight programmed classes, traces the outlines and holes of the drivable regions row by row, simplifies each contour with Douglas-Peucker against a programmed tolerance, and sends the polygons on a 64-bit AXI4-Stream. It is one flat block, `fsp`, implemented in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C), with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final database of the second routed run, routed with two router iterations, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red, egress orange, control cyan, macros dark grey; the router's markers cluster along the west edge](runs/place.png)
+![Final database of the third routed run, with every net routed and no router marker, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red (its mask-port flops in the column at the west edge), egress orange, control cyan, macros dark grey](runs/place.png)
 
 ## Status
 
-The design is **not signed off**. Detailed routing does not converge yet: in the second routed run (runs/route-second.rst) the router's markers fell from 68,836 to 15,485 over five iterations and then by only 9% an iteration, at 20 to 40 minutes each, so it was stopped. Nearly all its markers lie along the west edge's first 20 um, where lane 0's linker records meet the mask input pins. To let sign-off read a fully wired database meanwhile, the flow can end the router early (`ROUTE_END_ITER`) and take the routed database to filler without the ECO stage (`FINAL_FROM=route`). Sign-off then ran in full on a database routed with two iterations (26,772 markers), the first run with extracted parasitics; what it had printed when this README was written is in runs/route-second.rst, and the rest of that run is not recorded. The RTL is that of commit 4fe5f7e. Flow and sign-off figures come from the flow of commit b654c5b (`make -j2 signoff FINAL_FROM=route ROUTE_END_ITER=1`) unless a row names another run.
+The design is **not signed off**. The third routed run (runs/route-third.rst) is the first whose detailed route converges. The mask-port flops' placement region had pushed the west strip's logic into a band at 97% of its area, where the second run's markers gathered; with the region cut to the flops' own column, global routing needed one extra iteration and the router reached no marker in 1 hour 45 minutes. Sign-off then ran in full on that database taken to filler without the ECO stage (`make -j2 signoff FINAL_FROM=route SIGNOFF_JOBS=10`), since the ECO's repair left the hold misses as they were and its detailed route would have taken about half an hour more. Setup is met at SS in every mode on extracted parasitics (+33.9 ps), DRC, LVS and power pass, and hold misses by up to 8.4 ps at FF on the endpoints that the ECO left; the checks that had not reported when this README was written are listed below and in runs/route-third.rst. The RTL is that of commit 4fe5f7e. Flow and sign-off figures come from the flow of commit 27b0029 unless a row names another run. Two flow changes committed after it have not run through the flow yet: synthesis that maps register arrays to flops word by word (b2928b9), with which sign-off's rtl check passes on an unplaced database, and a clock tree that gives the mask-port flops a branch of their own (10a09db).
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -17,38 +17,38 @@ Closed:
 - Coverage, in CI: 100% of lines and branches with nine exclusions of unreachable branches, each with its reason (99.1% and 98.9% without them).
 - Mutants: 27 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14).
 - Scan: sixteen chains of 1,169 to 1,170 flops, six lockup latches, none ending on a synchronizer's first stage, with the chain definition written as JSON and DEF.
-- On the first run's final netlist (runs/signoff-first.rst): equivalence with the synthesized netlist, gate simulation of every bench run, clock-domain crossings, structure, placement, macros and the power grid pass in sign-off, and our own simulations shift every chain, run BIST through the TAP on all nine macros (a forced fault reads its macro alone) and find no control output unknown after reset.
-- Hold buffers: a hold margin of 5 ps over the SDC's 10 ps uncertainty cut them from 10,521 to 3,241, and the flow's own slack after global route is now +5.0 ps setup at SS (runs/route-second.rst).
-- Global route with no overflow.
-- On the wired database (runs/route-second.rst): sign-off's lock, size, design, structure, bench, coverage, equiv, mutants, placement, gatesim and crossings pass; our own checks pass for SLVT (21.8%), utilization, chains, scan wiring (4.18% of routed wirelength) and hold at every SRAM input at FF (no hold buffer on those paths), and the netlist simulations pass on its netlist.
+- Global and detailed routing: no overflow, and no router marker after seven iterations (runs/route-third.rst). The router peaks at 45.6 GB, just under the machine's 47 GB; a 48 GB swap file, added by hand and not part of the build, held other jobs' pages while it ran.
+- Shift-mode hold on the functional D inputs across the core_clk and apb_clk crossing, which scan enable replaces by SI for the whole of shift, is set aside with its reason written (constraints/shift.sdc).
+- On the third run's routed database (runs/route-third.rst): sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, grid, placement, crossings, DRC (on the deck's 115 sampled windows of 572), LVS and power pass, and setup is met at SS in all four modes. Our own checks pass for SLVT (21.8%), utilization, chains, scan wiring (3.92% of routed wirelength) and core skew (76.0 ps at SS, 69.0 ps at FF), and the netlist simulations pass on its netlist.
 
 Open (each is in signoff/pending):
-- Detailed routing, which stalls at about 15,000 markers along the west edge. It peaks at 47.8 GB, more than the machine's 47 GB: a swap file was added by hand for it. The DRC and LVS misses of the wired database (14 rules, 706 shorts) sit in the same cluster.
-- Timing on extracted parasitics, in the sessions that had finished: func setup -33.3 ps at SS, hold -13.8 ps at FF in capture and bist, and -199.4 ps of hold at SS in shift mode on the APB request's crossing into its core-clock synchronizer, which the flow's own SDC does not time for hold. Power, drop, corners and the other timing checks had not reported when this README was written.
-- Clock skew on the final database with extracted parasitics: 119.2 ps among the core domain's flops at SS against 80 ps, and the mask-port flops up to 71.6 ps after the mean against 30 ps.
-- Sign-off's rtl check finds 1,139 registers failing against the RTL, while equivalence and gate simulation pass. The failing registers are arrays that synthesis maps from inferred memories; two synthesis trials did not clear it (runs/route-second.rst).
-- Size: 146,799 instances with taps at detailed routing, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
+- Hold at FF misses by up to 8.4 ps, on scan_in[13] and four scan hops, and at TT by 1.2 ps. The ECO stage's repair stopped short of them (RSZ-0064), and its detailed route went through the whole design again; a buffer at each pin that repair leaves, and a route of the touched nets alone, are not yet in the flow.
+- The mask-port flops arrive up to 59.1 ps after the core domain's mean at SS, against 30 ps. The clock tree committed after the run gives them a branch of their own, which put them within 7 ps of the mean on global routes.
+- Lane 0's chain-end table misses hold at its read enable by 1.7 ps at FF, with no hold buffer on SRAM input paths.
+- Sign-off's rtl check finds 1,139 registers failing against the RTL, because synthesis packed the words of register arrays into wider ones. Synthesis committed after the run maps those arrays word by word, and the check then passes on an unplaced database.
+- Sign-off's routing, drop, corners, parasitics, clocks, electrical, sdc, constrained, exceptions and macros checks, and the shift session at TT, had not reported when this README was written, so they are not recorded.
+- Size: 146,744 instances with taps at detailed routing, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | sign-off on the wired database: -33.3 ps setup at SS (func), -13.8 ps hold at FF, -199.4 ps hold at SS in shift | runs/route-second.rst |
+| Clock at SS | 800 MHz (1.25 ns) | sign-off on the routed database: +33.9 ps setup at SS in every mode, hold -8.4 ps at FF and -1.2 ps at TT | runs/route-third.rst |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | constraints/ |
-| Mask inputs | 815 ps input delay | met in the flow's own figures after global route (worst setup +5.0 ps); sign-off's port paths not read yet | runs/route-second.rst |
-| Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | not judged on routed parasitics yet | |
-| Core skew | 80 ps | 119.2 ps at SS, final database with extracted parasitics | runs/route-second.rst |
-| Port flops | within 30 ps of the mean | up to +71.6 ps at SS, extracted | runs/route-second.rst |
-| SLVT share | at most 35% of cells | 21.8% of standard cells (final database, wired) | runs/route-second.rst |
+| Mask inputs | 815 ps input delay | within sign-off's setup at SS (+33.9 ps worst of all paths) | runs/route-third.rst |
+| Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | setup within sign-off's +33.9 ps at SS; scan_in[13] misses hold by 8.4 ps at FF | runs/route-third.rst |
+| Core skew | 80 ps | 76.0 ps at SS, 69.0 ps at FF, final database with extracted parasitics | runs/route-third.rst |
+| Port flops | within 30 ps of the mean | up to +59.1 ps at SS, extracted | runs/route-third.rst |
+| SLVT share | at most 35% of cells | 21.8% of standard cells (final database) | runs/route-third.rst |
 | Outline | rectangle, aspect within 1.4 | 258.4 x 215.7 um, 1.198 | runs/place-first.rst |
-| Starting utilization | 53% | 52.99%, and 54.78% at the end | runs/route-second.rst |
+| Starting utilization | 53% | 52.99%, and 54.77% at the end | runs/route-third.rst |
 | Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
-| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | sign-off's power and drop checks had not reported from the wired run when this was written | runs/route-second.rst |
+| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | sign-off's drop check had not reported from the third run when this was written; its power check passes | runs/route-third.rst |
 | Scan chains | sixteen, within two flops, lockups | 1,169 to 1,170, six DLLx1 | runs/clock-tree.rst |
-| Scan wiring | under 8% of routed wirelength | 4.18%, on wires that still hold the router's shorts | runs/route-second.rst |
+| Scan wiring | under 8% of routed wirelength | 3.92% | runs/route-third.rst |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% | bench run test=workload |
-| Size | about 50,000 placed instances, 12 macros | 146,799 instances with taps, 9 macros (three lanes) | runs/route-second.rst |
+| Size | about 50,000 placed instances, 12 macros | 146,744 instances with taps, 9 macros (three lanes) | runs/route-third.rst |
 | BIST | March C- on every macro, through the TAP | passes on the stitched netlist, a forced fault sets its macro's bit alone | runs/netlist-sims.rst |
 | Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions | runs/coverage.rst |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | runs/coverage.rst |
@@ -80,7 +80,7 @@ The test command is `make ci`. It runs the model's tests, then sign-off's lock, 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
-| `make signoff` | the flow to GDS, sign-off in every mode and corner, and our own checks and netlist simulations; hours; detailed routing peaks at 47.8 GB, so a 48 GB machine needs swap |
+| `make signoff` | the flow to GDS, sign-off in every mode and corner, and our own checks and netlist simulations; hours; detailed routing peaked at 45.6 GB in the third run, so a 48 GB machine needs swap for anything run beside it |
 | `make model-test` | the reference model's own tests |
 | `make cases` | writes `tests/cases` again from the model |
 | `make bench` | sign-off's lock, design and bench checks |
