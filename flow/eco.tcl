@@ -29,6 +29,9 @@ foreach corner {slow fast} {
     incr misses
   }
 }
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses pins over their slew limit"
+incr misses $slew_misses
 if {!$misses} {
   puts "eco: nothing to repair"
   write_stage_output
@@ -42,8 +45,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Hold endpoints left by repair
+# repair_timing can stop short of a few hold endpoints (RSZ-0064): the third run's routed
+# database kept 159 misses at FF after it added one buffer. Each endpoint still short at either
+# corner gets a buffer of its own at its pin, for up to three rounds, where its setup slack at
+# the slow corner leaves room for one.
+for {set round 1} {$round <= 3} {incr round} {
+  set pins {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} break
+  set index 0
+  foreach pin $pins {
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup ne "" && $setup < 30} {
+      puts "eco: round $round, $pin keeps its hold miss: setup slack $setup ps"
+      continue
+    }
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
+    incr index
+  }
+  puts "eco: round $round, $index of [llength $pins] hold endpoints get a buffer"
+  if {!$index} break
+}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -17,7 +17,7 @@ report_corner_slack "global_route: routed"
 # Repair on the routed estimate, then route the changed nets again
 # Hold was repaired with a margin after the tree, so it is repaired here only where the routed
 # estimate still shows a miss.
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[sta::worst_slack -min] < 0} {
   repair_timing -hold -hold_margin 5

@@ -7,6 +7,21 @@ read_mode_sdc flow
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Tie cells
+# Synthesis gives each constant one tie cell. In each lane's linker one tie drives 74 pins across
+# the lane, and sign-off read up to 358 ps of slew on that net at SS on the third run's routed
+# database, against 320 ps. Each tied pin now gets a tie cell beside it, before repair.
+set tie_cells {}
+foreach {pattern port} {TIELOx1_ASAP7_75t_* L TIEHIx1_ASAP7_75t_* H} {
+  foreach cell [get_lib_cells */$pattern] {
+    set name [get_name $cell]
+    if {$name ni $tie_cells} {
+      lappend tie_cells $name
+      repair_tie_fanout [lindex [get_lib_pins */$name/$port] 0]
+    }
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -6,7 +6,10 @@ estimate_placed_parasitics
 report_clock_arrivals repair
 report_corner_slack "repair: before"
 
-repair_design
+# Sign-off holds every pin to the Liberty limit of 320 ps. On the third run's routed database
+# 51 pins, most on one net fanning out in lane 2's linker, read up to 358 ps at SS where the
+# placed estimate had passed them, so the slew target is 15% below the limit.
+repair_design -slew_margin 15
 estimate_placed_parasitics
 
 # Setup first, then hold with a margin for the routed parasitics

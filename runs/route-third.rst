@@ -244,3 +244,32 @@ any SRAM input path (2,811 in the design).
 Sign-off's routing, drop, corners, parasitics, clocks, electrical, sdc, constrained,
 exceptions and macros checks, and the shift session at TT, had not reported when the session's
 time ran out; they are not recorded.
+
+Sign-off output read after the record
+-------------------------------------
+
+Both sign-off runs went on printing after the record above was written, until the session ended.
+Their console output, read in the next session, adds:
+
+=============== ======== ===================================================================
+Check           Verdict  Detail
+=============== ======== ===================================================================
+macros          pass     15 of 15 items
+parasitics      pass     every item passes; the check fails only on its pending row
+corners         pass     as parasitics
+routing         pass     as parasitics (the layout-only run)
+ir              pass     as parasitics (the layout-only run), with static drop from the 304
+                         bump points of the power sources
+electrical      fail     maximum slew, in every mode: 51 pins over 320 ps at SS (worst
+                         357.9 ps), 49 at TT (375.2 ps) and 89 at FF (401.6 ps)
+=============== ======== ===================================================================
+
+Of the 51 pins at SS, 45 lie on one constant net of lane 2's linker and six on the outputs of two
+mask-port flops (port_beat[112] and [113]) that reach into the ingress. Synthesis gives each constant one tie
+cell, and in each lane's linker one TIELO drives 74 pins across the lane, 14 of them buffers. Why
+the slew reads worse at FF than at SS was not looked into. The flow now gives each tied pin a tie
+cell beside it before repair (flow/place.tcl; on this run's stitched database 547 tie cells in
+place of 22), and repairs slew to 15% under the limit after the tree and at global route.
+Sign-off's shift session at TT missed hold by 1.2 ps on scan_in[13], as the other modes did at
+TT. The clocks, sdc, constrained and exceptions
+checks had still not reported when the session ended.

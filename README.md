@@ -26,7 +26,7 @@ Open (each is in signoff/pending):
 - The mask-port flops arrive up to 59.1 ps after the core domain's mean at SS, against 30 ps. The clock tree committed after the run gives them a branch of their own, which put them within 7 ps of the mean on global routes.
 - Lane 0's chain-end table misses hold at its read enable by 1.7 ps at FF, with no hold buffer on SRAM input paths.
 - Sign-off's rtl check finds 1,139 registers failing against the RTL, because synthesis packed the words of register arrays into wider ones. Synthesis committed after the run maps those arrays word by word, and the check then passes on an unplaced database.
-- Sign-off's routing, drop, corners, parasitics, clocks, electrical, sdc, constrained, exceptions and macros checks, and the shift session at TT, had not reported when this README was written, so they are not recorded.
+- Sign-off's console output, read after the record was written (runs/route-third.rst): routing, drop (ir), corners, parasitics and macros pass; electrical fails on maximum slew, 51 pins over 320 ps at SS (worst 357.9 ps) and 89 at FF (401.6 ps), on a constant net that one tie cell drives across lane 2's linker and on two mask-port flops' outputs. The flow now gives each tied pin its own tie cell and repairs slew 15% under the limit; not yet through routing. The clocks, sdc, constrained and exceptions checks had not reported when the session ended.
 - Size: 146,744 instances with taps at detailed routing, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
 
