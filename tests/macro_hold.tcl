@@ -15,11 +15,12 @@ foreach macro $macro_names {
 }
 
 # Hold buffers
-# repair_timing -hold names its buffers holdN. We follow each macro input back through
-# buffers to the first other cell and list the hold buffers on the way.
+# repair_timing -hold names its buffers holdN, and the ECO stage its own eco_hold_ROUND_N.
+# We follow each macro input back through buffers to the first other cell and list the hold
+# buffers on the way.
 set total 0
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+_[0-9]+)$} [$inst getName]]} {
     incr total
   }
 }
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
         }
       }
       if {$source eq "NULL" || ![regexp {^(BUF|HB)} [[$source getMaster] getName]]} break
-      if {[regexp {^hold[0-9]+$} [$source getName]]} {
+      if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+_[0-9]+)$} [$source getName]]} {
         puts "hold_buffer [$source getName] [$inst getName] [[$iterm getMTerm] getName]"
       }
       set net [[$source findITerm A] getNet]
