@@ -137,7 +137,9 @@ layout-picture: gds
 	klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=runs/layout.png \
 	  -r flow/layout_picture.py
 
-# Layout picture of the placed design
-picture: place
-	env PICTURE_ODB=$(FLOW_DIR)/place.odb PICTURE_LIST=$(FLOW_DIR)/place.txt $(OPENROAD_RUN) flow/picture.tcl
-	env PICTURE_LIST=$(FLOW_DIR)/place.txt PICTURE_PNG=runs/place.png klayout -zz -r flow/picture.py
+# Layout picture of a database, coloured by unit
+# PICTURE_STAGE=final draws the final database in place of the placed one.
+PICTURE_STAGE ?= place
+picture: $(PICTURE_STAGE)
+	env PICTURE_ODB=$(FLOW_DIR)/$(PICTURE_STAGE).odb PICTURE_LIST=$(FLOW_DIR)/picture.txt $(OPENROAD_RUN) flow/picture.tcl
+	env PICTURE_LIST=$(FLOW_DIR)/picture.txt PICTURE_PNG=runs/place.png klayout -zz -r flow/picture.py

@@ -14,7 +14,10 @@ set end_iter {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
-detailed_route -output_drc $flow_dir/route_drc.rpt -or_seed 1 -save_guide_updates -verbose 1 {*}$end_iter
+# The router's guide updates are not saved into the database: the fourth run saved them, and the
+# ECO stage's router, reading 1,085,294 saved guides where the route stage had read 1,322,085 from
+# global route, went through the whole design with millions of markers (runs/route-fourth.rst).
+detailed_route -output_drc $flow_dir/route_drc.rpt -or_seed 1 -verbose 1 {*}$end_iter
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after the last iteration"
 

@@ -20,6 +20,10 @@ route-third, repair       27b0029  clock tree, repair   +10.1      0          +2
 route-third, global       27b0029  global route         +5.5       0          +5.0      0
 route-third, detailed     27b0029  detailed route                                                 0         146,744 instances
 route-third, extracted    27b0029  detailed route (e)   +33.9      0          -10.1
+route-fourth, repair      ff95b0c  clock tree, repair   +11.8      0          +4.8                          2,429 hold buffers
+route-fourth, global      ff95b0c  global route         +6.1       0          +5.0      0
+route-fourth, detailed    ff95b0c  detailed route                                                 0         (f)
+route-fourth, extracted   ff95b0c  detailed route (e)   -5.7       -5.7       -11.8
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -28,8 +32,10 @@ route-third, extracted    27b0029  detailed route (e)   +33.9      0          -1
 
 (d) Stopped in the fifth iteration, since the markers fell by only 9% an iteration; the DRC count is the fourth iteration's.
 
-(e) The ECO stage's extraction of the routed database, before its repair, which changed almost nothing (route-third.rst).
+(e) The ECO stage's extraction of the routed database, before its repair. In the third run the repair changed almost nothing; in the fourth its detailed route was stopped, with millions of markers (route-third.rst, route-fourth.rst). Hold is at FF, as in (b); the fourth run's routed hold at SS was -17.8 ps.
+
+(f) Given in route-fourth.rst with sign-off's size figure.
 
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 
-Records: area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
+Records: area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
