@@ -110,3 +110,79 @@ its guide updates into the database (-save_guide_updates), which the ECO's incre
 route then starts from, and that is one difference from a stage that the router starts afresh.
 Sign-off therefore ran on the routed database taken to filler without the ECO
 (`FINAL_FROM=route`), as in the third run.
+
+A scratch trial after the stop (not committed) tried hold repair on the routed database by
+threshold-voltage swaps alone, which need no new wire: each hold endpoint's driver moved to the
+next slower flavour where the endpoint gained and setup at SS got no worse. It swapped 7 drivers
+in three rounds and left hold at -17.8 ps at SS and -11.8 ps at FF; for the other endpoints the
+driver had no slower flavour or was not a standard cell.
+
+Sign-off
+--------
+
+`make -j2 signoff FINAL_FROM=route SIGNOFF_JOBS=6` took the routed database to filler and the
+GDS, then ran sign-off in full beside the project's own checks. With six jobs, each time it was
+looked at the machine had 5 to 18 GB in use and nothing in swap; the third run's two sign-off runs
+side by side, at ten and four jobs, had taken up to 103 minutes a timing session.
+
+What the run had printed when this record was written:
+
+=============== ======== ===================================================================
+Check           Verdict  Detail
+=============== ======== ===================================================================
+lock            pass
+size            pass
+design          pass
+structure       pass
+bench           pass     17 of 17 items
+coverage        pass
+equiv           pass
+placement       pass
+lvs             pass     7 of 7 items
+gatesim         pass     24 of 24 items
+rtl             pass     every item of the design passes (15 of 56,823 compare points rest on
+                         20,000 random cycles); the check fails only on its pending row, which
+                         is now removed
+drc             pass     3 of 3 items, on the deck's sampled windows
+mutants         pass
+power           pass     5 of 5 items
+crossings       pass     14 of 14 items
+parasitics      pass     3 of 3 items
+corners         pass     17 of 17 items
+electrical      fail     maximum slew at SS only: 5 pins over 320 ps in every mode, worst
+                         329.5 ps at u_ingress/_08979_/B (third run: 51 pins at SS, 89 at FF)
+slack           fail     69 of 84 items; below
+=============== ======== ===================================================================
+
+Worst slack in sign-off's timing sessions (its own reports, extracted parasitics):
+
+======== ====== ============ ============
+Mode     Corner Setup (ps)   Hold (ps)
+======== ====== ============ ============
+func     SS     -5.7         -14.2
+func     TT     +263.9       -9.5
+func     FF     +296.5       -11.8
+shift    SS     +140.1       -14.2
+shift    TT     +440.1       -9.5
+shift    FF     +600.2       -11.8
+capture  SS     -5.7         -14.2
+capture  TT     +263.9       -9.5
+capture  FF     +296.5       -11.8
+bist     SS     -5.7         -14.2
+bist     TT     +263.9       -9.5
+bist     FF     +296.5       -11.8
+======== ====== ============ ============
+
+Setup misses at SS by 5.7 ps on one path in lane 0, from the chain-end table's read-data flop
+into the linker's records (prev_item[2][37]); the ECO's repair had mended it with one swap of
+threshold voltage. The worst hold at SS and TT is scan_in[1] into its chain's first flop, in lane
+0's linker records; at FF it is a scan hop into the ingress (match_class_enable[2]), and 47 of
+37,864 endpoints miss there, by 153.6 ps in all. These are the endpoints that the ECO stage repairs and whose routing
+it could not finish.
+
+Own checks in the same run: SLVT 23.2% (pass); utilization 53.00% at the start and 54.70% at
+the end, aspect 1.198 (pass); chains as defined (pass); scan wiring 3.85% of routed wirelength
+against 8% (pass); clocks (pass): core skew 57.5 ps at SS and 43.4 ps at FF, mask-port flops at
+most +14.7 ps from the mean at SS and +7.5 ps at FF (third run: 76.0 ps and +59.1 ps); netlist
+simulations (pass). The SRAM-input hold check fails on lane 0's chain-end table, whose read
+enable misses by 0.5 ps at FF in every mode (third run: 1.7 ps).

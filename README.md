@@ -2,11 +2,11 @@
 
 Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision SoC. It takes per-pixel segmentation labels from up to twelve cameras on a 128-bit stream, marks each pixel drivable when its label matches one of eight programmed classes, traces the outlines and holes of the drivable regions row by row, simplifies each contour with Douglas-Peucker against a programmed tolerance, and sends the polygons on a 64-bit AXI4-Stream. It is one flat block, `fsp`, implemented in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C), with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final database of the third routed run, with every net routed and no router marker, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red (its mask-port flops in the column at the west edge), egress orange, control cyan, macros dark grey](runs/place.png)
+![Final database of the fourth routed run, with every net routed and no router marker, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red (its mask-port flops in the column at the west edge), egress orange, control cyan, macros dark grey](runs/place.png)
 
 ## Status
 
-The design is **not signed off**. The third routed run (runs/route-third.rst) is the first whose detailed route converges. The mask-port flops' placement region had pushed the west strip's logic into a band at 97% of its area, where the second run's markers gathered; with the region cut to the flops' own column, global routing needed one extra iteration and the router reached no marker in 1 hour 45 minutes. Sign-off then ran in full on that database taken to filler without the ECO stage (`make -j2 signoff FINAL_FROM=route SIGNOFF_JOBS=10`), since the ECO's repair left the hold misses as they were and its detailed route would have taken about half an hour more. Setup is met at SS in every mode on extracted parasitics (+33.9 ps), DRC, LVS and power pass, and hold misses by up to 8.4 ps at FF on the endpoints that the ECO left; the checks that had not reported when this README was written are listed below and in runs/route-third.rst. The RTL is that of commit 4fe5f7e. Flow and sign-off figures come from the flow of commit 27b0029 unless a row names another run. Two flow changes committed after it have not run through the flow yet: synthesis that maps register arrays to flops word by word (b2928b9), with which sign-off's rtl check passes on an unplaced database, and a clock tree that gives the mask-port flops a branch of their own (10a09db).
+The design is **not signed off**. The fourth routed run (runs/route-fourth.rst) took the whole flow from synthesis to GDS at commit ff95b0c, with synthesis that maps register arrays to flops word by word, the clock tree that gives the mask-port flops a branch of their own, a tie cell beside each tied pin and slew repaired under the limit. Global routing ended with no overflow and the router with no marker after five iterations (1 hour 23 minutes). The ECO stage's repair completed on the routed database, but its router then reworked the whole design with millions of markers and was stopped, so sign-off ran on the routed database taken to filler without the ECO (`make -j2 signoff FINAL_FROM=route SIGNOFF_JOBS=6`). On extracted parasitics setup misses by 5.7 ps at SS on one path and hold by up to 14.2 ps, the endpoints that the ECO's repair had mended; DRC, LVS, power, crossings and the rtl check pass. The RTL is that of commit 4fe5f7e. Flow and sign-off figures come from the flow of commit ff95b0c unless a row names another run; commits after it change the route stage (it no longer saves the router's guide updates) and the picture target, and have not run through the flow.
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -16,39 +16,40 @@ Closed:
 - The whole RTL with three lanes. All twelve bench runs pass on the RTL under sign-off's own build, including the sustained workload at 99.9% of a beat a cycle.
 - Coverage, in CI: 100% of lines and branches with nine exclusions of unreachable branches, each with its reason (99.1% and 98.9% without them).
 - Mutants: 27 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14).
-- Scan: sixteen chains of 1,169 to 1,170 flops, six lockup latches, none ending on a synchronizer's first stage, with the chain definition written as JSON and DEF.
-- Global and detailed routing: no overflow, and no router marker after seven iterations (runs/route-third.rst). The router peaks at 45.6 GB, just under the machine's 47 GB; a 48 GB swap file, added by hand and not part of the build, held other jobs' pages while it ran.
+- Scan: sixteen chains of 1,167 to 1,168 flops, five lockup latches, none ending on a synchronizer's first stage, with the chain definition written as JSON and DEF.
+- Global and detailed routing: no overflow, and no router marker after five iterations (runs/route-fourth.rst). The router peaks at 46.8 GB, just under the machine's 47 GB; a 48 GB swap file, added by hand and not part of the build, is in place for anything run beside it.
 - Shift-mode hold on the functional D inputs across the core_clk and apb_clk crossing, which scan enable replaces by SI for the whole of shift, is set aside with its reason written (constraints/shift.sdc).
-- On the third run's routed database (runs/route-third.rst): sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, grid, placement, crossings, DRC (on the deck's 115 sampled windows of 572), LVS and power pass, and setup is met at SS in all four modes. Our own checks pass for SLVT (21.8%), utilization, chains, scan wiring (3.92% of routed wirelength) and core skew (76.0 ps at SS, 69.0 ps at FF), and the netlist simulations pass on its netlist.
+- The register arrays: sign-off's rtl check passes on the fourth run's final netlist (15 of 56,823 compare points rest on 20,000 random cycles, with no difference).
+- Clocks, own check on the fourth run's final database with extracted parasitics: core skew 57.5 ps at SS and 43.4 ps at FF (limit 80), mask-port flops within +14.7 ps of the mean at SS and +7.5 ps at FF (limit 30; the third run read +59.1 ps).
+- On the fourth run's routed database (runs/route-fourth.rst): sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, placement, crossings, DRC (on the deck's sampled windows), LVS and power pass. Our own checks pass for SLVT (23.2%), utilization (53.00% at the start, 54.70% at the end), chains, scan wiring (3.85% of routed wirelength) and clocks, and the netlist simulations (scan shift, BIST with and without a forced fault, four-state reset) pass on its netlist.
 
 Open (each is in signoff/pending):
-- Hold at FF misses by up to 8.4 ps, on scan_in[13] and four scan hops, and at TT by 1.2 ps. The ECO stage's repair stopped short of them (RSZ-0064), and its detailed route went through the whole design again; a buffer at each pin that repair leaves, and a route of the touched nets alone, are not yet in the flow.
-- The mask-port flops arrive up to 59.1 ps after the core domain's mean at SS, against 30 ps. The clock tree committed after the run gives them a branch of their own, which put them within 7 ps of the mean on global routes.
-- Lane 0's chain-end table misses hold at its read enable by 1.7 ps at FF, with no hold buffer on SRAM input paths.
-- Sign-off's rtl check finds 1,139 registers failing against the RTL, because synthesis packed the words of register arrays into wider ones. Synthesis committed after the run maps those arrays word by word, and the check then passes on an unplaced database.
-- Sign-off's console output, read after the record was written (runs/route-third.rst): routing, drop (ir), corners, parasitics and macros pass; electrical fails on maximum slew, 51 pins over 320 ps at SS (worst 357.9 ps) and 89 at FF (401.6 ps), on a constant net that one tie cell drives across lane 2's linker and on two mask-port flops' outputs. The flow now gives each tied pin its own tie cell and repairs slew 15% under the limit; not yet through routing. The clocks, sdc, constrained and exceptions checks had not reported when the session ended.
-- Size: 146,744 instances with taps at detailed routing, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
+- Timing on the routed database without the ECO: setup misses by 5.7 ps at SS on one path in lane 0 (chain-end table read data into the linker's records), and hold by 14.2 ps at SS, 11.8 ps at FF and 9.5 ps at TT, worst on scan_in[1] into its chain's first flop. The ECO's repair mends both on its own estimate.
+- Maximum slew at SS: 5 pins over 320 ps (worst 329.5 ps) in the ingress; TT and FF pass. The third run had 51 pins over at SS and 89 at FF, from one tie cell across lane 2's linker, which the flow now replaces by a tie cell a pin.
+- The ECO stage: its repair completes on the routed database (216 hold buffers), but its router reworks the whole design with millions of markers. The route stage no longer saves the router's guide updates, which is the lead cause; that has not been run yet.
+- Lane 0's chain-end table misses hold at its read enable by 0.5 ps at FF (own check), with no hold buffer on any SRAM input path; the SRAM clock hooks of the chain-end tables land 27 to 64 ps after their target of 40 ps before their pin flops.
+- Size: the fourth run's final database has 147,467 instances with taps, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | sign-off on the routed database: +33.9 ps setup at SS in every mode, hold -8.4 ps at FF and -1.2 ps at TT | runs/route-third.rst |
+| Clock at SS | 800 MHz (1.25 ns) | sign-off on the routed database without the ECO: setup -5.7 ps at SS on one path, hold -14.2 ps at SS, -11.8 ps at FF, -9.5 ps at TT | runs/route-fourth.rst |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | constraints/ |
-| Mask inputs | 815 ps input delay | within sign-off's setup at SS (+33.9 ps worst of all paths) | runs/route-third.rst |
-| Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | setup within sign-off's +33.9 ps at SS; scan_in[13] misses hold by 8.4 ps at FF | runs/route-third.rst |
-| Core skew | 80 ps | 76.0 ps at SS, 69.0 ps at FF, final database with extracted parasitics | runs/route-third.rst |
-| Port flops | within 30 ps of the mean | up to +59.1 ps at SS, extracted | runs/route-third.rst |
-| SLVT share | at most 35% of cells | 21.8% of standard cells (final database) | runs/route-third.rst |
+| Mask inputs | 815 ps input delay | no worse than sign-off's worst setup of all paths at SS (-5.7 ps, inside lane 0); their own slack was not read from this run | runs/route-fourth.rst |
+| Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | setup no worse than sign-off's worst of all paths at SS (-5.7 ps, inside lane 0); scan_in[1] misses hold by 14.2 ps at SS | runs/route-fourth.rst |
+| Core skew | 80 ps | 57.5 ps at SS, 43.4 ps at FF, final database with extracted parasitics (own check) | runs/route-fourth.rst |
+| Port flops | within 30 ps of the mean | +14.7 ps at SS, +7.5 ps at FF, extracted (own check) | runs/route-fourth.rst |
+| SLVT share | at most 35% of cells | 23.2% of standard cells (final database) | runs/route-fourth.rst |
 | Outline | rectangle, aspect within 1.4 | 258.4 x 215.7 um, 1.198 | runs/place-first.rst |
-| Starting utilization | 53% | 52.99%, and 54.77% at the end | runs/route-third.rst |
+| Starting utilization | 53% | 53.00%, and 54.70% at the end | runs/route-fourth.rst |
 | Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
-| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | sign-off's drop check had not reported from the third run when this was written; its power check passes | runs/route-third.rst |
-| Scan chains | sixteen, within two flops, lockups | 1,169 to 1,170, six DLLx1 | runs/clock-tree.rst |
-| Scan wiring | under 8% of routed wirelength | 3.92% | runs/route-third.rst |
+| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | sign-off's drop check passed on the third run's routed database, from the 304 bump points; its figure was not recorded. On the fourth run it had not reported when this was written | runs/route-third.rst |
+| Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1 | runs/route-fourth.rst |
+| Scan wiring | under 8% of routed wirelength | 3.85% | runs/route-fourth.rst |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% | bench run test=workload |
-| Size | about 50,000 placed instances, 12 macros | 146,744 instances with taps, 9 macros (three lanes) | runs/route-third.rst |
+| Size | about 50,000 placed instances, 12 macros | 147,467 instances with taps, 9 macros (three lanes) | runs/route-fourth.rst |
 | BIST | March C- on every macro, through the TAP | passes on the stitched netlist, a forced fault sets its macro's bit alone | runs/netlist-sims.rst |
 | Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions | runs/coverage.rst |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | runs/coverage.rst |
@@ -75,12 +76,12 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Commands
 
-The test command is `make ci`. It runs the model's tests, then sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone with CI=true took about 36 minutes on this machine (15 cores), beside other runs.
+The test command is `make ci`. It runs the model's tests, then sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone with CI=true (commit af530fb, an empty HOME) passed in 26 minutes on this machine (15 cores), beside the flow's synthesis and placement.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
-| `make signoff` | the flow to GDS, sign-off in every mode and corner, and our own checks and netlist simulations; hours; detailed routing peaked at 45.6 GB in the third run, so a 48 GB machine needs swap for anything run beside it |
+| `make signoff` | the flow to GDS, sign-off in every mode and corner, and our own checks and netlist simulations; hours; detailed routing peaked at 46.8 GB in the fourth run, so a 48 GB machine needs swap for anything run beside it |
 | `make model-test` | the reference model's own tests |
 | `make cases` | writes `tests/cases` again from the model |
 | `make bench` | sign-off's lock, design and bench checks |
