@@ -152,6 +152,7 @@ corners         pass     17 of 17 items
 electrical      fail     maximum slew at SS only: 5 pins over 320 ps in every mode, worst
                          329.5 ps at u_ingress/_08979_/B (third run: 51 pins at SS, 89 at FF)
 slack           fail     69 of 84 items; below
+macros          pass     15 of 15 items
 =============== ======== ===================================================================
 
 Worst slack in sign-off's timing sessions (its own reports, extracted parasitics):
