@@ -153,6 +153,9 @@ electrical      fail     maximum slew at SS only: 5 pins over 320 ps in every mo
                          329.5 ps at u_ingress/_08979_/B (third run: 51 pins at SS, 89 at FF)
 slack           fail     69 of 84 items; below
 macros          pass     15 of 15 items
+ir              pass     2 of 2 items; its logs read a worst drop of 6.24 mV on VDD (0.89% of
+                         the 0.70 V that the analysis used) and 6.36 mV on VSS, from the bump
+                         points of the power sources
 =============== ======== ===================================================================
 
 Worst slack in sign-off's timing sessions (its own reports, extracted parasitics):

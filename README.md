@@ -21,7 +21,7 @@ Closed:
 - Shift-mode hold on the functional D inputs across the core_clk and apb_clk crossing, which scan enable replaces by SI for the whole of shift, is set aside with its reason written (constraints/shift.sdc).
 - The register arrays: sign-off's rtl check passes on the fourth run's final netlist (15 of 56,823 compare points rest on 20,000 random cycles, with no difference).
 - Clocks, own check on the fourth run's final database with extracted parasitics: core skew 57.5 ps at SS and 43.4 ps at FF (limit 80), mask-port flops within +14.7 ps of the mean at SS and +7.5 ps at FF (limit 30; the third run read +59.1 ps).
-- On the fourth run's routed database (runs/route-fourth.rst): sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, placement, crossings, macros, parasitics, corners, DRC (on the deck's sampled windows), LVS and power pass. Our own checks pass for SLVT (23.2%), utilization (53.00% at the start, 54.70% at the end), chains, scan wiring (3.85% of routed wirelength) and clocks, and the netlist simulations (scan shift, BIST with and without a forced fault, four-state reset) pass on its netlist.
+- On the fourth run's routed database (runs/route-fourth.rst): sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, placement, crossings, macros, parasitics, corners, drop (ir), DRC (on the deck's sampled windows), LVS and power pass. Our own checks pass for SLVT (23.2%), utilization (53.00% at the start, 54.70% at the end), chains, scan wiring (3.85% of routed wirelength) and clocks, and the netlist simulations (scan shift, BIST with and without a forced fault, four-state reset) pass on its netlist.
 
 Open (each is in signoff/pending):
 - Timing on the routed database without the ECO: setup misses by 5.7 ps at SS on one path in lane 0 (chain-end table read data into the linker's records), and hold by 14.2 ps at SS, 11.8 ps at FF and 9.5 ps at TT, worst on scan_in[1] into its chain's first flop. The ECO's repair mends both on its own estimate.
@@ -45,7 +45,7 @@ Open (each is in signoff/pending):
 | Outline | rectangle, aspect within 1.4 | 258.4 x 215.7 um, 1.198 | runs/place-first.rst |
 | Starting utilization | 53% | 53.00%, and 54.70% at the end | runs/route-fourth.rst |
 | Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
-| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | sign-off's drop check passed on the third run's routed database, from the 304 bump points; its figure was not recorded. On the fourth run it had not reported when this was written | runs/route-third.rst |
+| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | sign-off's drop check passes on the fourth run's routed database: worst 6.24 mV on VDD (0.89% of the 0.70 V in its analysis) and 6.36 mV on VSS, from the bump points | runs/route-fourth.rst |
 | Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1 | runs/route-fourth.rst |
 | Scan wiring | under 8% of routed wirelength | 3.85% | runs/route-fourth.rst |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% | bench run test=workload |
