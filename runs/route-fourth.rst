@@ -161,9 +161,15 @@ exceptions      pass     every item of the design passes; the check fails only o
 constrained     pass     as exceptions; the three reset inputs are timed by set_max_delay alone
 clocks          pass     as exceptions
 sdc             pass     as exceptions
+routing         pass     6 of 6 items
+record          fail     runs/signoff.csv holds an earlier run's figures: this run wrote none
+                         (it ran without --record), and its cell area of 18,724 um2 and
+                         wirelength of 724,320 um differ from the recorded ones
 =============== ======== ===================================================================
 
-The routing check, and with it the run's verdict, had not reported when this record was written.
+The run ended after 11,032 seconds (3 hours 4 minutes) with SIGNOFF FAIL: 21 checks passed;
+rtl, clocks, sdc, constrained and exceptions failed only on their pending rows, now removed;
+record failed as above, and now has a pending row; slack and electrical are open.
 
 Worst slack in sign-off's timing sessions (its own reports, extracted parasitics):
 

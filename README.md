@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Status
 
-The design is **not signed off**. The fourth routed run (runs/route-fourth.rst) took the whole flow from synthesis to GDS at commit ff95b0c, with synthesis that maps register arrays to flops word by word, the clock tree that gives the mask-port flops a branch of their own, a tie cell beside each tied pin and slew repaired under the limit. Global routing ended with no overflow and the router with no marker after five iterations (1 hour 23 minutes). The ECO stage's repair completed on the routed database, but its router then reworked the whole design with millions of markers and was stopped, so sign-off ran on the routed database taken to filler without the ECO (`make -j2 signoff FINAL_FROM=route SIGNOFF_JOBS=6`). On extracted parasitics setup misses by 5.7 ps at SS on one path and hold by up to 14.2 ps, the endpoints that the ECO's repair had mended; DRC, LVS, power, drop, crossings, clocks, the constraint checks, macros and the rtl check pass; the routing check had not reported when this was written. The RTL is that of commit 4fe5f7e. Flow and sign-off figures come from the flow of commit ff95b0c unless a row names another run; commits after it change the route stage (it no longer saves the router's guide updates) and the picture target, and have not run through the flow.
+The design is **not signed off**. The fourth routed run (runs/route-fourth.rst) took the whole flow from synthesis to GDS at commit ff95b0c, with synthesis that maps register arrays to flops word by word, the clock tree that gives the mask-port flops a branch of their own, a tie cell beside each tied pin and slew repaired under the limit. Global routing ended with no overflow and the router with no marker after five iterations (1 hour 23 minutes). The ECO stage's repair completed on the routed database, but its router then reworked the whole design with millions of markers and was stopped, so sign-off ran on the routed database taken to filler without the ECO (`make -j2 signoff FINAL_FROM=route SIGNOFF_JOBS=6`). On extracted parasitics setup misses by 5.7 ps at SS on one path and hold by up to 14.2 ps, the endpoints that the ECO's repair had mended; DRC, LVS, power, drop, crossings, clocks, the constraint checks, routing, macros and the rtl check pass. The run's verdict was SIGNOFF FAIL: besides slack and electrical, five checks failed only on pending rows that are now removed, and the record check on figures that this run, without --record, did not write. The RTL is that of commit 4fe5f7e. Flow and sign-off figures come from the flow of commit ff95b0c unless a row names another run; commits after it change the route stage (it no longer saves the router's guide updates) and the picture target, and have not run through the flow.
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -21,7 +21,7 @@ Closed:
 - Shift-mode hold on the functional D inputs across the core_clk and apb_clk crossing, which scan enable replaces by SI for the whole of shift, is set aside with its reason written (constraints/shift.sdc).
 - The register arrays: sign-off's rtl check passes on the fourth run's final netlist (15 of 56,823 compare points rest on 20,000 random cycles, with no difference).
 - Clocks, own check on the fourth run's final database with extracted parasitics: core skew 57.5 ps at SS and 43.4 ps at FF (limit 80), mask-port flops within +14.7 ps of the mean at SS and +7.5 ps at FF (limit 30; the third run read +59.1 ps).
-- On the fourth run's routed database (runs/route-fourth.rst): sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, placement, crossings, macros, parasitics, corners, drop (ir), clocks, sdc, constrained, exceptions, DRC (on the deck's sampled windows), LVS and power pass. Our own checks pass for SLVT (23.2%), utilization (53.00% at the start, 54.70% at the end), chains, scan wiring (3.85% of routed wirelength) and clocks, and the netlist simulations (scan shift, BIST with and without a forced fault, four-state reset) pass on its netlist.
+- On the fourth run's routed database (runs/route-fourth.rst): sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, placement, crossings, macros, parasitics, corners, drop (ir), clocks, sdc, constrained, exceptions, routing, DRC (on the deck's sampled windows), LVS and power pass. Our own checks pass for SLVT (23.2%), utilization (53.00% at the start, 54.70% at the end), chains, scan wiring (3.85% of routed wirelength) and clocks, and the netlist simulations (scan shift, BIST with and without a forced fault, four-state reset) pass on its netlist.
 
 Open (each is in signoff/pending):
 - Timing on the routed database without the ECO: setup misses by 5.7 ps at SS on one path in lane 0 (chain-end table read data into the linker's records), and hold by 14.2 ps at SS, 11.8 ps at FF and 9.5 ps at TT, worst on scan_in[1] into its chain's first flop. The ECO's repair mends both on its own estimate.
@@ -29,6 +29,7 @@ Open (each is in signoff/pending):
 - The ECO stage: its repair completes on the routed database (216 hold buffers), but its router reworks the whole design with millions of markers. The route stage no longer saves the router's guide updates, which is the lead cause; that has not been run yet.
 - Lane 0's chain-end table misses hold at its read enable by 0.5 ps at FF (own check), with no hold buffer on any SRAM input path; the SRAM clock hooks of the chain-end tables land 27 to 64 ps after their target of 40 ps before their pin flops.
 - Size: the fourth run's final database has 147,467 instances with taps, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
+- runs/signoff.csv holds an earlier run's figures; writing the fourth run's takes a full sign-off run with --record (about three hours).
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
 
 ## Targets and measured results
