@@ -34,13 +34,15 @@ include tests/netlist/netlist.mk
 # own checks of the targets that sign-off does not judge. Run with -k to see every miss.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run own-checks
 
 signoff: signoff-run own-checks
 
 signoff-run: gds macro-libs power-sources-check
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 own-checks: gds
 	$(MAKE) -k layout-checks netlist-sims

@@ -1,6 +1,12 @@
-# fsp ECO on the routed database
+# fsp ECO on the routed database: repair
 # Extracted parasitics at both corners show what routing left. Any setup or hold miss is
-# repaired, the moved and new cells are legalized, and only the touched nets are routed again.
+# repaired, the moved and new cells are legalized, and global routing gives the new and changed
+# nets their guides. The detailed router cannot route only the touched nets here: handed the
+# routed database with those nets unwired, it assigned tracks to every net again on top of the
+# wires that it had read, and counted 1.7 million markers within a third of its first iteration,
+# twice over (runs/route-fourth.rst, runs/route-fifth.rst). So this stage removes every signal and
+# clock wire and keeps the guides, and the eco_route stage routes the design again from them,
+# as the route stage did.
 
 source flow/corners.tcl
 read_stage_after_tree
@@ -46,8 +52,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+# Routing again from the guides moves wires near the changes, so both repairs keep a margin.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 8
 
 # Hold endpoints left by repair
 # repair_timing can stop short of a few hold endpoints (RSZ-0064): the third run's routed
@@ -92,25 +99,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again.
+# Nets whose pins changed or moved, counted for the log
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
+  incr touched
 }
 global_route -end_incremental
-puts "eco: $touched net wires removed for rerouting"
-detailed_route -output_drc $flow_dir/eco_drc.rpt -or_seed 1 -verbose 1
-puts "eco: [detailed_route_num_drvs] violations after rerouting"
+puts "eco: $touched new, moved or resized instances"
+
+# Every signal and clock wire goes; the guides stay for the eco_route stage.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "eco: $removed net wires removed, [llength [$block getNets]] nets"
 global_connect
-extract_routed $flow_dir/eco_repaired.spef
-report_corner_slack "eco: repaired"
 check_supplies
 write_stage_output

@@ -22,7 +22,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) FLOW_RTL_FILES="$(FLOW_RTL_FILES)" \
             DONT_USE_CELLS="$(ORFS_DONT_USE)"
 
-.PHONY: synth floorplan pdn scan global_place stitch place place-timing layout-picture cts repair global_route route eco final gds flow-ci
+.PHONY: synth floorplan pdn scan global_place stitch place place-timing layout-picture cts repair global_route route eco eco_route final gds flow-ci
 
 synth:
 	$(STAGE) synth --inputs $(FLOW_RTL_FILES) flow/config.mk flow/synth_memories.tcl $(FLOW_SDC) \
@@ -98,12 +98,17 @@ ROUTE_END_ITER ?=
 route: global_route
 	$(call late_stage,route,$(FLOW_DIR)/global_route.odb,,ROUTE_END_ITER=$(ROUTE_END_ITER))
 
+# The ECO repairs the routed database and leaves it without wires (eco); eco_route routes it
+# again from the kept guides and extracts it.
 eco: route
 	$(call late_stage,eco,$(FLOW_DIR)/route.odb)
 
-# FINAL_FROM=route takes the routed database to filler without the ECO stage, for a sign-off
-# run before the ECO's repairs; the default is the repaired database.
-FINAL_FROM ?= eco
+eco_route: eco
+	$(call late_stage,eco_route,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/eco_route.spef)
+
+# FINAL_FROM=route takes the routed database to filler without the ECO stages, for a sign-off
+# run before the ECO's repairs; the default is the repaired and routed database.
+FINAL_FROM ?= eco_route
 final: $(FINAL_FROM)
 	$(call late_stage,final,$(FLOW_DIR)/$(FINAL_FROM).odb,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v)
 
