@@ -24,6 +24,8 @@ route-fourth, repair      ff95b0c  clock tree, repair   +11.8      0          +4
 route-fourth, global      ff95b0c  global route         +6.1       0          +5.0      0
 route-fourth, detailed    ff95b0c  detailed route                                                 0         (f)
 route-fourth, extracted   ff95b0c  detailed route (e)   -5.7       -5.7       -11.8
+route-fifth, detailed     637e073  detailed route                                                 0         (g)
+route-fifth, ECO          fe2a8b5  ECO, rerouted (h)    +24.8      0          +4.6      0         0         148,289 instances
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -35,6 +37,10 @@ route-fourth, extracted   ff95b0c  detailed route (e)   -5.7       -5.7       -1
 (e) The ECO stage's extraction of the routed database, before its repair. In the third run the repair changed almost nothing; in the fourth its detailed route was stopped, with millions of markers (route-third.rst, route-fourth.rst). Hold is at FF, as in (b); the fourth run's routed hold at SS was -17.8 ps.
 
 (f) Given in route-fourth.rst with sign-off's size figure.
+
+(g) The route stage again on the fourth run's databases, without saving the router's guide updates: the same markers in every iteration, and the same routed slack (runs/route-fifth.rst).
+
+(h) The ECO stages eco and eco_route: repair on the extraction of the routed database, then the whole design routed again from the kept guides and extracted. Slack is the flow's own at both corners, as in (b), on extracted parasitics; hold at SS was +14.1 ps. The instances include taps.
 
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 

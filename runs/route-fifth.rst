@@ -1,0 +1,145 @@
+Fifth routed run
+================
+
+The route stage and the ECO again, on the fourth run's databases up to global route (synthesis
+to global route kept, since their inputs had not changed; runs/route-fourth.rst). Two changes
+came into this run:
+
+- the route stage no longer saves the router's guide updates into the database (commit
+  637e073's flow, flow/route.tcl);
+- the ECO is now two stages, after the first attempt below: eco repairs the routed database and
+  removes every signal and clock wire, keeping the guides, and eco_route routes the design again
+  from them and extracts it (commit fe2a8b5, flow/eco.tcl, flow/eco_route.tcl).
+
+Timing in this record is the flow's own, on its own SDC (test pins free), at both corners, with
+the 5% derates and the macros' 10%, from extraction with the kit's rules. It is not sign-off's
+figure unless a section says so.
+
+Detailed route
+--------------
+
+Twelve threads, nothing else beside it, the 48 GB swap file in place (not part of the build).
+Pin access took 6 minutes; then:
+
+========== ============ ============ ============
+Iteration  Markers      Minutes      Peak (GB)
+========== ============ ============ ============
+0          43,428       24.8         44.2
+1          6,597        27.5         47.0
+2          4,888        17.6         47.0
+3          165          9.1          47.0
+4          0            0.7          47.0
+========== ============ ============ ============
+
+The router converged with no marker after 1 hour 20 minutes. The markers of each iteration are
+those of the fourth run: with the same inputs, seed and thread count the router repeats, and
+not saving its guide updates changed nothing in its wires.
+
+ECO, first attempt: touched nets only
+-------------------------------------
+
+The ECO stage of commit 637e073 read the routed database, whose guides were now global route's
+(1,322,085), and extracted it: setup -5.7 ps at SS, hold -17.8 ps at SS and -11.8 ps at FF, five
+pins over their slew limit, the fourth run's figures to the tenth. Its repair did what it had done
+in the fourth run (3 slew buffers, one threshold-voltage swap, 216 hold buffers), and it removed
+the wires of the 219 touched nets. The router read 1,323,284 guides, and then:
+
+- track assignment placed 636,111 vertical and 448,556 horizontal wires, as many as in the route
+  stage (635,554 and 448,216), that is, every net's and not only the touched ones';
+- the first iteration reached 20% after 8 minutes at 47.4 GB, with the machine swapping, the
+  same course as the fourth run's attempt, which had counted 1,689,268 markers at 30% against
+  8,431 in the route stage.
+
+It was stopped there. Saving the guide updates was therefore not the cause. The router keeps the
+wires that it reads and lays a new track assignment of every net beside them, so a routed
+database with a few nets unwired is routed twice over. The ECO was split in two stages so that
+the router starts, as in the route stage, from guides and no wires.
+
+ECO, second attempt: repair, then the whole design routed again
+---------------------------------------------------------------
+
+The eco stage's repair now keeps a setup margin of 5 ps and a hold margin of 8 ps (0 and 5 ps
+before), since the wires near each change will differ once the design is routed again. On the
+same extraction it buffered 3 nets for slew, swapped one cell's threshold voltage for the setup
+endpoint, and found 778 hold endpoints under the margin, to which it added 819 hold buffers,
+ending at +8.0 ps on its estimate; the loop of buffers at the pins that repair leaves found
+nothing to do. 823 instances are new, moved or resized. The stage then removed the wires of all
+138,944 routed signal and clock nets and wrote the database.
+
+The eco_route stage routed the repaired design from those guides (1,326,059) with twelve
+threads, as the route stage does. Pin access took 7 minutes; then:
+
+========== ============ ============ ============
+Iteration  Markers      Minutes      Peak (GB)
+========== ============ ============ ============
+0          43,218       25.5         45.3
+1          6,799        29.0         47.8
+2          4,666        19.9         47.8
+3          135          9.3          47.8
+4          1            0.9          47.8
+========== ============ ============ ============
+
+The router ended with no marker after 1 hour 25 minutes, 724,761 um of wire against the route
+stage's 724,316 um. Extraction of the new routing, its SPEF read for each corner:
+
+=============== ============ ============ ============ ============ ==========
+Database        Setup SS     Setup FF     Hold SS      Hold FF      Slew
+=============== ============ ============ ============ ============ ==========
+routed          -5.7 ps      +299.5 ps    -17.8 ps     -11.8 ps     5 pins
+routed again    +24.8 ps     +291.3 ps    +14.1 ps     +4.6 ps      0 pins
+=============== ============ ============ ============ ============ ==========
+
+On the flow's own figures every endpoint now meets setup and hold at both corners, with no pin
+over its slew limit. Setup at SS gained 30.5 ps, more than the repair's one swap accounts for:
+the path that missed by 5.7 ps was routed afresh. Hold at FF kept 4.6 ps of the 8 ps margin.
+The ECO, from the routed database to the routed-again one, took 1 hour 54 minutes: the eco
+stage 15 minutes, eco_route 1 hour 39 minutes (pin access, routing, writing the database,
+extraction and the report).
+
+Final database, own checks and sign-off
+---------------------------------------
+
+The final stage took the routed-again database to filler (789,587 filler cells) and the GDS:
+148,289 instances with taps, 822 more than the fourth run (819 hold and 3 slew buffers). The
+netlist holds 2,551 hold buffers in all; setup repair can remove earlier ones, so this is less
+than the sum of the stages' insertions.
+
+The project's own checks (`make own-checks` on this final database) all pass:
+
+=============== ===================================================================================
+Check           Result
+=============== ===================================================================================
+SLVT            23.1% of standard cells (at most 35%)
+clocks          core skew 55.9 ps at SS and 42.5 ps at FF; mask-port flops +13.8 ps and +6.8 ps
+                from the mean; SRAM clock pins -47.8 to +18.1 ps from it at SS
+utilization     53.00% at the start, 54.81% at the end, aspect 1.198
+chains          16 chains of 1,167 to 1,168 flops, five lockups, as defined
+scan wiring     3.90% of routed wirelength (under 8%)
+macro hold      met at every SRAM input at FF in every mode, worst +7.4 ps (lane 0's point store),
+                no hold buffer on any SRAM input path (fourth run: -0.5 ps on lane 0's chain-end
+                table)
+netlist sims    scan shift through all 16 chains, BIST through the TAP with and without a forced
+                fault, four-state reset: pass
+=============== ===================================================================================
+
+Sign-off's slack and electrical checks alone (`signoff run signoff/fsp.toml --only
+slack,electrical -j 8`, its own --out; such a run is no sign-off) ran on the final database. Its
+timing sessions run one at a time, about five minutes each. The sessions that had reported when
+this record was written, read from their setup, hold and maximum-slew reports:
+
+======== ====== ============ ============ ================
+Mode     Corner Setup (ps)   Hold (ps)    Slew slack (ps)
+======== ====== ============ ============ ================
+func     TT     +251.3       +11.9        +111.4
+func     FF     +288.0       +4.6         +149.0
+shift    SS     +134.8       +18.3        +23.7
+shift    TT     +435.8       +11.9        +111.4
+shift    FF     +596.3       +4.6         +149.0
+capture  FF     +288.0       +4.6         +149.0
+bist     SS     +24.8        +18.3        +23.7
+======== ====== ============ ============ ================
+
+Every one meets setup, hold and the slew limit. func, capture and bist at SS, capture and bist
+at TT and bist at FF had not reported, nor had the checks' verdicts. A full sign-off with
+--record on this database (about three hours) did not fit in the session: DRC, LVS, routing and
+the other checks were last run on the fourth run's database.

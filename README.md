@@ -2,11 +2,11 @@
 
 Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision SoC. It takes per-pixel segmentation labels from up to twelve cameras on a 128-bit stream, marks each pixel drivable when its label matches one of eight programmed classes, traces the outlines and holes of the drivable regions row by row, simplifies each contour with Douglas-Peucker against a programmed tolerance, and sends the polygons on a 64-bit AXI4-Stream. It is one flat block, `fsp`, implemented in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C), with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final database of the fourth routed run, with every net routed and no router marker, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red (its mask-port flops in the column at the west edge), egress orange, control cyan, macros dark grey](runs/place.png)
+![Final database of the fifth routed run, after the ECO, with every net routed and no router marker, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red (its mask-port flops in the column at the west edge), egress orange, control cyan, macros dark grey](runs/place.png)
 
 ## Status
 
-The design is **not signed off**. The fourth routed run (runs/route-fourth.rst) took the whole flow from synthesis to GDS at commit ff95b0c, with synthesis that maps register arrays to flops word by word, the clock tree that gives the mask-port flops a branch of their own, a tie cell beside each tied pin and slew repaired under the limit. Global routing ended with no overflow and the router with no marker after five iterations (1 hour 23 minutes). The ECO stage's repair completed on the routed database, but its router then reworked the whole design with millions of markers and was stopped, so sign-off ran on the routed database taken to filler without the ECO (`make -j2 signoff FINAL_FROM=route SIGNOFF_JOBS=6`). On extracted parasitics setup misses by 5.7 ps at SS on one path and hold by up to 14.2 ps, the endpoints that the ECO's repair had mended; DRC, LVS, power, drop, crossings, clocks, the constraint checks, routing, macros and the rtl check pass. The run's verdict was SIGNOFF FAIL: besides slack and electrical, five checks failed only on pending rows that are now removed, and the record check on figures that this run, without --record, did not write. The RTL is that of commit 4fe5f7e. Flow and sign-off figures come from the flow of commit ff95b0c unless a row names another run; commits after it change the route stage (it no longer saves the router's guide updates) and the picture target, and have not run through the flow.
+The design is **not signed off**. The fifth routed run (runs/route-fifth.rst) took the fourth run's databases (runs/route-fourth.rst, synthesis to global route at commit ff95b0c) through the route stage again and through the ECO, now two stages (commit fe2a8b5): eco repairs the routed database on extracted parasitics and removes its wires, keeping the guides, and eco_route routes the whole design again from them. The router again ended with no marker, and on the flow's own extraction the routed-again database meets setup (+24.8 ps at SS) and hold (+14.1 ps at SS, +4.6 ps at FF) with no pin over its slew limit; before the ECO it missed setup by 5.7 ps and hold by 17.8 ps. Sign-off's slack and electrical checks alone (`--only slack,electrical`, which is no sign-off) are running on its final database; of their twelve timing sessions, the seven that had finished when this was written meet setup (worst +24.8 ps at SS), hold (worst +4.6 ps at FF, +11.9 ps at TT, +18.3 ps at SS) and maximum slew (worst +23.7 ps of slack at SS); their verdict is not in. A full sign-off run has not been made on this database: the other checks' figures below are the fourth run's, on its routed database without the ECO (SIGNOFF FAIL on slack and electrical; DRC, LVS, power, drop, crossings, clocks, the constraint checks, routing, macros and the rtl check passed). The RTL is that of commit 4fe5f7e.
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -17,40 +17,43 @@ Closed:
 - Coverage, in CI: 100% of lines and branches with nine exclusions of unreachable branches, each with its reason (99.1% and 98.9% without them).
 - Mutants: 27 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14).
 - Scan: sixteen chains of 1,167 to 1,168 flops, five lockup latches, none ending on a synchronizer's first stage, with the chain definition written as JSON and DEF.
-- Global and detailed routing: no overflow, and no router marker after five iterations (runs/route-fourth.rst). The router peaks at 46.8 GB, just under the machine's 47 GB; a 48 GB swap file, added by hand and not part of the build, is in place for anything run beside it.
+- Global and detailed routing: no overflow, and no router marker after five iterations, both in the route stage and when the ECO routes the design again (runs/route-fifth.rst). The router peaks at 47.8 GB, above the machine's 47 GB of memory; a 48 GB swap file, added by hand and not part of the build, is in place for anything run beside it.
+- The ECO on the routed database: repair on extracted parasitics, then the whole design routed again from the kept guides (1 hour 54 minutes). On the flow's own extraction it took setup at SS from -5.7 to +24.8 ps and hold from -17.8 to +14.1 ps at SS and from -11.8 to +4.6 ps at FF, with no pin over its slew limit (runs/route-fifth.rst).
 - Shift-mode hold on the functional D inputs across the core_clk and apb_clk crossing, which scan enable replaces by SI for the whole of shift, is set aside with its reason written (constraints/shift.sdc).
 - The register arrays: sign-off's rtl check passes on the fourth run's final netlist (15 of 56,823 compare points rest on 20,000 random cycles, with no difference).
-- Clocks, own check on the fourth run's final database with extracted parasitics: core skew 57.5 ps at SS and 43.4 ps at FF (limit 80), mask-port flops within +14.7 ps of the mean at SS and +7.5 ps at FF (limit 30; the third run read +59.1 ps).
-- On the fourth run's routed database (runs/route-fourth.rst): sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, placement, crossings, macros, parasitics, corners, drop (ir), clocks, sdc, constrained, exceptions, routing, DRC (on the deck's sampled windows), LVS and power pass. Our own checks pass for SLVT (23.2%), utilization (53.00% at the start, 54.70% at the end), chains, scan wiring (3.85% of routed wirelength) and clocks, and the netlist simulations (scan shift, BIST with and without a forced fault, four-state reset) pass on its netlist.
+- Clocks, own check on the fifth run's final database with extracted parasitics: core skew 55.9 ps at SS and 42.5 ps at FF (limit 80), mask-port flops within +13.8 ps of the mean at SS and +6.8 ps at FF (limit 30).
+- SRAM-input hold at FF, own check on the fifth run's final database: met at every macro input in every mode, worst +7.4 ps, with no hold buffer on any SRAM input path.
+- Our own checks on the fifth run's final database pass for SLVT (23.1%), utilization (53.00% at the start, 54.81% at the end), chains and scan wiring (3.90% of routed wirelength), besides clocks and SRAM-input hold above, and the netlist simulations (scan shift, BIST with and without a forced fault, four-state reset) pass on its netlist.
+- On the fourth run's routed database (runs/route-fourth.rst), not run again on the fifth's: sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, placement, crossings, macros, parasitics, corners, drop (ir), clocks, sdc, constrained, exceptions, routing, DRC (on the deck's sampled windows), LVS and power pass.
 
-Open (each is in signoff/pending):
-- Timing on the routed database without the ECO: setup misses by 5.7 ps at SS on one path in lane 0 (chain-end table read data into the linker's records), and hold by 14.2 ps at SS, 11.8 ps at FF and 9.5 ps at TT, worst on scan_in[1] into its chain's first flop. The ECO's repair mends both on its own estimate.
-- Maximum slew at SS: 5 pins over 320 ps (worst 329.5 ps) in the ingress; TT and FF pass. The third run had 51 pins over at SS and 89 at FF, from one tie cell across lane 2's linker, which the flow now replaces by a tie cell a pin.
-- The ECO stage: its repair completes on the routed database (216 hold buffers), but its router reworks the whole design with millions of markers. The route stage no longer saves the router's guide updates, which is the lead cause; that has not been run yet.
-- Lane 0's chain-end table misses hold at its read enable by 0.5 ps at FF (own check), with no hold buffer on any SRAM input path; the SRAM clock hooks of the chain-end tables land 27 to 64 ps after their target of 40 ps before their pin flops.
-- Size: the fourth run's final database has 147,467 instances with taps, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
-- runs/signoff.csv holds an earlier run's figures; writing the fourth run's takes a full sign-off run with --record (about three hours).
+Open (the misses and weaknesses are in signoff/pending):
+- Sign-off's verdict on the fifth run's database. Its slack and electrical checks were still running when this was written (seven of twelve sessions met, above); the other checks ran on the fourth run's database, and a full run with --record, about three hours, has not been made on the fifth's. runs/signoff.csv therefore still holds an earlier run's figures.
+- The fourth run's sign-off (without the ECO) failed slack (setup -5.7 ps at SS, hold -14.2 ps at SS, -11.8 ps at FF, -9.5 ps at TT) and electrical (5 pins over the slew limit at SS); the pending rows keep those figures until a sign-off run on the fifth run's database replaces them.
+- The ECO routes the whole design again (1 hour 39 minutes at twelve threads), since the router, handed a routed database with a few nets unwired, assigned tracks to every net a second time beside the wires it had read.
+- The chain-end tables' SRAM clock hooks land 27 to 64 ps after their target of 40 ps before their pin flops (fourth run's tree, kept in the fifth); hold at their inputs now passes with margin.
+- Size: the fifth run's final database has 148,289 instances with taps, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
+- An own drop estimate on the M8 and M9 mesh read an impossible node voltage and is not settled; sign-off's own drop check passes (runs/signoff-first.rst).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | sign-off on the routed database without the ECO: setup -5.7 ps at SS on one path, hold -14.2 ps at SS, -11.8 ps at FF, -9.5 ps at TT | runs/route-fourth.rst |
+| Clock at SS | 800 MHz (1.25 ns) | after the ECO, flow's own extraction: setup +24.8 ps at SS, hold +14.1 ps at SS and +4.6 ps at FF; sign-off's sessions finished so far agree (setup +24.8 ps at SS, hold +4.6 ps at FF); sign-off without the ECO (fourth run): setup -5.7 ps, hold -14.2 ps | runs/route-fifth.rst, runs/route-fourth.rst |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | constraints/ |
-| Mask inputs | 815 ps input delay | no worse than sign-off's worst setup of all paths at SS (-5.7 ps, inside lane 0); their own slack was not read from this run | runs/route-fourth.rst |
-| Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | setup no worse than sign-off's worst of all paths at SS (-5.7 ps, inside lane 0); scan_in[1] misses hold by 14.2 ps at SS | runs/route-fourth.rst |
-| Core skew | 80 ps | 57.5 ps at SS, 43.4 ps at FF, final database with extracted parasitics (own check) | runs/route-fourth.rst |
-| Port flops | within 30 ps of the mean | +14.7 ps at SS, +7.5 ps at FF, extracted (own check) | runs/route-fourth.rst |
-| SLVT share | at most 35% of cells | 23.2% of standard cells (final database) | runs/route-fourth.rst |
+| Mask inputs | 815 ps input delay | no worse than the worst setup of all paths at SS in sign-off's finished sessions after the ECO (+24.8 ps); their own slack was not read | runs/route-fifth.rst |
+| Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | setup and hold no worse than the worst of all paths in sign-off's finished sessions after the ECO (setup +24.8 ps at SS, hold +4.6 ps at FF) | runs/route-fifth.rst |
+| Core skew | 80 ps | 55.9 ps at SS, 42.5 ps at FF, final database with extracted parasitics (own check) | runs/route-fifth.rst |
+| Port flops | within 30 ps of the mean | +13.8 ps at SS, +6.8 ps at FF, extracted (own check) | runs/route-fifth.rst |
+| SLVT share | at most 35% of cells | 23.1% of standard cells (final database) | runs/route-fifth.rst |
 | Outline | rectangle, aspect within 1.4 | 258.4 x 215.7 um, 1.198 | runs/place-first.rst |
-| Starting utilization | 53% | 53.00%, and 54.70% at the end | runs/route-fourth.rst |
+| Starting utilization | 53% | 53.00%, and 54.81% at the end | runs/route-fifth.rst |
 | Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
 | Static IR drop | 3% at 1.25 x peak (2.4% at peak) | sign-off's drop check passes on the fourth run's routed database: worst 6.24 mV on VDD (0.89% of the 0.70 V in its analysis) and 6.36 mV on VSS, from the bump points | runs/route-fourth.rst |
-| Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1 | runs/route-fourth.rst |
-| Scan wiring | under 8% of routed wirelength | 3.85% | runs/route-fourth.rst |
+| Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1 | runs/route-fifth.rst |
+| Scan wiring | under 8% of routed wirelength | 3.90% | runs/route-fifth.rst |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% | bench run test=workload |
-| Size | about 50,000 placed instances, 12 macros | 147,467 instances with taps, 9 macros (three lanes) | runs/route-fourth.rst |
+| Size | about 50,000 placed instances, 12 macros | 148,289 instances with taps, 9 macros (three lanes) | runs/route-fifth.rst |
 | BIST | March C- on every macro, through the TAP | passes on the stitched netlist, a forced fault sets its macro's bit alone | runs/netlist-sims.rst |
 | Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions | runs/coverage.rst |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | runs/coverage.rst |
@@ -82,7 +85,7 @@ The test command is `make ci`. It runs the model's tests, then sign-off's lock, 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
-| `make signoff` | the flow to GDS, sign-off in every mode and corner, and our own checks and netlist simulations; hours; detailed routing peaked at 46.8 GB in the fourth run, so a 48 GB machine needs swap for anything run beside it |
+| `make signoff` | the flow to GDS, sign-off in every mode and corner, and our own checks and netlist simulations; hours; detailed routing peaked at 47.8 GB in the fifth run, so a 48 GB machine needs swap for anything run beside it |
 | `make model-test` | the reference model's own tests |
 | `make cases` | writes `tests/cases` again from the model |
 | `make bench` | sign-off's lock, design and bench checks |
