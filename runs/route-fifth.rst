@@ -124,22 +124,31 @@ netlist sims    scan shift through all 16 chains, BIST through the TAP with and 
 
 Sign-off's slack and electrical checks alone (`signoff run signoff/fsp.toml --only
 slack,electrical -j 8`, its own --out; such a run is no sign-off) ran on the final database. Its
-timing sessions run one at a time, about five minutes each. The sessions that had reported when
-this record was written, read from their setup, hold and maximum-slew reports:
+timing sessions run one at a time, about five minutes each. All twelve sessions had written
+their reports when this record was written, read from their setup, hold and maximum-slew
+reports:
 
 ======== ====== ============ ============ ================
 Mode     Corner Setup (ps)   Hold (ps)    Slew slack (ps)
 ======== ====== ============ ============ ================
+func     SS     +24.8        +18.3        +23.7
 func     TT     +251.3       +11.9        +111.4
 func     FF     +288.0       +4.6         +149.0
 shift    SS     +134.8       +18.3        +23.7
 shift    TT     +435.8       +11.9        +111.4
 shift    FF     +596.3       +4.6         +149.0
+capture  SS     +24.8        +18.3        +23.7
+capture  TT     +251.3       +11.9        +111.4
 capture  FF     +288.0       +4.6         +149.0
 bist     SS     +24.8        +18.3        +23.7
+bist     TT     +251.3       +11.9        +111.4
+bist     FF     +288.0       +4.6         +149.0
 ======== ====== ============ ============ ================
 
-Every one meets setup, hold and the slew limit. func, capture and bist at SS, capture and bist
-at TT and bist at FF had not reported, nor had the checks' verdicts. A full sign-off with
+No path or pin in these reports is marked violated. The run then printed its verdicts after
+4,980 seconds: slack passed 84 of 85 items and electrical 25 of 26, each failing only on its
+pending row (nothing failed under fsp:slack or fsp:electrical); both rows are now removed. The
+run's figures: setup slack 0.024842 ns, hold slack 0.004557 ns. Its verdict line reads SIGNOFF
+FAIL, as every --only run with a failed check does, with all other checks not run. A full sign-off with
 --record on this database (about three hours) did not fit in the session: DRC, LVS, routing and
 the other checks were last run on the fourth run's database.

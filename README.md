@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Status
 
-The design is **not signed off**. The fifth routed run (runs/route-fifth.rst) took the fourth run's databases (runs/route-fourth.rst, synthesis to global route at commit ff95b0c) through the route stage again and through the ECO, now two stages (commit fe2a8b5): eco repairs the routed database on extracted parasitics and removes its wires, keeping the guides, and eco_route routes the whole design again from them. The router again ended with no marker, and on the flow's own extraction the routed-again database meets setup (+24.8 ps at SS) and hold (+14.1 ps at SS, +4.6 ps at FF) with no pin over its slew limit; before the ECO it missed setup by 5.7 ps and hold by 17.8 ps. Sign-off's slack and electrical checks alone (`--only slack,electrical`, which is no sign-off) are running on its final database; of their twelve timing sessions, the seven that had finished when this was written meet setup (worst +24.8 ps at SS), hold (worst +4.6 ps at FF, +11.9 ps at TT, +18.3 ps at SS) and maximum slew (worst +23.7 ps of slack at SS); their verdict is not in. A full sign-off run has not been made on this database: the other checks' figures below are the fourth run's, on its routed database without the ECO (SIGNOFF FAIL on slack and electrical; DRC, LVS, power, drop, crossings, clocks, the constraint checks, routing, macros and the rtl check passed). The RTL is that of commit 4fe5f7e.
+The design is **not signed off**. The fifth routed run (runs/route-fifth.rst) took the fourth run's databases (runs/route-fourth.rst, synthesis to global route at commit ff95b0c) through the route stage again and through the ECO, now two stages (commit fe2a8b5): eco repairs the routed database on extracted parasitics and removes its wires, keeping the guides, and eco_route routes the whole design again from them. The router again ended with no marker, and on the flow's own extraction the routed-again database meets setup (+24.8 ps at SS) and hold (+14.1 ps at SS, +4.6 ps at FF) with no pin over its slew limit; before the ECO it missed setup by 5.7 ps and hold by 17.8 ps. Sign-off's slack and electrical checks alone (`--only slack,electrical`, which is no sign-off) ran on its final database: all twelve timing sessions' reports meet setup (worst +24.8 ps at SS), hold (worst +4.6 ps at FF, +11.9 ps at TT, +18.3 ps at SS) and maximum slew (worst +23.7 ps of slack at SS), and both checks pass every item of the design (they failed only on their pending rows, now removed). A full sign-off run has not been made on this database: the other checks' figures below are the fourth run's, on its routed database without the ECO (SIGNOFF FAIL on slack and electrical; DRC, LVS, power, drop, crossings, clocks, the constraint checks, routing, macros and the rtl check passed). The RTL is that of commit 4fe5f7e.
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -27,8 +27,7 @@ Closed:
 - On the fourth run's routed database (runs/route-fourth.rst), not run again on the fifth's: sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, placement, crossings, macros, parasitics, corners, drop (ir), clocks, sdc, constrained, exceptions, routing, DRC (on the deck's sampled windows), LVS and power pass.
 
 Open (the misses and weaknesses are in signoff/pending):
-- Sign-off's verdict on the fifth run's database. Its slack and electrical checks were still running when this was written (seven of twelve sessions met, above); the other checks ran on the fourth run's database, and a full run with --record, about three hours, has not been made on the fifth's. runs/signoff.csv therefore still holds an earlier run's figures.
-- The fourth run's sign-off (without the ECO) failed slack (setup -5.7 ps at SS, hold -14.2 ps at SS, -11.8 ps at FF, -9.5 ps at TT) and electrical (5 pins over the slew limit at SS); the pending rows keep those figures until a sign-off run on the fifth run's database replaces them.
+- Sign-off's verdict on the fifth run's database. Only its slack and electrical checks ran on it (both pass, above); the other checks ran on the fourth run's database, and a full run with --record, about three hours, has not been made on the fifth's. runs/signoff.csv therefore still holds an earlier run's figures (fsp:record).
 - The ECO routes the whole design again (1 hour 39 minutes at twelve threads), since the router, handed a routed database with a few nets unwired, assigned tracks to every net a second time beside the wires it had read.
 - The chain-end tables' SRAM clock hooks land 27 to 64 ps after their target of 40 ps before their pin flops (fourth run's tree, kept in the fifth); hold at their inputs now passes with margin.
 - Size: the fifth run's final database has 148,289 instances with taps, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
@@ -39,10 +38,10 @@ Open (the misses and weaknesses are in signoff/pending):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | after the ECO, flow's own extraction: setup +24.8 ps at SS, hold +14.1 ps at SS and +4.6 ps at FF; sign-off's sessions finished so far agree (setup +24.8 ps at SS, hold +4.6 ps at FF); sign-off without the ECO (fourth run): setup -5.7 ps, hold -14.2 ps | runs/route-fifth.rst, runs/route-fourth.rst |
+| Clock at SS | 800 MHz (1.25 ns) | after the ECO, flow's own extraction: setup +24.8 ps at SS, hold +14.1 ps at SS and +4.6 ps at FF; sign-off's slack check passes on it (setup +24.8 ps at SS, hold +4.6 ps at FF, `--only slack,electrical`); sign-off without the ECO (fourth run): setup -5.7 ps, hold -14.2 ps | runs/route-fifth.rst, runs/route-fourth.rst |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | constraints/ |
-| Mask inputs | 815 ps input delay | no worse than the worst setup of all paths at SS in sign-off's finished sessions after the ECO (+24.8 ps); their own slack was not read | runs/route-fifth.rst |
-| Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | setup and hold no worse than the worst of all paths in sign-off's finished sessions after the ECO (setup +24.8 ps at SS, hold +4.6 ps at FF) | runs/route-fifth.rst |
+| Mask inputs | 815 ps input delay | no worse than the worst setup of all paths at SS in sign-off's timing sessions after the ECO (+24.8 ps); their own slack was not read | runs/route-fifth.rst |
+| Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | setup and hold no worse than the worst of all paths in sign-off's timing sessions after the ECO (setup +24.8 ps at SS, hold +4.6 ps at FF) | runs/route-fifth.rst |
 | Core skew | 80 ps | 55.9 ps at SS, 42.5 ps at FF, final database with extracted parasitics (own check) | runs/route-fifth.rst |
 | Port flops | within 30 ps of the mean | +13.8 ps at SS, +6.8 ps at FF, extracted (own check) | runs/route-fifth.rst |
 | SLVT share | at most 35% of cells | 23.1% of standard cells (final database) | runs/route-fifth.rst |
@@ -80,7 +79,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Commands
 
-The test command is `make ci`. It runs the model's tests, then sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone with CI=true (commit af530fb, an empty HOME) passed in 26 minutes on this machine (15 cores), beside the flow's synthesis and placement.
+The test command is `make ci`. It runs the model's tests, then sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone with CI=true (commit c967583, an empty HOME) passed in 27 minutes on this machine (15 cores), beside a sign-off run.
 
 | Command | What it does |
 |---|---|
