@@ -152,3 +152,92 @@ run's figures: setup slack 0.024842 ns, hold slack 0.004557 ns. Its verdict line
 FAIL, as every --only run with a failed check does, with all other checks not run. A full sign-off with
 --record on this database (about three hours) did not fit in the session: DRC, LVS, routing and
 the other checks were last run on the fourth run's database.
+
+Full sign-off
+-------------
+
+Later `make -j2 signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` ran on the same
+databases (every stage kept, since no input had changed since commit dccd5df), so that sign-off
+and the project's own checks ran side by side. Sign-off took 12,927 seconds (3 hours 35 minutes):
+
+=============== ======== ===================================================================
+Check           Verdict  Detail
+=============== ======== ===================================================================
+lock            pass     2 of 2 items
+size            pass     119,460 cells with buffers and ties aside (at most 150,000)
+design          pass     14 of 14 items
+structure       pass     7 of 7 items
+bench           pass     17 of 17 items
+coverage        pass     12 of 12 items
+mutants         pass     27 of 30 caught over all modules, 19 of 20 in control logic
+gatesim         pass     24 of 24 items
+equiv           pass     every output, register and macro input proved equal to the
+                         synthesised netlist
+rtl             pass     7 of 7 items; 15 of 18,691 registers rest on 64 random runs of
+                         20,000 cycles, with no difference
+crossings       pass     14 of 14 items
+placement       pass     4 of 4 items; farthest cell 12.42 um from a tap (at most 30)
+macros          pass     15 of 15 items
+grid            pass     7 of 7 items
+routing         pass     6 of 6 items; 0 of 140,633 signal nets open, no violation or short,
+                         no signal above M7
+power           pass     5 of 5 items; 48.87 mW on the workload run at TT
+ir              pass     worst drop 6.23 mV on VDD (0.89%) and 6.36 mV on VSS (0.91%), limit 2.4%
+drc             pass     3 of 3 items, 258 rules on the deck's sampled windows
+lvs             pass     7 of 7 items; 0 of 140,635 nets open, no short
+parasitics      pass     3 of 3 items
+corners         pass     17 of 17 items
+slack           pass     84 of 84 items, with the figures of the table above
+electrical      pass     25 of 25 items
+clocks          pass     44 of 44 items
+sdc             pass     44 of 44 items
+constrained     pass     33 of 33 items
+exceptions      pass     3 of 3 items
+goals           pass     1 of 1 item
+record          fail     nothing failed under the pending row fsp:record, which is now removed
+=============== ======== ===================================================================
+
+Antenna, frozen, rebuilt, levels and faults had nothing to judge. The verdict was SIGNOFF FAIL
+on the record check alone: the run wrote its 17 figures to runs/signoff.csv (setup slack
+0.024842 ns, hold slack 0.004557 ns, 724,762 um of wire, 48.87 mW, 18,783.7 um2 of cells), and
+the pending row that stood for the missing figures had nothing left under it. With that row
+removed, a run that makes the same figures has no failed check; that run is under way at the
+time of writing and is not part of this record.
+
+Every own check and netlist simulation of `make signoff` passed again with the figures given
+above, and the SRAM-input hold check found no hold buffer on any of the 696 macro inputs.
+
+The own drop estimate
+---------------------
+
+The pending row ir_estimate stood for an own drop estimate that had read a node at -0.78 V on
+the earlier grid (runs/signoff-first.rst). Its script had not been kept. Scratch runs of the
+solver on this final database (not committed), with 60 mW spread over the instances by area,
+repeated it closely: average 0.664 V against 0.662 V, largest branch current 32.8 mA against 32 mA,
+on M6 at y = 88.4 um. The cause is the session, not the grid. With Liberty read, the solver adds
+the timer's own power at default activity, about 4.5 W, to the powers set on each instance, and
+the report's total shows only the set ones. About 77 mA of the Liberty views' placeholder power
+then enters lane 1's split-stack macro through its M4 pins, which makes the low node.
+
+============================================== ============ ======== ===============
+Set-up                                         Worst (V)    Drop     Largest branch
+============================================== ============ ======== ===============
+Liberty read, 60 mW by area, default sources   0.483        31.1%    32.8 mA
+as above, sources at the bump feed points      0.377        46.2%    79.2 mA
+as above, macros at the specified powers       0.374        46.6%    79.2 mA
+no Liberty, bump sources, specified macros     0.6944       0.79%    1.05 mA
+no Liberty, 60 mW by area, default sources     0.6990       0.14%    0.12 mA
+============================================== ============ ======== ===============
+
+Without Liberty the drop is 0.79%, near sign-off's 0.89%, whose analysis reads no Liberty. The
+row is removed. The exact -0.78 V was not reproduced, since the earlier database is gone.
+
+The SRAM clock hooks
+--------------------
+
+The hooks still land late (route-fourth.rst gives each macro's arrival against its target), and
+they now have a pending row. A scratch trial of the clock-tree stage (not committed) let each hook
+buffer reach farther up the lane's tree until it found a tap early enough. The latest hook came
+to 20.8 ps late (lane 1's chain-end table), one split stack went 27 ps early, and the core
+domain's mean arrival rose by 10 ps, because the hooks' load slowed the tree nets that they joined.
+The trial was not taken further.

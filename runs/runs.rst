@@ -26,6 +26,7 @@ route-fourth, detailed    ff95b0c  detailed route                               
 route-fourth, extracted   ff95b0c  detailed route (e)   -5.7       -5.7       -11.8
 route-fifth, detailed     637e073  detailed route                                                 0         (g)
 route-fifth, ECO          fe2a8b5  ECO, rerouted (h)    +24.8      0          +4.6      0         0         148,289 instances
+route-fifth, sign-off     dccd5df  full sign-off (i)    +24.8      0          +4.6                0         119,460 cells (j)
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -41,6 +42,10 @@ route-fifth, ECO          fe2a8b5  ECO, rerouted (h)    +24.8      0          +4
 (g) The route stage again on the fourth run's databases, without saving the router's guide updates: the same markers in every iteration, and the same routed slack (runs/route-fifth.rst).
 
 (h) The ECO stages eco and eco_route: repair on the extraction of the routed database, then the whole design routed again from the kept guides and extracted. Slack is the flow's own at both corners, as in (b), on extracted parasitics; hold at SS was +14.1 ps. The instances include taps.
+
+(i) Sign-off's own figures in every mode at SS, TT and FF (hold worst at FF), on the final database of the ECO. Every check passed but record, which failed only on its stale pending row (runs/route-fifth.rst).
+
+(j) Sign-off's size figure, buffers and ties aside.
 
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 

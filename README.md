@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Status
 
-The design is **not signed off**. The fifth routed run (runs/route-fifth.rst) took the fourth run's databases (runs/route-fourth.rst, synthesis to global route at commit ff95b0c) through the route stage again and through the ECO, now two stages (commit fe2a8b5): eco repairs the routed database on extracted parasitics and removes its wires, keeping the guides, and eco_route routes the whole design again from them. The router again ended with no marker, and on the flow's own extraction the routed-again database meets setup (+24.8 ps at SS) and hold (+14.1 ps at SS, +4.6 ps at FF) with no pin over its slew limit; before the ECO it missed setup by 5.7 ps and hold by 17.8 ps. Sign-off's slack and electrical checks alone (`--only slack,electrical`, which is no sign-off) ran on its final database: all twelve timing sessions' reports meet setup (worst +24.8 ps at SS), hold (worst +4.6 ps at FF, +11.9 ps at TT, +18.3 ps at SS) and maximum slew (worst +23.7 ps of slack at SS), and both checks pass every item of the design (they failed only on their pending rows, now removed). A full sign-off run has not been made on this database: the other checks' figures below are the fourth run's, on its routed database without the ECO (SIGNOFF FAIL on slack and electrical; DRC, LVS, power, drop, crossings, clocks, the constraint checks, routing, macros and the rtl check passed). The RTL is that of commit 4fe5f7e.
+The design is **not signed off**, though no check of the design fails. The fifth routed run (runs/route-fifth.rst) took the fourth run's databases (runs/route-fourth.rst, synthesis to global route at commit ff95b0c) through the route stage again and through the ECO, now two stages (commit fe2a8b5): eco repairs the routed database on extracted parasitics and removes its wires, keeping the guides, and eco_route routes the whole design again from them. The router again ended with no marker. A full sign-off run with --record on its final database (configuration of commit dccd5df) passed 28 checks, among them slack in all twelve timing sessions (setup +24.8 ps at SS, hold +4.6 ps at FF), electrical, DRC, LVS, routing, drop and the constraint checks. Its verdict was SIGNOFF FAIL on the record check alone, which failed because its own pending row (fsp:record, for figures that earlier runs had not written) had nothing left under it. The row is removed and runs/signoff.csv holds the run's figures. A run with the row removed has not finished, so SIGNOFF PASS has not been seen. The RTL is that of commit 4fe5f7e.
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -20,25 +20,25 @@ Closed:
 - Global and detailed routing: no overflow, and no router marker after five iterations, both in the route stage and when the ECO routes the design again (runs/route-fifth.rst). The router peaks at 47.8 GB, above the machine's 47 GB of memory; a 48 GB swap file, added by hand and not part of the build, is in place for anything run beside it.
 - The ECO on the routed database: repair on extracted parasitics, then the whole design routed again from the kept guides (1 hour 54 minutes). On the flow's own extraction it took setup at SS from -5.7 to +24.8 ps and hold from -17.8 to +14.1 ps at SS and from -11.8 to +4.6 ps at FF, with no pin over its slew limit (runs/route-fifth.rst).
 - Shift-mode hold on the functional D inputs across the core_clk and apb_clk crossing, which scan enable replaces by SI for the whole of shift, is set aside with its reason written (constraints/shift.sdc).
-- The register arrays: sign-off's rtl check passes on the fourth run's final netlist (15 of 56,823 compare points rest on 20,000 random cycles, with no difference).
+- The register arrays: sign-off's rtl check passes on the fifth run's final netlist (15 of 18,691 registers rest on 64 random runs of 20,000 cycles, with no difference).
 - Clocks, own check on the fifth run's final database with extracted parasitics: core skew 55.9 ps at SS and 42.5 ps at FF (limit 80), mask-port flops within +13.8 ps of the mean at SS and +6.8 ps at FF (limit 30).
 - SRAM-input hold at FF, own check on the fifth run's final database: met at every macro input in every mode, worst +7.4 ps, with no hold buffer on any SRAM input path.
 - Our own checks on the fifth run's final database pass for SLVT (23.1%), utilization (53.00% at the start, 54.81% at the end), chains and scan wiring (3.90% of routed wirelength), besides clocks and SRAM-input hold above, and the netlist simulations (scan shift, BIST with and without a forced fault, four-state reset) pass on its netlist.
-- On the fourth run's routed database (runs/route-fourth.rst), not run again on the fifth's: sign-off's lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, placement, crossings, macros, parasitics, corners, drop (ir), clocks, sdc, constrained, exceptions, routing, DRC (on the deck's sampled windows), LVS and power pass.
+- The fifth run's full sign-off (runs/route-fifth.rst): lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, routing, power, drop (ir), DRC (on the deck's sampled windows), LVS, parasitics, corners, slack, electrical, clocks, sdc, constrained, exceptions and goals pass. The kit has no antenna rules.
+- An own drop estimate that had read an impossible node voltage is settled: its session read Liberty, so the solver added the timer's default-activity power of about 4.5 W (runs/route-fifth.rst).
 
 Open (the misses and weaknesses are in signoff/pending):
-- Sign-off's verdict on the fifth run's database. Only its slack and electrical checks ran on it (both pass, above); the other checks ran on the fourth run's database, and a full run with --record, about three hours, has not been made on the fifth's. runs/signoff.csv therefore still holds an earlier run's figures (fsp:record).
+- SIGNOFF PASS has not been seen. The full run failed only on the record check's stale pending row, now removed; a run without it has not finished.
 - The ECO routes the whole design again (1 hour 39 minutes at twelve threads), since the router, handed a routed database with a few nets unwired, assigned tracks to every net a second time beside the wires it had read.
-- The chain-end tables' SRAM clock hooks land 27 to 64 ps after their target of 40 ps before their pin flops (fourth run's tree, kept in the fifth); hold at their inputs now passes with margin.
-- Size: the fifth run's final database has 148,289 instances with taps, against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
+- The SRAM clock hooks land 3.4 to 63.7 ps after their target of 40 ps before their pin flops, the chain-end tables latest (fourth run's tree, kept in the fifth); hold at every SRAM input passes with no buffer on it.
+- Size: the fifth run's final database has 148,289 instances with taps (sign-off counts 119,460 cells with buffers and ties aside), against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
-- An own drop estimate on the M8 and M9 mesh read an impossible node voltage and is not settled; sign-off's own drop check passes (runs/signoff-first.rst).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | after the ECO, flow's own extraction: setup +24.8 ps at SS, hold +14.1 ps at SS and +4.6 ps at FF; sign-off's slack check passes on it (setup +24.8 ps at SS, hold +4.6 ps at FF, `--only slack,electrical`); sign-off without the ECO (fourth run): setup -5.7 ps, hold -14.2 ps | runs/route-fifth.rst, runs/route-fourth.rst |
+| Clock at SS | 800 MHz (1.25 ns) | sign-off's slack check passes in every mode and corner after the ECO: setup +24.8 ps at SS, hold +4.6 ps at FF (full run); without the ECO (fourth run) setup -5.7 ps, hold -14.2 ps | runs/route-fifth.rst, runs/route-fourth.rst |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | constraints/ |
 | Mask inputs | 815 ps input delay | no worse than the worst setup of all paths at SS in sign-off's timing sessions after the ECO (+24.8 ps); their own slack was not read | runs/route-fifth.rst |
 | Polygon stream, APB and test pins | 560 ps, 500 ps, 40% | setup and hold no worse than the worst of all paths in sign-off's timing sessions after the ECO (setup +24.8 ps at SS, hold +4.6 ps at FF) | runs/route-fifth.rst |
@@ -48,11 +48,11 @@ Open (the misses and weaknesses are in signoff/pending):
 | Outline | rectangle, aspect within 1.4 | 258.4 x 215.7 um, 1.198 | runs/place-first.rst |
 | Starting utilization | 53% | 53.00%, and 54.81% at the end | runs/route-fifth.rst |
 | Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
-| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | sign-off's drop check passes on the fourth run's routed database: worst 6.24 mV on VDD (0.89% of the 0.70 V in its analysis) and 6.36 mV on VSS, from the bump points | runs/route-fourth.rst |
+| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | sign-off's drop check passes on the fifth run's final database: worst 6.23 mV on VDD (0.89% of the 0.70 V in its analysis) and 6.36 mV on VSS (0.91%), from the bump points, at 48.87 mW | runs/route-fifth.rst |
 | Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1 | runs/route-fifth.rst |
 | Scan wiring | under 8% of routed wirelength | 3.90% | runs/route-fifth.rst |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% | bench run test=workload |
-| Size | about 50,000 placed instances, 12 macros | 148,289 instances with taps, 9 macros (three lanes) | runs/route-fifth.rst |
+| Size | about 50,000 placed instances, 12 macros | 148,289 instances with taps, 119,460 cells in sign-off's count (buffers and ties aside), 9 macros (three lanes) | runs/route-fifth.rst |
 | BIST | March C- on every macro, through the TAP | passes on the stitched netlist, a forced fault sets its macro's bit alone | runs/netlist-sims.rst |
 | Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions | runs/coverage.rst |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | runs/coverage.rst |
