@@ -74,7 +74,7 @@ First round
      - Every SRAM input misses hold without buffers.
      - medium
      - The macros' clock pins are clocked about 40 ps ahead of their pin flops, and the table's write mask is tied off.
-     - fast-corner hold at the SRAM inputs and the count of hold buffers on them (tests/check_macro_hold.py), which needs the detailed route that is still open
+     - fast-corner hold at the SRAM inputs and the count of hold buffers on them (tests/check_macro_hold.py): met with no buffer on any SRAM input in the fifth routed run, although the clock pins land less far ahead than planned (pending row sram_clock_hooks)
 
 Second round
 ------------
