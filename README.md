@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Status
 
-The design is **not signed off**, though no check of the design fails. The fifth routed run (runs/route-fifth.rst) took the fourth run's databases (runs/route-fourth.rst, synthesis to global route at commit ff95b0c) through the route stage again and through the ECO, now two stages (commit fe2a8b5): eco repairs the routed database on extracted parasitics and removes its wires, keeping the guides, and eco_route routes the whole design again from them. The router again ended with no marker. A full sign-off run with --record on its final database (configuration of commit dccd5df) passed 28 checks, among them slack in all twelve timing sessions (setup +24.8 ps at SS, hold +4.6 ps at FF), electrical, DRC, LVS, routing, drop and the constraint checks. Its verdict was SIGNOFF FAIL on the record check alone, which failed because its own pending row (fsp:record, for figures that earlier runs had not written) had nothing left under it. The row is removed and runs/signoff.csv holds the run's figures. A run with the row removed has not finished, so SIGNOFF PASS has not been seen. The RTL is that of commit 4fe5f7e.
+The design is **not signed off**, though every check of the design passed in its last full sign-off run. The fifth routed run (runs/route-fifth.rst) took the fourth run's databases (runs/route-fourth.rst, synthesis to global route at commit ff95b0c) through the route stage again and through the ECO, now two stages (commit fe2a8b5): eco repairs the routed database on extracted parasitics and removes its wires, keeping the guides, and eco_route routes the whole design again from them. The router again ended with no marker. A full sign-off run with --record on its final database (configuration of commit dccd5df) passed 28 checks, among them slack in all twelve timing sessions (setup +24.8 ps at SS, hold +4.6 ps at FF), electrical, DRC, LVS, routing, drop and the constraint checks. Its verdict was SIGNOFF FAIL on the record check alone, which failed because its own pending row (fsp:record, for figures that earlier runs had not written) had nothing left under it. The row is removed and runs/signoff.csv holds the run's figures. A run with the row removed has not finished, so SIGNOFF PASS has not been seen. The RTL is that of commit 4fe5f7e.
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
