@@ -241,3 +241,34 @@ buffer reach farther up the lane's tree until it found a tap early enough. The l
 to 20.8 ps late (lane 1's chain-end table), one split stack went 27 ps early, and the core
 domain's mean arrival rose by 10 ps, because the hooks' load slowed the tree nets that they joined.
 The trial was not taken further.
+
+A second scratch trial (not committed) fed each hook from a line of buffers that starts beside
+the lane's clock gate. Lines taken from the gate's output itself, or from the root nets of the
+lane's tree, slowed the lane's 5,385 registers by 20 to 28 ps, since the gate is an ICGx1 and
+the root nets span the lane. With a BUFx8 beside the gate as the common root of its lane's three
+lines, the core domain's mean arrival rose by 4.4 ps (2.4 ps with a BUFx4, which left the far
+hooks about 8 ps later). Each line has a BUFx16f at that root and another every 150 um at most, or
+every 60 um where that came nearer the target. Each hook's line spacing and buffer size (BUFx4 to
+BUFx16f) were taken from eight trials run on all nine hooks at once. At the clock-tree stage,
+with placement parasitics, against the stage's own tree:
+
+========================== =========================== ===========================
+SRAM                       Stage's tree (ps late)      Lines from the gate (ps late)
+========================== =========================== ===========================
+lane 0 chain-end table     +64.2                       +12.9
+lane 0 point store         +18.7                       +6.3
+lane 0 split stack         +8.9                        -6.7
+lane 1 chain-end table     +26.9                       -0.2
+lane 1 point store         +25.5                       +7.3
+lane 1 split stack         +4.1                        +7.8
+lane 2 chain-end table     +29.4                       +17.3
+lane 2 point store         +20.4                       +0.1
+lane 2 split stack         +5.4                        +4.0
+========================== =========================== ===========================
+
+The core domain's clock arrivals went from 190.8 to 445.3 ps (mean 407.9) to 190.8 to 446.9 ps
+(mean 412.3), and no hook buffer input saw a slew above 92 ps. The chain-end tables of lanes 0
+and 2 stay late because they lie 118 and 124 um from their gate, and the root, one line stage
+and the hook take longer than the lane's own tree takes to reach their pin flops. The trial's
+tree was not repaired or routed, so its effect on hold and on the routed arrivals is not known.
+Taking it into the flow needs a new run from the clock-tree stage.
