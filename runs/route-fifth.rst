@@ -201,8 +201,25 @@ Antenna, frozen, rebuilt, levels and faults had nothing to judge. The verdict wa
 on the record check alone: the run wrote its 17 figures to runs/signoff.csv (setup slack
 0.024842 ns, hold slack 0.004557 ns, 724,762 um of wire, 48.87 mW, 18,783.7 um2 of cells), and
 the pending row that stood for the missing figures had nothing left under it. With that row
-removed, a run that makes the same figures has no failed check; that run is under way at the
-time of writing and is not part of this record.
+removed, a run that makes the same figures has no failed check.
+
+Sign-off verdict
+----------------
+
+`signoff run signoff/fsp.toml -j 8`, without --record, then ran on the same databases at commit
+04dcc0b (configuration and pending rows as at commit 1fb1731). It compares the figures it
+makes with runs/signoff.csv. It took 11,493 seconds (3 hours 11 minutes) and ended with this line:
+
+::
+
+  SIGNOFF PASS fsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the table above passed again with the same figures. Record passed 19 of 19
+items: every figure was measured and recorded, and each of the 17 came out as recorded, to the
+digits that it prints (setup slack 0.024842 ns, hold slack 0.004557 ns, 48.867 mW, 7.2476e+05 um
+of wire, 18,784 um2 of cells). The three pending rows (placed_instances, half_pixel_slopes and
+sram_clock_hooks) are the project's own and stay open, each with its figure. A run with
+--release, whose bars leave nothing open, was not made.
 
 Every own check and netlist simulation of `make signoff` passed again with the figures given
 above, and the SRAM-input hold check found no hold buffer on any of the 696 macro inputs.
@@ -242,7 +259,7 @@ to 20.8 ps late (lane 1's chain-end table), one split stack went 27 ps early, an
 domain's mean arrival rose by 10 ps, because the hooks' load slowed the tree nets that they joined.
 The trial was not taken further.
 
-A second scratch trial (not committed) fed each hook from a line of buffers that starts beside
+A second trial (not in this commit's flow) fed each hook from a line of buffers that starts beside
 the lane's clock gate. Lines taken from the gate's output itself, or from the root nets of the
 lane's tree, slowed the lane's 5,385 registers by 20 to 28 ps, since the gate is an ICGx1 and
 the root nets span the lane. With a BUFx8 beside the gate as the common root of its lane's three
@@ -270,5 +287,8 @@ The core domain's clock arrivals went from 190.8 to 445.3 ps (mean 407.9) to 190
 (mean 412.3), and no hook buffer input saw a slew above 92 ps. The chain-end tables of lanes 0
 and 2 stay late because they lie 118 and 124 um from their gate, and the root, one line stage
 and the hook take longer than the lane's own tree takes to reach their pin flops. The trial's
-tree was not repaired or routed, so its effect on hold and on the routed arrivals is not known.
-Taking it into the flow needs a new run from the clock-tree stage.
+The clock-tree stage so changed was then run through repair and global route on the fourth
+run's placement (the hook-line trial, not in this commit's flow). After the global-route stage's
+repair, setup was +6.3 ps at SS and hold +5.0 ps at FF, against +6.1 and +5.0 for the fourth
+run's tree, with 2,274 and 89 hold buffers against 2,429 and 118, and no overflow. Its detailed
+route and sign-off have not been run, so its effect on the routed arrivals is not known.

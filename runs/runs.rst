@@ -27,6 +27,7 @@ route-fourth, extracted   ff95b0c  detailed route (e)   -5.7       -5.7       -1
 route-fifth, detailed     637e073  detailed route                                                 0         (g)
 route-fifth, ECO          fe2a8b5  ECO, rerouted (h)    +24.8      0          +4.6      0         0         148,289 instances
 route-fifth, sign-off     dccd5df  full sign-off (i)    +24.8      0          +4.6                0         119,460 cells (j)
+route-fifth, verdict      04dcc0b  full sign-off (k)    +24.8      0          +4.6                0         119,460 cells (j)
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -46,6 +47,8 @@ route-fifth, sign-off     dccd5df  full sign-off (i)    +24.8      0          +4
 (i) Sign-off's own figures in every mode at SS, TT and FF (hold worst at FF), on the final database of the ECO. Every check passed but record, which failed only on its stale pending row (runs/route-fifth.rst).
 
 (j) Sign-off's size figure, buffers and ties aside.
+
+(k) The same databases and configuration, without --record, so that the record check compares the figures with runs/signoff.csv: SIGNOFF PASS, 29 checks passed (runs/route-fifth.rst).
 
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 

@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Status
 
-The design is **not signed off**, though every check of the design passed in its last full sign-off run. The fifth routed run (runs/route-fifth.rst) took the fourth run's databases (runs/route-fourth.rst, synthesis to global route at commit ff95b0c) through the route stage again and through the ECO, now two stages (commit fe2a8b5): eco repairs the routed database on extracted parasitics and removes its wires, keeping the guides, and eco_route routes the whole design again from them. The router again ended with no marker. A full sign-off run with --record on its final database (configuration of commit dccd5df) passed 28 checks, among them slack in all twelve timing sessions (setup +24.8 ps at SS, hold +4.6 ps at FF), electrical, DRC, LVS, routing, drop and the constraint checks. Its verdict was SIGNOFF FAIL on the record check alone, which failed because its own pending row (fsp:record, for figures that earlier runs had not written) had nothing left under it. The row is removed and runs/signoff.csv holds the run's figures. A run with the row removed has not finished, so SIGNOFF PASS has not been seen. The RTL is that of commit 4fe5f7e.
+The design is **signed off**: a full run of `signoff run signoff/fsp.toml` (signoff 1.6d) ended SIGNOFF PASS, with 29 checks passed and frozen, antenna, rebuilt, levels and faults not applicable (runs/route-fifth.rst, section Sign-off verdict). It ran at commit 04dcc0b on the fifth routed run's final database. That run (runs/route-fifth.rst) took the fourth run's databases (runs/route-fourth.rst, synthesis to global route at commit ff95b0c) through the route stage again and through the ECO, now two stages (commit fe2a8b5): eco repairs the routed database on extracted parasitics and removes its wires, keeping the guides, and eco_route routes the whole design again from them. Sign-off's slack passed in all twelve timing sessions (setup +24.8 ps at SS, hold +4.6 ps at FF), and record found the run's 17 figures as runs/signoff.csv holds them. Three of the project's own items stay open in signoff/pending (below); a run with --release, which allows nothing open, was not made. The RTL is that of commit 4fe5f7e.
 
 **RTL freeze.** The RTL is frozen at commit 4fe5f7e. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -24,13 +24,13 @@ Closed:
 - Clocks, own check on the fifth run's final database with extracted parasitics: core skew 55.9 ps at SS and 42.5 ps at FF (limit 80), mask-port flops within +13.8 ps of the mean at SS and +6.8 ps at FF (limit 30).
 - SRAM-input hold at FF, own check on the fifth run's final database: met at every macro input in every mode, worst +7.4 ps, with no hold buffer on any SRAM input path.
 - Our own checks on the fifth run's final database pass for SLVT (23.1%), utilization (53.00% at the start, 54.81% at the end), chains and scan wiring (3.90% of routed wirelength), besides clocks and SRAM-input hold above, and the netlist simulations (scan shift, BIST with and without a forced fault, four-state reset) pass on its netlist.
+- SIGNOFF PASS from `signoff run signoff/fsp.toml` on the fifth run's final database, at commit 04dcc0b (runs/route-fifth.rst).
 - The fifth run's full sign-off (runs/route-fifth.rst): lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, routing, power, drop (ir), DRC (on the deck's sampled windows), LVS, parasitics, corners, slack, electrical, clocks, sdc, constrained, exceptions and goals pass. The kit has no antenna rules.
 - An own drop estimate that had read an impossible node voltage is settled: its session read Liberty, so the solver added the timer's default-activity power of about 4.5 W (runs/route-fifth.rst).
 
 Open (the misses and weaknesses are in signoff/pending):
-- SIGNOFF PASS has not been seen. The full run failed only on the record check's stale pending row, now removed; a run without it has not finished.
 - The ECO routes the whole design again (1 hour 39 minutes at twelve threads), since the router, handed a routed database with a few nets unwired, assigned tracks to every net a second time beside the wires it had read.
-- The SRAM clock hooks land 3.4 to 63.7 ps after their target of 40 ps before their pin flops, the chain-end tables latest (fourth run's tree, kept in the fifth); hold at every SRAM input passes with no buffer on it.
+- The SRAM clock hooks land 3.4 to 63.7 ps after their target of 40 ps before their pin flops, the chain-end tables latest (fourth run's tree, kept in the fifth); hold at every SRAM input passes with no buffer on it. A trial that feeds each hook from a line of buffers at its lane's clock gate brought them to -6.7 to +17.3 ps of the target at the clock-tree stage, with the same slack as before at global route; it is not in this commit's flow and was not routed (runs/route-fifth.rst).
 - Size: the fifth run's final database has 148,289 instances with taps (sign-off counts 119,460 cells with buffers and ties aside), against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
 
