@@ -291,4 +291,8 @@ The clock-tree stage so changed was then run through repair and global route on 
 run's placement (the hook-line trial, not in this commit's flow). After the global-route stage's
 repair, setup was +6.3 ps at SS and hold +5.0 ps at FF, against +6.1 and +5.0 for the fourth
 run's tree, with 2,274 and 89 hold buffers against 2,429 and 118, and no overflow. Its detailed
-route and sign-off have not been run, so its effect on the routed arrivals is not known.
+route ended with no marker after five iterations (1 hour 23 minutes, peak 47.1 GB). On the ECO
+stage's extraction, before its repair, setup was -2.0 ps at SS and hold -12.3 ps at SS and
+-10.9 ps at FF, against -5.7, -17.8 and -11.8 ps for the fourth run's tree, and the ECO changed
+842 instances against 823. Its second routing, final stage and sign-off have not been run, so
+the hooks' routed arrivals are not known.

@@ -30,7 +30,7 @@ Closed:
 
 Open (the misses and weaknesses are in signoff/pending):
 - The ECO routes the whole design again (1 hour 39 minutes at twelve threads), since the router, handed a routed database with a few nets unwired, assigned tracks to every net a second time beside the wires it had read.
-- The SRAM clock hooks land 3.4 to 63.7 ps after their target of 40 ps before their pin flops, the chain-end tables latest (fourth run's tree, kept in the fifth); hold at every SRAM input passes with no buffer on it. A trial that feeds each hook from a line of buffers at its lane's clock gate brought them to -6.7 to +17.3 ps of the target at the clock-tree stage, with the same slack as before at global route; it is not in this commit's flow and was not routed (runs/route-fifth.rst).
+- The SRAM clock hooks land 3.4 to 63.7 ps after their target of 40 ps before their pin flops, the chain-end tables latest (fourth run's tree, kept in the fifth); hold at every SRAM input passes with no buffer on it. A trial that feeds each hook from a line of buffers at its lane's clock gate brought them to -6.7 to +17.3 ps of the target at the clock-tree stage, with the same slack as before at global route and slightly better slack once routed and extracted; it is not in this commit's flow, and its ECO routing and sign-off have not been run (runs/route-fifth.rst).
 - Size: the fifth run's final database has 148,289 instances with taps (sign-off counts 119,460 cells with buffers and ties aside), against the planned 50,000 and the limits file's ceiling of 100,000. The block has nine macros, not twelve.
 - Straight edges at half-pixel slopes take a point-store word a line, so a full-height road with such edges overflows the lane (second review round, case 4).
 
