@@ -1,7 +1,7 @@
 # fsp clock tree
 # The SRAM clock pins and the mask-port flops are taken off the tree while it is built, so that
-# the builder balances the other registers alone. The SRAMs are then hung on their lane's tree
-# ahead of their pin flops, and the port flops get a branch of their own.
+# the builder balances the other registers alone. The SRAMs then hang on lines from their lane's
+# clock gate, ahead of their pin flops, and the port flops get a branch of their own.
 
 source flow/corners.tcl
 read_stage_input
@@ -99,14 +99,6 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 
-# Sink groups hung on the tree at a chosen arrival
-# The SRAM clock pins are given a buffer of their own, fed from a point of the tree near them
-# whose arrival, with that buffer, lands on the group's target.
-# Passes then measure each group and move its buffer's input to the point that suits the
-# delay that it showed. Only points within reach count, since a long branch would slow the
-# rest of that net.
-set hook_reach [dbu 40.0]
-
 # Nets of a tree, from its root net down through the tree buffers but not through clock gates
 proc tree_nets {root} {
   set queue [list $root]
@@ -152,56 +144,8 @@ proc tree_taps {nets} {
   return $taps
 }
 
-proc nearby_taps {taps x y reach} {
-  foreach scale {1 2 4} {
-    set found {}
-    foreach tap $taps {
-      if {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y) <= $scale * $reach} {
-        lappend found $tap
-      }
-    }
-    if {[llength $found]} {
-      return $found
-    }
-  }
-  error "no tree point lies near ([um $x], [um $y])"
-}
-
-proc closest_tap {taps target offset} {
-  set best ""
-  set best_error 1e9
-  foreach tap $taps {
-    set error [expr {abs([lindex $tap 1] + $offset - $target)}]
-    if {$error < $best_error} {
-      set best $tap
-      set best_error $error
-    }
-  }
-  return $best
-}
-
 proc mean_arrival {iterms} {
   return [mean [lmap iterm $iterms {clock_arrival [iterm_pin $iterm]}]]
-}
-
-set groups {}
-proc hang_group {name iterms master target x y taps} {
-  global groups hook_reach
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_hook_$name"]
-  set net [odb::dbNet_create $block "clock_hook_${name}_clock"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set near [nearby_taps $taps $x $y $hook_reach]
-  set tap [closest_tap $near $target 30.0]
-  [$buffer findITerm A] connect [lindex $tap 0]
-  dict set groups $name [list $buffer $iterms $target $near $tap]
 }
 
 # Free branch against the gated lanes
@@ -271,67 +215,6 @@ foreach buffer [lrange $chain 0 [expr {$trim - 1}]] {
 if {$trim} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-}
-
-# SRAM clock pins, 40 ps ahead of their wrapper's flops
-set macro_lead 40.0
-set lane_taps {}
-set macro_pins {}
-foreach {iterm old_net_name} $macro_clocks {
-  dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-dict for {macro_name iterms} $macro_pins {
-  set macro [[lindex $iterms 0] getInst]
-  set lane [lane_of $macro]
-  if {![dict exists $lane_taps $lane]} {
-    set gate [$block findInst "g_lane\\\[$lane\\\].u_lane/u_clock_gate/u_icg"]
-    if {$gate eq "NULL"} {
-      error "lane $lane has no clock gate"
-    }
-    dict set lane_taps $lane [tree_taps [tree_nets [[$gate findITerm GCLK] getNet]]]
-  }
-  set wrapper [string range $macro_name 0 [string last / $macro_name]]
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string first $wrapper [$inst getName]] == 0 && [string match SDF* [[$inst getMaster] getName]]} {
-      lappend flops [$inst findITerm CLK]
-    }
-  }
-  if {![llength $flops]} {
-    error "no pin flops found for $macro_name"
-  }
-  set target [expr {[mean_arrival $flops] - $macro_lead}]
-  set box [$macro getBBox]
-  set pin_y [[[lindex $iterms 0] getBBox] yMin]
-  if {[[$macro getMaster] getName] eq $point_macro} {
-    set x [expr {[$box xMin] - [dbu 3.0]}]
-  } else {
-    set x [expr {[$box xMax] + [dbu 3.0]}]
-  }
-  set suffix [string map {/ _ \\ {} [ {} ] {} . _} [string trimright $wrapper /]]
-  hang_group $suffix $iterms BUFx16f_ASAP7_75t_L $target $x $pin_y [dict get $lane_taps $lane]
-}
-
-for {set pass 1} {$pass <= 4} {incr pass} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set moved 0
-  dict for {name entry} $groups {
-    lassign $entry buffer iterms target near tap
-    set arrival [mean_arrival $iterms]
-    puts [format "cts: pass %d, %s at %.1f ps, target %.1f ps" $pass $name $arrival $target]
-    if {abs($arrival - $target) > 6.0 && $pass < 4} {
-      set better [closest_tap $near $target [expr {$arrival - [lindex $tap 1]}]]
-      if {[lindex $better 0] ne [lindex $tap 0]} {
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [lindex $better 0]
-        dict set groups $name [list $buffer $iterms $target $near $better]
-        incr moved
-      }
-    }
-  }
-  if {!$moved} break
 }
 
 # Mask-port branch
@@ -547,6 +430,159 @@ set arrival [port_arrival]
 set port_arrivals [lmap iterm $port_clocks {clock_arrival [iterm_pin $iterm]}]
 puts [format "cts: mask-port flops from %+.1f to %+.1f ps of the mean" \
   [expr {[tcl::mathfunc::min {*}$port_arrivals] - $target}] [expr {[tcl::mathfunc::max {*}$port_arrivals] - $target}]]
+
+# SRAM clock pins, 40 ps ahead of their wrapper's flops
+# The tree points near an SRAM arrive too late for the lead, so each SRAM's clock pins hang on a
+# hook buffer fed by a line of buffers from its lane's clock gate. The three lines of a lane share
+# a BUFx8 root beside the gate: fed from the gate's ICGx1 directly, or from the lane's root nets,
+# they slowed the lane's registers by 20 to 28 ps.
+set macro_lead 40.0
+set macro_pins {}
+foreach {iterm old_net_name} $macro_clocks {
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set hook_roots {}
+set hooks {}
+dict for {macro_name iterms} $macro_pins {
+  set macro [[lindex $iterms 0] getInst]
+  set lane [lane_of $macro]
+  if {![dict exists $hook_roots $lane]} {
+    set gate [$block findInst "g_lane\\\[$lane\\\].u_lane/u_clock_gate/u_icg"]
+    if {$gate eq "NULL"} {
+      error "lane $lane has no clock gate"
+    }
+    lassign [inst_center $gate] gate_x gate_y
+    set root_x [expr {$gate_x + [dbu 2.0]}]
+    set root [new_buffer clock_hook_root_$lane BUFx8_ASAP7_75t_L $root_x $gate_y]
+    [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
+    set root_net [new_clock_net clock_hook_root_${lane}_clock]
+    [$root findITerm Y] connect $root_net
+    dict set hook_roots $lane [list $root_net $root_x $gate_y]
+  }
+  set wrapper [string range $macro_name 0 [string last / $macro_name]]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string first $wrapper [$inst getName]] == 0 && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops [$inst findITerm CLK]
+    }
+  }
+  if {![llength $flops]} {
+    error "no pin flops found for $macro_name"
+  }
+  set box [$macro getBBox]
+  set pin_y [[[lindex $iterms 0] getBBox] yMin]
+  if {[[$macro getMaster] getName] eq $point_macro} {
+    set x [expr {[$box xMin] - [dbu 3.0]}]
+  } else {
+    set x [expr {[$box xMax] + [dbu 3.0]}]
+  }
+  set name [string map {/ _ \\ {} [ {} ] {} . _} [string trimright $wrapper /]]
+  set buffer [new_buffer clock_hook_$name BUFx16f_ASAP7_75t_L $x $pin_y]
+  set net [new_clock_net clock_hook_${name}_clock]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set hooks $name [dict create buffer $buffer iterms $iterms flops $flops root [dict get $hook_roots $lane] \
+    x $x y $pin_y cells {}]
+}
+
+proc hook_get {name key} {
+  global hooks
+  return [dict get $hooks $name $key]
+}
+
+proc hook_set {name key value} {
+  global hooks
+  dict set hooks $name $key $value
+}
+
+# Line from the lane's root to the hook buffer, a BUFx16f at the root and then one every
+# spacing at most
+proc hook_line {name spacing} {
+  lassign [hook_get $name root] net x y
+  set hook_x [hook_get $name x]
+  set hook_y [hook_get $name y]
+  set across [expr {abs($hook_x - $x)}]
+  set length [expr {$across + abs($hook_y - $y)}]
+  set stops [expr {max(1, int(ceil($length / double([dbu $spacing]))))}]
+  set source $net
+  set cells {}
+  for {set stop 0} {$stop < $stops} {incr stop} {
+    set along [expr {$stop * $length / $stops}]
+    if {$along <= $across} {
+      set line_x [expr {$x + ($hook_x > $x ? $along : -$along)}]
+      set line_y $y
+    } else {
+      set line_x $hook_x
+      set line_y [expr {$y + ($hook_y > $y ? 1 : -1) * ($along - $across)}]
+    }
+    set buffer [new_buffer clock_hook_${name}_line_$stop BUFx16f_ASAP7_75t_L $line_x $line_y]
+    [$buffer findITerm A] connect $source
+    set output [new_clock_net clock_hook_${name}_line_${stop}_clock]
+    [$buffer findITerm Y] connect $output
+    lappend cells $buffer
+    set source $output
+  }
+  [[hook_get $name buffer] findITerm A] connect $source
+  hook_set $name cells $cells
+}
+
+proc hook_unline {name} {
+  set input [[hook_get $name buffer] findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  foreach inst [hook_get $name cells] {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  hook_set $name cells {}
+}
+
+proc hook_error {name} {
+  global macro_lead
+  return [expr {[mean_arrival [hook_get $name iterms]] - [mean_arrival [hook_get $name flops]] + $macro_lead}]
+}
+
+# Line spacing and hook size
+# The hooks' nets are their own, so each trial sets every hook alike, and each hook then keeps
+# the trial that brought it nearest its target. A stage fewer on a long line gains more than
+# its longer wire costs.
+set hook_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trials {}
+foreach spacing {150.0 60.0} {
+  foreach name [dict keys $hooks] {
+    hook_unline $name
+    hook_line $name $spacing
+  }
+  foreach master $hook_masters {
+    foreach name [dict keys $hooks] {
+      [hook_get $name buffer] swapMaster [$db findMaster $master]
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach name [dict keys $hooks] {
+      dict lappend trials $name [list $spacing $master [hook_error $name]]
+    }
+  }
+}
+foreach name [dict keys $hooks] {
+  set best [lindex [lsort -real -index 3 [lmap trial [dict get $trials $name] {
+    list {*}$trial [expr {abs([lindex $trial 2])}]
+  }]] 0]
+  lassign $best spacing master
+  hook_unline $name
+  hook_line $name $spacing
+  [hook_get $name buffer] swapMaster [$db findMaster $master]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach name [dict keys $hooks] {
+  puts [format "cts: SRAM hook %s at %+.1f ps from its target, %d line buffers, %s" $name [hook_error $name] \
+    [llength [hook_get $name cells]] [[[hook_get $name buffer] getMaster] getName]]
+}
 
 # Leaf buffers that the groups left without a load
 set removed 0
