@@ -135,13 +135,15 @@ Offset  Name             Type Reset       Fields
 0x010   CLASS_ID_LO      RW   0           class IDs 0 to 3, one a byte, ID 0 in bits 7:0
 0x014   CLASS_ID_HI      RW   0           class IDs 4 to 7
 0x018   CLASS_ENABLE     RW   0           bits 7:0, one per class ID
-0x01C   TOLERANCE        RW   0x010       bits 11:0, simplification tolerance in pixels, 8.4 fixed point
+0x01C   TOLERANCE        RW   0x010       bits 11:0, tolerance T in pixels, 8.4 fixed point (see below)
 0x020   FRAME_SIZE       RW   0x03FF007F  bits 6:0 BEATS, beats per row minus one, bits 25:16 ROWS, rows minus one
 0x030   OVERFLOW_FRAMES  RO   0           frames that ran out of lane capacity
 0x034   TRUNCATED_FRAMES RO   0           frames ended by a start-of-frame or by BIST
 0x038   DROPPED_FRAMES   RO   0           frames that found no lane
 0x03C   DROPPED_BEATS    RO   0           beats not traced
 ======= ================ ==== =========== =============================================================
+
+TOLERANCE bounds the distance of the output from the traced boundary: every vertex that the tracer finds on a contour lies within T of the contour's output polygon. Part of T, one pixel or T where smaller, is spent when straight runs are merged during tracing, and the simplifier works with the rest (plan, sections Chains and vertices and Simplification). At T = 0 only vertices that lie exactly on a straight run are merged, and the output polygon passes through every traced vertex. Because merging spends up to one pixel of T, the simplifier reduces straight edges only when T is above one pixel. At T = 1 pixel (the reset value) a 1024-line road at half a pixel a line keeps a vertex every 15 lines, 142 in all, and at T = 1.5 pixels it keeps 7. T also sets how many point-store words a frame needs, and so whether it overflows.
 
 The ID reset value shown is for three lanes. The counters are 32 bits wide, wrap, and are cleared by the core reset. STATUS and the counters are copies that the core sends to the APB side continuously, so a read returns a value at most a few microseconds old. STATUS bit 0 is high when the core holds the current configuration. It falls at a configuration write and rises again once the core has taken the word that holds that write, so software can wait on it before starting a frame that needs the new values.
 

@@ -40,7 +40,7 @@ Drivable pixels form regions by 4-connectivity, which joins pixels that share an
 
 The parent of a hole is the outer contour of the region that encloses it. The parent of an outer contour is the hole contour of the background component that surrounds the region, and an outer contour that lies in the outside has no parent.
 
-Contour vertices lie at pixel corners. Corner (x, y) is the top-left corner of pixel (x, y), so x runs from 0 to W and y from 0 to H. A contour keeps one vertex a line on each side of a region, so where a side steps from one column to another between two lines, the contour cuts the step diagonally instead of following the pixel edges.
+Contour vertices lie at pixel corners. Corner (x, y) is the top-left corner of pixel (x, y), so x runs from 0 to W and y from 0 to H. The traced boundary of a contour has one vertex a line on each side of a region, so where a side steps from one column to another between two lines, it cuts the step diagonally instead of following the pixel edges. Straight runs of the traced boundary are then merged (see Chains and vertices), and the output lies within the tolerance of the traced boundary.
 
 Tracing
 -------
@@ -78,9 +78,83 @@ Each chain end adds one vertex a line, at its column on that line:
 - A continue adds (xc, y), the current transition's column, at the chain end.
 - A join or close adds (xh, y) at the head and (xt, y) at the tail, the columns of the two previous ends, and links the tail to the head. A join makes one chain whose head is the head of the chain that held the tail, and whose tail is the tail of the chain that held the head. A close makes a ring.
 
-A continue that keeps the same column step overwrites the end's last vertex in place. A chain end remembers the step s = x1 - x0 between its last two vertices (x0, y - 2) and (x1, y - 1) when both were added by continues or the earlier one by an open. A new vertex (x2, y) with x2 - x1 = s lies on the same straight line, so it replaces (x1, y - 1) and the step stays s. Otherwise it is a new vertex and the step becomes x2 - x1. A chain end made by an open has no step, so its first continue always adds a vertex. Vertices added by an open, a join or a close are always new.
-
 Every new vertex takes one word of the lane's point store. Words are counted from 0 for each frame and freed only when the frame has been sent.
+
+Merging straight runs
+~~~~~~~~~~~~~~~~~~~~~
+
+A vertex a line would fill the point store on a long straight edge, so the vertex of a continue may replace the end's last vertex instead of taking a word. Each chain end keeps a merge window. Its last vertex is L, and K is the vertex before L, which stays in the chain. The new vertex N replaces L only when the chord from K to N passes within the bound b of every vertex that it replaces, L included, with the distance measured along the row. Otherwise N is new, and L becomes the next K. Vertices added by an open, a join or a close are always new, and a vertex added by an open is never replaced.
+
+The bound is one pixel, or the tolerance T where T is smaller: b = min(T, 16) in 1/16 pixel, with T in 8.4 fixed point. At T = 0 the bound is 0, so only a vertex that lies exactly on the chord is replaced, and the output still passes through every traced vertex. Every vertex that merging drops lies within b of the chord that replaced it, and the simplifier works with T - b, so every vertex of the traced boundary lies within T of the output.
+
+Offsets are counted from K, in columns and lines. L lies at (d, m), so the chord from K to L has a slope of d / m columns a line. A replaced vertex P at (p, j) allows the chord slopes s with 16 * p - b <= 16 * s * j <= 16 * p + b. The window is the set of slopes that every replaced vertex allows. Its lower edge is set by the replaced vertex A at (a, jA) with the largest (16 * a - b) / jA, and its upper edge by C at (c, jC) with the smallest (16 * c + b) / jC, so only A and C are kept.
+
+A continue on line y puts N at column x, n = m + 1 lines from K, with e = d + x - L.x. N replaces L when every condition below holds, each comparison including equality:
+
+==== ===================================================================== =====================================
+Test Condition                                                             Reason
+==== ===================================================================== =====================================
+1    m >= 1                                                                the window is open
+2    n <= 15                                                               row cap
+3    -64 <= e <= 63                                                        e fits the table's d field
+4    abs(16 * d * n - 16 * e * m) <= b * n                                 the chord passes within b of L
+5    m = 1, or 16 * e * jA >= (16 * a - b) * n                             within b of A and every vertex below
+6    m = 1, or 16 * e * jC <= (16 * c + b) * n                             within b of C and every vertex above
+==== ===================================================================== =====================================
+
+When N replaces L, L joins the replaced vertices at (d, m). For m = 1 it becomes both A and C. Otherwise it becomes A when (16 * d - b) * jA >= (16 * a - b) * m, and C when (16 * d + b) * jC <= (16 * c + b) * m, so on a tie the later vertex binds. Then m takes n and d takes e. When N is new, K moves to L, m becomes 1 and d becomes x - L.x, except that m becomes 0, which closes the window until the next new vertex, when x - L.x lies outside -64 to 63. An open writes both of its ends with m = 0. A join or a close ends two chain ends and changes no window of any other end, so the far ends of two joined chains keep theirs.
+
+The row cap holds a merge to 15 lines from K, so a straight edge keeps one vertex every 15 lines. With the cap, A and C can be held in a few bits. Every replaced vertex lies within b of the chord from K to L, so a lies within one column of d * jA / m, in one of three columns, and two bits of a tell which. With f = floor(d * jA / m) - 1, rounded toward minus infinity, a = f + ((a mod 4 - f) mod 4), and c is found the same way. The division is by m from 2 to 15, of a product that is at most 896 in magnitude.
+
+The chain-end table keeps each end in one 64-bit word, so the window travels with the end through the table, across each row swap and through the write-back:
+
+======== ====== ============================================================================
+Bits     Field  Contents
+======== ====== ============================================================================
+63:52    x      column of the end on its line, which is L.x
+51       rising 1 for a head, made by a rising transition
+50:45    chain  chain ID
+44:34    addr   point-store word that holds L
+33:23    link   next pointer of that word: the older vertex for a head, the reserved word for a tail
+22:19    m      lines from K to L, 0 when the window is closed
+18:12    d      L.x - K.x, two's complement
+11:8     jA     lines from K to A, 0 when m < 2
+7:6      a      a mod 4
+5:2      jC     lines from K to C, 0 when m < 2
+1:0      c      c mod 4
+======== ====== ============================================================================
+
+Here is an edge at half a pixel a line, traced at T = 1 pixel (b = 16). Its head opens at (10, 0) and takes columns 10, 11, 11, 12, 12 and 13 on lines 1 to 6. The window after each line is:
+
+===== ========= ===================================== ==== ==== ====================== ======================
+Line  N         Decision                              m    d    A at (a, jA), stored   C at (c, jC), stored
+===== ========= ===================================== ==== ==== ====================== ======================
+0     (10, 0)   open, new                             0
+1     (10, 1)   new, since the window is closed       1    0
+2     (11, 2)   test 4: abs(0 - 16) <= 32, replaces   2    1    (0, 1), a = 0          (0, 1), c = 0
+3     (11, 3)   replaces                              3    1    (1, 2), a = 1          (1, 2), c = 1
+4     (12, 4)   replaces                              4    2    (1, 3), a = 1          (1, 3), c = 1
+5     (12, 5)   replaces                              5    2    (2, 4), a = 2          (1, 3), c = 1
+6     (13, 6)   replaces                              6    3    (2, 4), a = 2          (2, 5), c = 2
+===== ========= ===================================== ==== ==== ====================== ======================
+
+On line 6, A is decoded from jA = 4 and the stored 2 as f = floor(2 * 4 / 5) - 1 = 0 and a = 0 + (2 - 0) mod 4 = 2. Test 4 gives abs(192 - 240) <= 96, test 5 gives 192 >= 96 and test 6 gives 144 <= 192. The edge runs on in the same way, and at line 16 the cap makes N new, so it keeps (10, 0), (17, 15), (25, 30) and so on. The equal-step overwrite that this rule replaces kept a word every line on the same edge.
+
+The tests and the choice of A and C take a few products of an 8-bit offset and a 4-bit line count. The terms that do not depend on N can be formed while the end is on its way from the table to the pair, so that the test result is ready with the pair, as the equal-step flag is today. Decoding a and c takes two floor divisions by m, which do not fit one 1.25 ns cycle (2.3 ns for a divider and 1.5 ns for a reciprocal product at SS, synthesized alone), so the decode takes a stage of its own in the table read. An end that goes from the decision straight back into the previous-row queue carries its decoded a and c with it. The estimated cost per lane, against the 13-bit step compare that it replaces, is:
+
+=================================================================== ===========
+Logic                                                               Cells
+=================================================================== ===========
+decoding a and c: two floor divisions by m of an 11-bit product      900
+tests 4 to 6: six products of up to 12 by 4 bits, three compares    550
+choice of A and C: four products, two compares                       350
+decoded a and c in the previous-row queue and the pair register      300
+nine more word bits in the eleven copies of the word held in flops   350
+equal-step compare and its fields, removed                           -50
+total                                                                2,400
+=================================================================== ===========
+
+That is about 7,200 cells for three lanes, 6% of the 119,460 cells of the fifth routed run. The table word keeps its width, with no spare bit.
 
 Contours
 --------
@@ -103,12 +177,12 @@ point-store words a frame    2048
 split-stack entries          64
 ============================ =========
 
-A frame overflows when a row has more than 64 transitions, when it opens a 65th chain, or when it needs a 2049th word. A region whose two sides bend at every row of a full-height frame needs 2 x 1025 words, so it overflows on its own. After an overflow the lane stops recording, takes the rest of the frame's beats at full rate, and sends only the trailer with the overflow flag set. A frame that is truncated after it has overflowed sends a trailer with both flags set.
+A frame overflows when a row has more than 64 transitions, when it opens a 65th chain, or when it needs a 2049th word. A region whose two sides bend at every row of a full-height frame needs 2 x 1025 words, so it overflows on its own. At T = 0 only exactly straight runs merge (vertical edges and slopes of a whole number of pixels a line), so a full-height region with vertical sides takes 142 words there too. A region bounded by two straight edges at any slope up to 4 pixels a line needs at most 142 words at T of one pixel or more, within one eighth of the store. Each of its sides keeps the open vertex, a vertex every 15 lines up to line 1020, the vertex of line 1023 and the close vertex, 71 in all. Below one pixel the bound shrinks with T, and the count depends on the slope: at T = 0.5 an edge at a third of a pixel a line keeps two vertices every six lines, about 690 words for a full-height road. After an overflow the lane stops recording, takes the rest of the frame's beats at full rate, and sends only the trailer with the overflow flag set. A frame that is truncated after it has overflowed sends a trailer with both flags set.
 
 Simplification
 --------------
 
-Each closed contour is simplified by Douglas-Peucker against the tolerance T, given in pixels in 8.4 fixed point. The ring's vertices are v0 to v(n-1) in ring order. The result is a set of kept vertices, sent in ring order from v0.
+Each closed contour is simplified by Douglas-Peucker against t = T - b, the part of the tolerance that merging has not spent, in 8.4 fixed point (t = 0 for T up to one pixel, since b = min(T, 16)). The ring's vertices are v0 to v(n-1) in ring order, as merging left them. The result is a set of kept vertices, sent in ring order from v0.
 
 The first split keeps v0 and vk, the vertex farthest from v0 by squared distance, the first in ring order on a tie. The ring then splits into two segments: v0 to vk, and vk to v0 across the end of the ring.
 
@@ -123,7 +197,7 @@ dx*px + dy*py >= L2                   ((p.x - bx)^2 + (p.y - by)^2) * L2
 otherwise                             (dx*py - dy*px)^2
 ===================================== ===================================================
 
-m(p) is the squared distance from p to the segment, times L2 (or times 1 when L2 = 0), so it is exact in integers. The vertex with the largest m(p), the first in ring order on a tie, is kept when m(p) * 256 > T * T * S, where S = L2, or 1 when L2 = 0. A vertex beyond an end of the segment is therefore measured to that end and not to the infinite line.
+m(p) is the squared distance from p to the segment, times L2 (or times 1 when L2 = 0), so it is exact in integers. The vertex with the largest m(p), the first in ring order on a tie, is kept when m(p) * 256 > t * t * S, where S = L2, or 1 when L2 = 0. A vertex beyond an end of the segment is therefore measured to that end and not to the infinite line.
 
 Segments wait on a stack of 64 entries, and the last one pushed is taken next. A segment is pushed only when it has an interior vertex. The first split pushes vk to v0 and then v0 to vk. A kept vertex m in the segment a to b pushes m to b and then a to m. When those pushes would take the stack past 64 entries, counted after a to b has been taken off it, every interior vertex of a to b is kept instead and nothing is pushed, so the result never lies outside the tolerance.
 
@@ -169,19 +243,26 @@ TAP        trst_n       one tck cycle                resets the TAP to IDCODE an
 
 Every register but the reset synchronizers and the TAP's uses a synchronous reset from its domain's synchronizer, which asserts at once and releases after two clock edges. The lengths above cover the synchronizer and two further edges at every lane. Every handshake between domains returns to idle when either side is reset.
 
-========= ========= ==================== ======== ============================================
-Mode      core_clk  apb_clk              tck      Held by case analysis
-========= ========= ==================== ======== ============================================
-func      1.25 ns   5 ns                 20 ns    test_mode 0, scan_en 0, BIST select 0
-shift     10 ns     10 ns, with core_clk 20 ns    test_mode 1, scan_en 1
-capture   1.25 ns   5 ns                 20 ns    test_mode 1, scan_en 0
-bist      1.25 ns   5 ns                 20 ns    test_mode 0, scan_en 0, BIST select 1
-========= ========= ==================== ======== ============================================
+========= ========= ==================== ==================== ============================================
+Mode      core_clk  apb_clk              tck                  Held by case analysis
+========= ========= ==================== ==================== ============================================
+func      1.25 ns   5 ns                 20 ns                test_mode 0, scan_en 0, BIST select 0
+shift     10 ns     10 ns, with core_clk 10 ns, with core_clk test_mode 1, scan_en 1
+capture   1.25 ns   5 ns                 20 ns                test_mode 1, scan_en 0
+bist      1.25 ns   5 ns                 20 ns                test_mode 0, scan_en 0, BIST select 1
+========= ========= ==================== ==================== ============================================
 
 BIST
 ----
 
 BIST is started from the TAP. The core then holds mask_ready low, lets the egress finish the frame that it is sending, and ends every open frame with a truncated trailer. When every lane is free, the March C- controller takes all macros at once. When it ends, by done or because a TAP reset cleared the start bit, the lanes and the camera map are cleared as a core reset clears them, and only then can mask_ready rise. The test note gives the sequence and the data register.
+
+Test structures
+---------------
+
+Every flop is a scan flop except those with an asynchronous reset, which are the two reset synchronizers and the TAP's registers other than its two synchronizers. Because the reset synchronizers are not scanned, test_mode connects each reset pin straight to its domain. scan_en drives the test enable of each lane's clock gate. The sixteen chains are stitched after global placement in placement order and balanced within two flops. Each starts and ends on a core_clk flop and never ends on the first stage of a synchronizer. Where a chain changes clock domain it passes through a lockup latch, clocked by the launching flop's clock and open while that clock is low, so the bit holds for half a cycle after the launching edge.
+
+While the BIST select is high, every SRAM wrapper takes its address, data and controls from the March controller. The controller drives all wrappers with the same operation, address and data bit, and the bit is repeated over the word. A wrapper acts only on addresses below its depth (2048, 128 or 64), compares its own read data at its read-data register, and sets a sticky fail flag on a mismatch. The two-port chain-end table is written through its write port and read through its read port in every element. The flags are cleared when a run starts and by the core reset, but not by the lane clear that ends a run, so they hold until the TAP reads them.
 
 Floorplan and clocking
 ----------------------

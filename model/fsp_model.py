@@ -30,6 +30,12 @@ MAX_CHAINS = 64
 MAX_WORDS = 2048
 STACK_DEPTH = 64
 
+# merge window
+MERGE_ROWS = 15
+OFFSET_LOW = -64
+OFFSET_HIGH = 63
+PIXEL = 16
+
 # register offsets
 REG_CLASS_ID_LO = 0x010
 REG_CLASS_ID_HI = 0x014
@@ -80,13 +86,114 @@ class _Chain:
 
 
 class _End:
-    __slots__ = ("chain", "direction", "column", "step")
+    __slots__ = ("chain", "direction", "column", "window")
 
-    def __init__(self, chain, direction, column, step):
+    def __init__(self, chain, direction, column, window):
         self.chain = chain
         self.direction = direction
         self.column = column
-        self.step = step
+        self.window = window
+
+
+# Merge window
+
+def merge_bound(tolerance):
+    """Bound b of the merge window in 1/16 pixel: one pixel, or the tolerance where smaller."""
+    return min(tolerance, PIXEL)
+
+
+def simplifier_tolerance(tolerance):
+    return tolerance - merge_bound(tolerance)
+
+
+@dataclass(frozen=True)
+class Window:
+    """Window fields of a chain end's table word, with the binding vertices' offsets kept beside
+    them only so that the model can check the decoding."""
+    rows: int = 0
+    offset: int = 0
+    lower_row: int = 0
+    lower_residue: int = 0
+    upper_row: int = 0
+    upper_residue: int = 0
+    lower_offset: int = 0
+    upper_offset: int = 0
+
+    def fields(self):
+        return (self.rows, self.offset, self.lower_row, self.lower_residue, self.upper_row, self.upper_residue)
+
+
+CLOSED = Window()
+
+
+def decode_offset(offset, rows, row, residue):
+    """Offset from K of a replaced vertex, from the chord K to L and the vertex's two low bits."""
+    base = (offset * row) // rows - 1
+    return base + ((residue - base) & 3)
+
+
+def fresh_window(step, bound):
+    """Window of an end whose last vertex is new: K is the vertex before it."""
+    if not OFFSET_LOW <= step <= OFFSET_HIGH:
+        return CLOSED
+    return Window(rows=1, offset=step)
+
+
+def window_step(window, step, bound):
+    """Decide a continue whose column step from the last vertex L is step.
+
+    Returns whether the new vertex replaces L, and the end's next window.
+    """
+    rows = window.rows
+    offset = window.offset
+    if rows == 0:
+        return False, fresh_window(step, bound)
+    reach = rows + 1
+    new_offset = offset + step
+    if reach > MERGE_ROWS or not OFFSET_LOW <= new_offset <= OFFSET_HIGH:
+        return False, fresh_window(step, bound)
+
+    # L, the vertex replaced now
+    accept = abs(PIXEL * offset * reach - PIXEL * new_offset * rows) <= bound * reach
+
+    # vertices replaced before
+    if rows >= 2:
+        lower = decode_offset(offset, rows, window.lower_row, window.lower_residue)
+        upper = decode_offset(offset, rows, window.upper_row, window.upper_residue)
+        if (lower, upper) != (window.lower_offset, window.upper_offset):
+            raise ModelError(f"binding offsets decode to {lower, upper}, "
+                             f"not {window.lower_offset, window.upper_offset}")
+        accept = accept and PIXEL * new_offset * window.lower_row >= (PIXEL * lower - bound) * reach
+        accept = accept and PIXEL * new_offset * window.upper_row <= (PIXEL * upper + bound) * reach
+    if not accept:
+        return False, fresh_window(step, bound)
+
+    # L binds a side when its bound is at least as tight as the old one
+    if rows == 1:
+        lower_row, lower, upper_row, upper = rows, offset, rows, offset
+    else:
+        lower_row, upper_row = window.lower_row, window.upper_row
+        if (PIXEL * offset - bound) * lower_row >= (PIXEL * lower - bound) * rows:
+            lower_row, lower = rows, offset
+        if (PIXEL * offset + bound) * upper_row <= (PIXEL * upper + bound) * rows:
+            upper_row, upper = rows, offset
+    return True, Window(reach, new_offset, lower_row, lower & 3, upper_row, upper & 3, lower, upper)
+
+
+def side_vertices(columns, tolerance, first_line=0):
+    """Vertices of one chain end that opens at first_line and continues through columns,
+    before the join or close that ends it."""
+    bound = merge_bound(tolerance)
+    vertices = [(columns[0], first_line)]
+    window = CLOSED
+    for index in range(1, len(columns)):
+        replace, window = window_step(window, columns[index] - columns[index - 1], bound)
+        vertex = (columns[index], first_line + index)
+        if replace:
+            vertices[-1] = vertex
+        else:
+            vertices.append(vertex)
+    return vertices
 
 
 def row_transitions(row, width):
@@ -147,8 +254,11 @@ def _line_pairs(previous_items, current_items):
     return pairs
 
 
-def trace_frame(mask, width, height, check=True):
-    """Trace a frame's mask (rows of 0/1) into contours, with parents and overflow counts."""
+def trace_frame(mask, width, height, tolerance=0x010, check=True, merge=True):
+    """Trace a frame's mask (rows of 0/1) into contours, with parents and overflow counts.
+
+    merge=False keeps every traced vertex, as a reference for the tests."""
+    bound = merge_bound(tolerance)
     rows = [list(mask[y][:width]) + [0] * max(0, width - len(mask[y])) for y in range(height)]
     contours = []
     words = 0
@@ -183,20 +293,20 @@ def trace_frame(mask, width, height, check=True):
                     raise ModelError(f"continue with opposite directions on line {line}")
                 chain = end.chain
                 vertex = (x, line)
-                if end.step is not None and x - end.column == end.step:
+                replace, window = window_step(end.window, x - end.column, bound)
+                replace = replace and merge
+                if replace:
                     if end.direction == RISING:
                         chain.vertices[0] = vertex
                     else:
                         chain.vertices[-1] = vertex
-                    step = end.step
                 else:
                     if end.direction == RISING:
                         chain.vertices.appendleft(vertex)
                     else:
                         chain.vertices.append(vertex)
                     words += 1
-                    step = x - end.column
-                moved = _End(chain, end.direction, x, step)
+                moved = _End(chain, end.direction, x, window)
                 if end.direction == RISING:
                     chain.head_end = moved
                 else:
@@ -217,8 +327,8 @@ def trace_frame(mask, width, height, check=True):
                 chain.vertices.append((head_x, line))
                 chain.vertices.append((tail_x, line))
                 words += 2
-                chain.head_end = _End(chain, RISING, head_x, None)
-                chain.tail_end = _End(chain, FALLING, tail_x, None)
+                chain.head_end = _End(chain, RISING, head_x, CLOSED)
+                chain.tail_end = _End(chain, FALLING, tail_x, CLOSED)
                 new_ends[head_x] = chain.head_end
                 new_ends[tail_x] = chain.tail_end
                 continue
@@ -586,7 +696,7 @@ def frame_words(camera, number, outcome, contours=(), tolerance=0x010):
         return [(1, trailer_word(outcome == OVERFLOW, outcome == TRUNCATED, 0, camera, number))]
     words = []
     for contour in contours:
-        vertices = simplified(contour.ring, tolerance)
+        vertices = simplified(contour.ring, simplifier_tolerance(tolerance))
         words.append((0, header_word(contour.id, contour.hole, contour.parent, len(vertices), camera, number)))
         words.extend((0, vertex_word(x, y)) for x, y in vertices)
     words.append((1, trailer_word(False, False, len(contours), camera, number)))
@@ -799,7 +909,7 @@ class Ingress:
             if frame.outcome is not None:
                 continue
             config = frame.config
-            frame.trace = trace_frame(frame.rows, config.width, config.height)
+            frame.trace = trace_frame(frame.rows, config.width, config.height, config.tolerance)
             frame.outcome = OVERFLOW if frame.trace.overflow else NORMAL
         return self.frames
 
@@ -835,6 +945,22 @@ def signed_area2(ring):
     """Twice the shoelace area; positive is clockwise on the image (y down)."""
     n = len(ring)
     return sum(ring[i][0] * ring[(i + 1) % n][1] - ring[(i + 1) % n][0] * ring[i][1] for i in range(n))
+
+
+def far_vertices(traced, output, tolerance):
+    """Vertices of a traced ring farther than the tolerance from every edge of an output ring."""
+    n = len(output)
+    far = []
+    for p in traced:
+        near = False
+        for i in range(n):
+            measure, scale = _measure(output[i], output[(i + 1) % n], p)
+            if measure * 256 <= tolerance * tolerance * scale:
+                near = True
+                break
+        if not near:
+            far.append(p)
+    return far
 
 
 def ring_faults(ring):

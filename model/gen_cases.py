@@ -1,6 +1,7 @@
 """Write the bench's test vectors under tests/cases from the reference model."""
 
 import argparse
+import os
 import random
 import sys
 from pathlib import Path
@@ -45,14 +46,15 @@ def hole_from_below_rows(width, height):
 
 
 def side_steps(height, outward, repeats):
-    """Column steps of one side: out and back by turns, two out every 128th row."""
+    """Column steps of one side: two out and two back by turns, three out every 128th row.
+    Steps of two keep every vertex more than a pixel off the chord of its neighbours."""
     steps = [0]
     direction = 1
     for y in range(1, height):
         if y in repeats:
             steps.append(steps[-1])
             continue
-        magnitude = 2 if direction == 1 and y % 128 == 1 else 1
+        magnitude = 3 if direction == 1 and y % 128 == 1 else 2
         steps.append(outward * direction * magnitude)
         direction = -direction
     return steps
@@ -61,7 +63,8 @@ def side_steps(height, outward, repeats):
 def trapezoid_rows(saved, height=1024, width=TRAPEZOID_WIDTH):
     """A region whose sides bend at every row, widening slowly, needing 2050 - saved words.
 
-    Each saved word repeats one step of the right side, so that vertex is overwritten in place.
+    Each saved word repeats one step of the right side, which puts that vertex on the chord
+    of its neighbours, so the next vertex replaces it.
     """
     left_steps = side_steps(height, -1, set())
     right_steps = side_steps(height, 1, {200 + 300 * k for k in range(saved)})
@@ -330,13 +333,13 @@ def notched_spiral_rows(size, margin=3):
 
 
 def zigzag_rows(width, height, stripes, straight):
-    """Stripes whose sides step out and back at every row, so each side adds a vertex a row.
+    """Stripes whose sides step two out and back at every row, so each side adds a vertex a row.
     The first stripe's right side runs straight for its first rows, one vertex fewer for
     each row after the first."""
     pitch = width // stripes
     rows = empty_rows(width, height)
     for y in range(height):
-        swing = y % 2
+        swing = 2 * (y % 2)
         for k in range(stripes):
             left = k * pitch + pitch // 4 - swing
             right = k * pitch + 3 * pitch // 4 + (0 if k == 0 and y < straight else swing)
@@ -367,6 +370,51 @@ def box(rows, left, top, width, height):
     for y in range(top, top + height):
         for x in range(left, left + width):
             rows[y][x] = int(y in (top, top + height - 1) or x in (left, left + width - 1))
+
+
+def line_columns(start, numerator, denominator, count, phase=0):
+    """Columns of a straight edge at numerator / denominator pixel a row."""
+    return [start + (numerator * y + phase) // denominator for y in range(count)]
+
+
+def edge_rows(width, height, left, right):
+    """A region between two edges given as a column a row, ending at the first row that
+    leaves the frame or closes up."""
+    rows = empty_rows(width, height)
+    for y in range(height):
+        if not 0 <= left[y] < right[y] <= width:
+            break
+        paint(rows, y, left[y], right[y])
+    return rows
+
+
+def road_rows(width, height, numerator, denominator, road_width=24, margin=8):
+    """A road leaning at numerator / denominator pixel a row, its two edges straight and out of
+    phase, over as many rows as the frame's width allows."""
+    start = margin if numerator >= 0 else width - margin - road_width - 1
+    left = line_columns(start, numerator, denominator, height)
+    right = line_columns(start + road_width, numerator, denominator, height, denominator // 2)
+    return edge_rows(width, height, left, right)
+
+
+def turn_columns(start, before, after, turn, count):
+    """Columns of an edge at slope before (a fraction as a pair) up to row turn, then at slope after."""
+    columns = line_columns(start, *before, turn)
+    columns += line_columns(columns[-1], *after, count - turn + 1)[1:]
+    return columns
+
+
+def turn_rows(width, height, before, after, turn, right_slope=(0, 1), road_width=20, start=6):
+    left = turn_columns(start, before, after, turn, height)
+    right = [column + road_width for column in turn_columns(start, before, right_slope, turn + 7, height)]
+    return edge_rows(width, height, left, right)
+
+
+def curved_rows(width, height):
+    """A road whose edges bend the more the lower they are, both along parabolas."""
+    left = [4 + y * y // 200 for y in range(height)]
+    right = [column + 18 + y * y // 700 for y, column in zip(range(height), left)]
+    return edge_rows(width, height, left, right)
 
 
 def noise_rows(width, height, generator, density):
@@ -489,6 +537,7 @@ def loose_beat(camera, generator, sof=False, eor=False, idle=0):
 
 class Case:
     def __init__(self, name, config, summary):
+        self.report_words = False
         self.name = name
         self.config = config
         self.summary = summary
@@ -517,16 +566,29 @@ class Case:
 
 
 def check_rings(name, frame):
-    """Every ring closed, simple up to corner touches, and turning the way its type says."""
+    """Every ring traced without merging is closed, simple up to corner touches and turns the
+    way its type says, and every output lies within the tolerance of that ring.
+
+    A merged ring is not checked for crossings, since a merge may cut across a part of the
+    region narrower than the bound, as the simplifier may.
+    """
     if frame.trace is None:
         return
-    for contour in frame.trace.contours:
-        if len(contour.ring) <= 400:
-            faults = model.ring_faults(contour.ring)
+    config = frame.config
+    traced = model.trace_frame(frame.rows, config.width, config.height, 0, merge=False).contours
+    for contour, plain in zip(frame.trace.contours, traced):
+        where = f"{name}: camera {frame.camera} contour {contour.id}"
+        if len(plain.ring) <= 400:
+            faults = model.ring_faults(plain.ring)
             if faults:
-                raise model.ModelError(f"{name}: camera {frame.camera} contour {contour.id}: {faults[0]}")
-        if (model.signed_area2(contour.ring) < 0) != contour.hole:
-            raise model.ModelError(f"{name}: camera {frame.camera} contour {contour.id} turns the wrong way")
+                raise model.ModelError(f"{where}: {faults[0]}")
+        if (model.signed_area2(plain.ring) < 0) != contour.hole:
+            raise model.ModelError(f"{where} turns the wrong way")
+        if frame.outcome == model.NORMAL:
+            output = model.simplified(contour.ring, model.simplifier_tolerance(config.tolerance))
+            far = model.far_vertices(plain.ring, output, config.tolerance)
+            if far:
+                raise model.ModelError(f"{where}: traced vertex {far[0]} farther than the tolerance")
 
 
 def sustained(width, height, seed):
@@ -722,7 +784,7 @@ def config_case():
                 "configuration written between the starts of two cameras' frames, each frame keeps its own")
     generator = random.Random(16)
     second = model.Config((30, 40, 10, 20, 50, 60, 70, 80), 0b00010011, 48, 2, 5)
-    third = model.Config((99, 40, 10, 20, 50, 60, 70, 80), 0b00000010, 64, 15, 3)
+    third = model.Config((99, 40, 10, 20, 50, 60, 70, 80), 0b00000010, 80, 15, 3)
     pool = (10, 20, 30, 40, 50, 99)
 
     def mixed_frame(config, camera, mask=None):
@@ -747,7 +809,7 @@ def config_case():
     case.add(guard_starts(interleave([[frame_a[head:]], [frame_b]], generator, "beat")))
     case.write_before_next_beat(third)
 
-    # at tolerance 4.0 the simplifier frame keeps (200, 0) only because it is measured to the segment's end
+    # at tolerance 5.0 the simplifier works to 4.0 and keeps (200, 0) only because it is measured to the segment's end
     simplifier = runs_rows(256, 4, {0: [(0, 200)], 1: [(100, 102)]})
     case.add(guard_starts(mixed_frame(third, 0, simplifier) + mixed_frame(third, 1)))
     return case
@@ -854,8 +916,9 @@ def deep_splits_case():
     generator = random.Random(20)
     spiral = notched_spiral_rows(96)
     rows = [row + [0] * (config.width - len(row)) for row in spiral]
-    for contour in model.trace_frame(rows, config.width, config.height).contours:
-        if model.simplify(contour.ring, config.tolerance) == model.simplify(contour.ring, config.tolerance, 1000):
+    tolerance = model.simplifier_tolerance(config.tolerance)
+    for contour in model.trace_frame(rows, config.width, config.height, config.tolerance).contours:
+        if model.simplify(contour.ring, tolerance) == model.simplify(contour.ring, tolerance, 1000):
             raise RuntimeError("the spiral leaves the split stack room")
     frames = [frame_beats(rows, config, 2 + lane, generator) for lane in range(model.LANES)]
     case.add(interleave(frames, generator, "row"))
@@ -873,6 +936,83 @@ def last_line_overflow_case():
     frames = [frame_beats(rows, config, 5 + lane, generator) for lane in range(model.LANES)]
     case.add(interleave(frames, generator, "row"))
     return case
+
+
+def road_case(numerator, denominator, width):
+    """A 1024-row road at half a pixel and at one pixel of tolerance."""
+    name = f"road_{numerator}_{denominator}"
+    config = model.Config((0x21, 0, 0, 0, 0, 0, 0, 0), 0b1, 8, width // 16 - 1, 1023)
+    case = Case(name, config, f"1024-row road, {width} wide, straight edges at {numerator}/{denominator} pixel a row, "
+                              "tolerance 0.5 then 1 pixel")
+    case.report_words = True
+    generator = random.Random(100 * numerator + denominator)
+    rows = road_rows(width, 1024, numerator, denominator)
+    case.add(flat(frame_beats(rows, config, 0, generator)))
+    case.write_before_next_beat(model.Config(config.class_ids, config.enables, 16, config.beats, config.rows))
+    case.add(guard_starts(flat(frame_beats(rows, case.current, 1, generator))))
+    return case
+
+
+def curved_case():
+    config = model.Config((0x44, 0, 0, 0, 0, 0, 0, 0), 0b1, 8, 9, 127)
+    case = Case("curved_edge", config,
+                "a road bending along parabolas, 160x128, at tolerances of 0.5, 1 and 2.5 pixels")
+    generator = random.Random(22)
+    rows = curved_rows(config.width, config.height)
+    for camera, tolerance in enumerate((8, 16, 40)):
+        if camera:
+            case.write_before_next_beat(model.Config(config.class_ids, config.enables, tolerance, config.beats,
+                                                     config.rows))
+        beats = flat(frame_beats(rows, case.current, camera, generator))
+        case.add(guard_starts(beats) if camera else beats)
+    return case
+
+
+SLOPE_TURNS = [
+    ((1, 2), (1, 1), 40),
+    ((1, 2), (1, 1), 41),
+    ((1, 3), (0, 1), 39),
+    ((1, 3), (0, 1), 40),
+    ((1, 3), (0, 1), 41),
+    ((1, 1), (1, 2), 30),
+    ((2, 5), (3, 2), 35),
+    ((2, 5), (3, 2), 37),
+]
+
+
+def slope_turns_case():
+    config = model.Config((0x5C, 0, 0, 0, 0, 0, 0, 0), 0b1, 16, 7, 95)
+    case = Case("slope_turns", config,
+                "edges turning between slopes at each phase of the step pattern, 128x96, tolerance 1 pixel "
+                "and, for the last three, 1.5 pixels")
+    generator = random.Random(23)
+    for index, (before, after, turn) in enumerate(SLOPE_TURNS):
+        if index == len(SLOPE_TURNS) - 3:
+            case.write_before_next_beat(model.Config(config.class_ids, config.enables, 24, config.beats, config.rows))
+        rows = turn_rows(config.width, config.height, before, after, turn)
+        beats = flat(frame_beats(rows, case.current, index % 4, generator))
+        case.add(guard_starts(beats) if index else beats)
+    return case
+
+
+def tolerance_zero_case():
+    config = model.Config((0x71, 0, 0, 0, 0, 0, 0, 0), 0b1, 0, 3, 63)
+    case = Case("tolerance_zero", config,
+                "a rectangle, a half-pixel road and a parabola at tolerance 0, which merges only exactly straight runs, "
+                "then at 1/16 pixel")
+    generator = random.Random(24)
+    rows = runs_rows(64, 64, {y: [(2, 9)] for y in range(1, 40)})
+    road = road_rows(64, 64, 1, 2, road_width=10, margin=12)
+    curve = curved_rows(64, 64)
+    for y in range(64):
+        rows[y] = [a | b | c for a, b, c in zip(rows[y], [0] * 12 + road[y][12:], [0] * 44 + curve[y][:20])]
+    case.add(flat(frame_beats(rows, config, 0, generator)))
+    case.write_before_next_beat(model.Config(config.class_ids, config.enables, 1, config.beats, config.rows))
+    case.add(guard_starts(flat(frame_beats(rows, case.current, 1, generator))))
+    return case
+
+
+ROADS = [(1, 2, 560), (1, 3, 256), (2, 5, 256), (3, 2, 256), (4, 1, 256)]
 
 
 def all_cases():
@@ -895,6 +1035,10 @@ def all_cases():
         class_neighbours_case(),
         deep_splits_case(),
         last_line_overflow_case(),
+        *[road_case(numerator, denominator, width) for numerator, denominator, width in ROADS],
+        curved_case(),
+        slope_turns_case(),
+        tolerance_zero_case(),
     ]
 
 
@@ -935,7 +1079,16 @@ def describe(case):
             f"dropped beats {ingress.dropped_beats}")
 
 
+def describe_words(case):
+    """Point-store words of each frame, with its tolerance in pixels."""
+    return "  ".join(f"T {frame.config.tolerance / 16:g}: {frame.trace.words} words"
+                     for frame in case.ingress.frames if frame.trace is not None)
+
+
 def default_out():
+    # FSP_CASES points the model's tests at another set of cases, for one written with --out
+    if os.environ.get("FSP_CASES"):
+        return Path(os.environ["FSP_CASES"]).resolve()
     return Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -953,6 +1106,8 @@ def main():
         case.run()
         write_case(case, arguments.out)
         print(describe(case))
+        if case.report_words:
+            print(f"{'':22} {describe_words(case)}")
     return 0
 
 

@@ -1,6 +1,7 @@
 """Checks of the reference model on hand-worked frames and random masks."""
 
 import random
+from fractions import Fraction
 
 import pytest
 
@@ -29,7 +30,9 @@ def test_single_pixel():
     (contour,) = result.contours
     assert contour.ring == [(5, 2), (5, 1), (6, 1), (6, 2)]
     assert not contour.hole and contour.parent is None
-    words = model.frame_words(3, 7, model.NORMAL, result.contours)
+    # at two pixels the simplifier works to one, which keeps two corners of the pixel
+    words = model.frame_words(3, 7, model.NORMAL, result.contours, tolerance=32)
+    assert model.frame_words(3, 7, model.NORMAL, result.contours)[0][1] >> 36 & 0xFFF == 4
     assert words == [
         (0, 0x4000_0023_0007_0000),
         (0, (2 << 12) | 5),
@@ -197,21 +200,244 @@ def test_too_many_transitions_and_chains():
 
 # Random masks
 
+def is_subsequence(short, long):
+    remaining = iter(long)
+    return all(vertex in remaining for vertex in short)
+
+
 @pytest.mark.parametrize("seed", range(40))
 def test_random_masks(seed):
     generator = random.Random(seed)
     width = 16 * generator.randrange(1, 4)
     height = generator.randrange(1, 24)
     density = generator.choice([0.2, 0.45, 0.5, 0.55, 0.8])
+    tolerance = generator.choice([0, 1, 8, 15, 16, 24, 64])
     rows = [[int(generator.random() < density) for _ in range(width)] for _ in range(height)]
-    result = model.trace_frame(rows, width, height)
-    for contour in result.contours:
-        assert model.ring_faults(contour.ring) == [], contour
-        area = model.signed_area2(contour.ring)
-        assert (area < 0) == contour.hole
-        assert all(0 <= x <= width and 0 <= y <= height for x, y in contour.ring)
-        kept = model.simplify(contour.ring, generator.randrange(0, 64))
-        assert kept[0]
+    plain = model.trace_frame(rows, width, height, 0, merge=False)
+    result = model.trace_frame(rows, width, height, tolerance)
+    assert result.words <= plain.words
+    assert len(result.contours) == len(plain.contours)
+    for contour, traced in zip(result.contours, plain.contours):
+        assert model.ring_faults(traced.ring) == [], traced
+        assert (model.signed_area2(traced.ring) < 0) == traced.hole == contour.hole
+        assert all(0 <= x <= width and 0 <= y <= height for x, y in traced.ring)
+        assert contour.ring[0] == traced.ring[0] and is_subsequence(contour.ring, traced.ring)
+        output = model.simplified(contour.ring, model.simplifier_tolerance(tolerance))
+        assert output[0] == contour.ring[0]
+        assert model.far_vertices(traced.ring, output, tolerance) == []
+
+
+# Merge window
+
+def brute_side(columns, tolerance):
+    """Vertices of one chain end, merged by testing every replaced vertex directly."""
+    bound = Fraction(model.merge_bound(tolerance), 16)
+    vertices = [(columns[0], 0)]
+    kept = 0
+    last = 0
+    open_window = False
+    for line in range(1, len(columns)):
+        reach = line - kept
+        offset = columns[line] - columns[kept]
+        merge = (open_window and reach <= model.MERGE_ROWS and model.OFFSET_LOW <= offset <= model.OFFSET_HIGH
+                 and all(abs(columns[j] - columns[kept] - Fraction(offset * (j - kept), reach)) <= bound
+                         for j in range(kept + 1, line)))
+        if merge:
+            vertices[-1] = (columns[line], line)
+        else:
+            step = columns[line] - columns[last]
+            open_window = model.OFFSET_LOW <= step <= model.OFFSET_HIGH
+            kept = last
+            vertices.append((columns[line], line))
+        last = line
+    return vertices
+
+
+def random_columns(generator):
+    count = generator.randrange(2, 50)
+    kind = generator.randrange(3)
+    if kind == 0:
+        numerator, denominator = generator.randrange(-9, 10), generator.randrange(1, 6)
+        phase = generator.randrange(denominator)
+        columns = gen_cases.line_columns(0, numerator, denominator, count, phase)
+        return [x + (generator.random() < 0.1) * generator.choice([-1, 1]) for x in columns]
+    columns = [0]
+    for _ in range(count - 1):
+        if kind == 1:
+            columns.append(columns[-1] + generator.choice([-1, 0, 0, 1, 1, 2]))
+        else:
+            jump = generator.random() < 0.05
+            columns.append(columns[-1] + (generator.randrange(-70, 71) if jump else generator.randrange(3, 6)))
+    return columns
+
+
+def test_window_matches_every_replaced_vertex():
+    generator = random.Random(7)
+    for _ in range(4000):
+        columns = random_columns(generator)
+        tolerance = generator.choice([0, 1, 4, 7, 8, 9, 12, 15, 16, 17, 24, 40])
+        assert model.side_vertices(columns, tolerance) == brute_side(columns, tolerance), (columns, tolerance)
+
+
+def test_window_fields_fit_the_table_word():
+    generator = random.Random(8)
+    for _ in range(2000):
+        columns = random_columns(generator)
+        bound = model.merge_bound(generator.choice([1, 8, 16, 40]))
+        window = model.CLOSED
+        for previous, column in zip(columns, columns[1:]):
+            _, window = model.window_step(window, column - previous, bound)
+            rows, offset, lower_row, lower_residue, upper_row, upper_residue = window.fields()
+            assert 0 <= rows <= 15 and -64 <= offset <= 63
+            assert 0 <= lower_row < max(rows, 1) and 0 <= upper_row < max(rows, 1)
+            assert (lower_row == 0) == (upper_row == 0) == (rows < 2)
+            assert 0 <= lower_residue < 4 and 0 <= upper_residue < 4
+
+
+def test_error_exactly_at_the_bound():
+    # the chord from (0, 0) to (2, 2) passes one pixel from (0, 1)
+    assert model.side_vertices([0, 0, 2], 16) == [(0, 0), (2, 2)]
+    assert model.side_vertices([0, 0, 3], 16) == [(0, 0), (0, 1), (3, 2)]
+    assert model.side_vertices([0, 0, 1], 8) == [(0, 0), (1, 2)]
+    assert model.side_vertices([0, 0, 1], 7) == [(0, 0), (0, 1), (1, 2)]
+
+    # a later vertex at the bound of an earlier one: (1, 1) and (2, 2) are replaced, and (3, 3)
+    # falls one pixel short of the chord to (5, 4) at line 3
+    assert model.side_vertices([0, 1, 2, 2, 5], 16) == [(0, 0), (2, 3), (5, 4)]
+    assert model.side_vertices([0, 1, 2, 3, 5], 16) == [(0, 0), (5, 4)]
+
+    # the same on a traced left edge
+    left = [5, 5, 7]
+    rows = gen_cases.edge_rows(32, 3, left, [20, 20, 20])
+    (contour,) = model.trace_frame(rows, 32, 3, 16).contours
+    assert contour.ring[:3] == [(7, 3), (7, 2), (5, 0)]
+    (contour,) = model.trace_frame(rows, 32, 3, 15).contours
+    assert contour.ring[:4] == [(7, 3), (7, 2), (5, 1), (5, 0)]
+
+
+def test_cap_and_window_across_row_swaps():
+    # a straight edge keeps a vertex every 15 lines, with another region's ends beside it on every line
+    left = [8] * 40
+    rows = gen_cases.edge_rows(64, 40, left, [30] * 40)
+    for y in range(5, 40):
+        gen_cases.paint(rows, y, 2, 4)
+    for tolerance in (16, 100):
+        result = model.trace_frame(rows, 64, 40, tolerance)
+        ring = next(contour.ring for contour in result.contours if (8, 0) in contour.ring)
+        assert ring[:5] == [(8, 40), (8, 39), (8, 30), (8, 15), (8, 0)]
+
+
+def test_window_carried_across_open_join_and_close():
+    width, height = 96, 40
+    left = gen_cases.line_columns(4, 1, 2, height)
+    plain = gen_cases.edge_rows(width, height, left, [x + 26 for x in left])
+    busy = [row[:] for row in plain]
+    for y in range(20):
+        # two legs that join at line 20, and an island that opens and closes beside them
+        busy[y][left[y] + 10:left[y] + 16] = [0] * 6
+    for y in range(10, 13):
+        gen_cases.paint(busy, y, 80, 83)
+    expected = [(left[-1], height)] + list(reversed(model.side_vertices(left, 16)))
+    for rows in (plain, busy):
+        result = model.trace_frame(rows, width, height, 16)
+        outer = result.contours[-1]
+        assert outer.ring[:len(expected)] == expected
+    assert model.trace_frame(busy, width, height, 16).chains_opened == 3
+
+
+def test_tolerance_below_one_pixel():
+    # at half a pixel an edge at a third of a pixel a row keeps two vertices every six lines
+    third = gen_cases.line_columns(0, 1, 3, 13)
+    assert model.side_vertices(third, 8) == [(0, 0), (0, 2), (1, 4), (2, 8), (3, 10), (4, 12)]
+    assert model.side_vertices(third, 16) == [(0, 0), (4, 12)]
+    assert model.merge_bound(8) == 8 and model.simplifier_tolerance(8) == 0
+    assert model.merge_bound(40) == 16 and model.simplifier_tolerance(40) == 24
+
+    rows = gen_cases.road_rows(256, 200, 1, 3)
+    plain = model.trace_frame(rows, 256, 200, 0, merge=False).contours[0]
+    for tolerance in (4, 8, 12, 15):
+        (contour,) = model.trace_frame(rows, 256, 200, tolerance).contours
+        bound = model.merge_bound(tolerance)
+        assert model.far_vertices(plain.ring, contour.ring, bound) == []
+        output = model.simplified(contour.ring, model.simplifier_tolerance(tolerance))
+        assert model.far_vertices(plain.ring, output, tolerance) == []
+
+
+@pytest.mark.parametrize("turn", gen_cases.SLOPE_TURNS)
+def test_slope_turn_at_each_phase(turn):
+    before, after, row = turn
+    rows = gen_cases.turn_rows(128, 96, before, after, row)
+    plain = model.trace_frame(rows, 128, 96, 0, merge=False).contours[0]
+    for tolerance in (8, 12, 16, 24, 40):
+        (contour,) = model.trace_frame(rows, 128, 96, tolerance).contours
+        assert model.far_vertices(plain.ring, contour.ring, model.merge_bound(tolerance)) == []
+        output = model.simplified(contour.ring, model.simplifier_tolerance(tolerance))
+        assert model.far_vertices(plain.ring, output, tolerance) == []
+
+
+def test_slope_turn_that_the_equal_step_rule_got_wrong():
+    # half a pixel a row up to (2, 4), then one pixel a row: the merge from (0, 0) stops at (4, 6),
+    # where the equal-step rule would have run on to (10, 12) and left (2, 4) 1.02 pixels off
+    columns = [0, 0, 1, 1, 2] + list(range(3, 11))
+    assert model.side_vertices(columns, 16) == [(0, 0), (4, 6), (10, 12)]
+    assert all(abs(columns[y] - Fraction(4 * y, 6)) <= 1 for y in range(1, 6))
+    assert abs(columns[3] - Fraction(5 * 3, 7)) > 1
+    assert abs(columns[4] - Fraction(10 * 4, 12)) > 1
+
+
+def test_tolerance_zero_merges_only_collinear_vertices():
+    rows = gen_cases.runs_rows(16, 6, {y: [(2, 7)] for y in range(1, 5)})
+    (contour,) = model.trace_frame(rows, 16, 6, 0).contours
+    assert contour.ring == [(2, 5), (2, 4), (2, 1), (7, 1), (7, 4), (7, 5)]
+    assert model.trace_frame(rows, 16, 6, 0).words == 6
+    assert model.trace_frame(rows, 16, 6, 1).words == 6
+    assert model.simplified(contour.ring, model.simplifier_tolerance(0)) == [(2, 5), (2, 1), (7, 1), (7, 5)]
+    half = gen_cases.line_columns(0, 1, 2, 30)
+    assert model.side_vertices(half, 0) == [(x, y) for y, x in enumerate(half)]
+    diagonal = list(range(3, 33))
+    assert model.side_vertices(diagonal, 0) == [(3, 0), (18, 15), (32, 29)]
+
+
+# Straight roads
+
+ROAD_SLOPES = sorted({Fraction(numerator, denominator) for denominator in range(1, 7)
+                      for numerator in range(-4 * denominator, 4 * denominator + 1)})
+
+
+def road_words(left, right, tolerance):
+    """Words of a region between two edges over the whole frame: two opens, the merged
+    continues and two closes."""
+    return len(model.side_vertices(left, tolerance)) + len(model.side_vertices(right, tolerance)) + 2
+
+
+@pytest.mark.parametrize("tolerance", [16, 40])
+def test_straight_roads_fit_one_eighth(tolerance):
+    worst = 0
+    for slope in ROAD_SLOPES + [Fraction(41421, 100000), Fraction(173205, 100000), Fraction(-39, 10)]:
+        for phase in range(0, slope.denominator, max(1, slope.denominator // 3)):
+            left = gen_cases.line_columns(0, slope.numerator, slope.denominator, 1024, phase)
+            right = gen_cases.line_columns(24, slope.numerator, slope.denominator, 1024, slope.denominator // 2)
+            words = road_words(left, right, tolerance)
+            worst = max(worst, words)
+    assert worst <= model.MAX_WORDS // 8
+    assert worst == 142
+
+
+def test_road_cases_fit_one_eighth(cases):
+    for numerator, denominator, width in gen_cases.ROADS:
+        frames = cases[f"road_{numerator}_{denominator}"].ingress.frames
+        assert [frame.config.tolerance for frame in frames] == [8, 16]
+        assert all(frame.outcome == model.NORMAL for frame in frames)
+        assert frames[1].trace.words <= model.MAX_WORDS // 8
+        assert frames[0].trace.words >= frames[1].trace.words
+
+    # the half-pixel road spans the whole frame, and the same count comes from its two edges
+    road = cases["road_1_2"].ingress.frames[1]
+    left = gen_cases.line_columns(8, 1, 2, 1024)
+    right = gen_cases.line_columns(32, 1, 2, 1024, 1)
+    assert road.rows[1023][left[1023] - 1:right[1023] + 1] == [0] + [1] * (right[1023] - left[1023]) + [0]
+    assert road.trace.words == road_words(left, right, 16) == 142
+    assert model.trace_frame(road.rows, road.config.width, 1024, 0).words == 2 * 1025
 
 
 # Ingress
