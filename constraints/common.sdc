@@ -72,14 +72,17 @@ set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Crossings between core_clk and tck
-# The BIST start is a level that crosses into core_clk through a two-flop synchronizer, so we bound it to one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
-# The start synchronizer's first flop has no hold relation to tck.
-set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
-# BIST done crosses into tck through a synchronizer, and the fail flags are read only once done has been seen there, so we bound them to one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
-# The done synchronizer and the fail flags have no hold relation to core_clk.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+# In shift mode both come from the tester clock, so the scan hops between them keep full checks there.
+if {$fsp_mode ne "shift"} {
+  # The BIST start is a level that crosses into core_clk through a two-flop synchronizer, so we bound it to one core period.
+  set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+  # The start synchronizer's first flop has no hold relation to tck.
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+  # BIST done crosses into tck through a synchronizer, and the fail flags are read only once done has been seen there, so we bound them to one core period.
+  set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+  # The done synchronizer and the fail flags have no hold relation to core_clk.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+}
 
 # Crossings between core_clk and apb_clk
 # In shift mode the two clocks come from one tester clock, so the scan hops between them keep full setup and hold checks there.

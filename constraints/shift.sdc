@@ -2,10 +2,11 @@
 
 set fsp_mode shift
 
-# The tester drives core_clk and apb_clk from one 100 MHz clock, so the two are timed together.
+# The tester drives core_clk, apb_clk and tck from one 100 MHz clock, so the three are timed
+# together. tck shifts as well, because the TAP's two synchronizers are scan flops.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
-create_clock -name tck -period 20000 [get_ports tck]
+create_clock -name tck -period 10000 [get_ports tck]
 
 # Test mode bypasses the reset synchronizers and opens the lane clock gates.
 set_case_analysis 1 [get_ports test_mode]
@@ -14,12 +15,11 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.sdc
 
-# Functional inputs across the core_clk and apb_clk crossing
+# Functional inputs across the clock crossings
 # Scan enable holds every scan flop on its SI input for the whole of shift, so a functional D input
-# that crosses between the two clocks is never captured in this mode, and its hold check against
-# the other clock has no meaning here. The D inputs of the scan flops in each domain are named one
-# by one; the scan hops between the two clocks, and every flop without a scan input, keep their
-# full checks.
+# that crosses from another clock is never captured in this mode, and its hold check against that
+# clock has no meaning here. The D inputs of the scan flops in each domain are named one by one;
+# the scan hops between the clocks, and every flop without a scan input, keep their full checks.
 proc shift_scan_data_pins {clock} {
   set pins {}
   foreach flop [all_registers -clock $clock -edge_triggered -cells] {
@@ -31,11 +31,12 @@ proc shift_scan_data_pins {clock} {
   }
   return $pins
 }
-set core_scan_data [shift_scan_data_pins core_clk]
-set apb_scan_data [shift_scan_data_pins apb_clk]
-if {[llength $core_scan_data] && [llength $apb_scan_data]} {
-  # A D input that SI replaces for the whole of shift has no hold relation to the other clock.
-  set_false_path -hold -from [get_clocks apb_clk] -to $core_scan_data
-  # The same holds in the other direction.
-  set_false_path -hold -from [get_clocks core_clk] -to $apb_scan_data
+foreach to_clock {core_clk apb_clk tck} {
+  set scan_data [shift_scan_data_pins $to_clock]
+  if {![llength $scan_data]} continue
+  foreach from_clock {core_clk apb_clk tck} {
+    if {$from_clock eq $to_clock} continue
+    # A D input that SI replaces for the whole of shift has no hold relation to the other clock.
+    set_false_path -hold -from [get_clocks $from_clock] -to $scan_data
+  }
 }
