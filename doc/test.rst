@@ -1,21 +1,43 @@
 Test note
 =========
 
-The block is tested by full scan, by a March C- memory BIST on all 3 x LANES macros (nine with three lanes), and through an IEEE 1149.1 TAP that starts the BIST and reads its result. Scan covers the logic, and the BIST covers the macros and their wrappers up to the read-data registers.
+The block is tested by full scan over sixteen chains and by a March C- memory BIST on all nine SRAM macros, which is started and read through an IEEE 1149.1 TAP. Figures are those of the fifth routed run's final database and netlist. The rules behind the chains and the memory wrappers are in the plan, section Test structures.
 
-Scan
-----
+Modes
+-----
 
-Every flop except those with an asynchronous reset (the reset synchronizers and most of the TAP) is a scan flop. There are sixteen chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. They are stitched after global placement in placement order and balanced to within two flops of each other. A chain never ends on the first stage of a synchronizer. Where a chain passes from one clock domain to another, a lockup latch (DLLx1) is inserted. The chain lengths, the lockup latch count and the scan wirelength are recorded in runs/ after stitching.
+======= ========= ======= ====================================================================== ==============
+Mode    test_mode scan_en Clocks                                                                 Constraints
+======= ========= ======= ====================================================================== ==============
+shift   1         1       core_clk and apb_clk from one 100 MHz tester clock, tck pulsed with it constraints/shift.sdc
+capture 1         0       core_clk 1.25 ns, apb_clk 5 ns, tck 20 ns                              constraints/capture.sdc
+bist    0         0       core_clk 1.25 ns, tck 20 ns for the TAP                                constraints/bist.sdc
+======= ========= ======= ====================================================================== ==============
 
-In shift mode (``test_mode`` and ``scan_en`` high) the tester drives core_clk and apb_clk from one 100 MHz clock, and pulses tck with them. Tck is needed because chain 9 holds the two flops of the TAP's done synchronizer, which run on tck, between two lockup latches. The other TAP flops keep their asynchronous reset and are not scanned. Capture runs at the functional clocks with ``scan_en`` low. While ``test_mode`` is high, each reset pin drives its domain directly, because the reset synchronizers are not scanned. The lane clock gates take ``scan_en`` on their test enable, so every lane is clocked during shift.
+While test_mode is high, core_rst_n and apb_rst_n act on their domains directly, because the reset synchronizers are not scanned. scan_en opens the three lane clock gates, so every lane is clocked during shift.
+
+Shift. As in the netlist simulation, hold core_rst_n and apb_rst_n high, trst_n low and TMS high, and pulse core_clk, apb_clk and tck together. tck is needed because chain 12 holds the TAP's done synchronizer. A load and unload takes 1,168 cycles, 11.7 us at 100 MHz.
+
+Capture. Drop scan_en and give the capture pulses at the functional periods. The constraints time a path between two clocks only as a crossing of one core period with no hold check, so a pattern must not depend on a capture from one clock domain into another.
+
+Scan chains
+-----------
+
+The chains hold 18,680 flops. The 61 flops with an asynchronous reset (the reset synchronizers and the TAP's registers outside its two synchronizers) are not scanned. Every chain starts and ends on a core_clk flop, and a lockup latch (DLLx1) sits wherever it changes clock domain.
+
+========================== ========== ======= ================================================
+Chains                     Flops      Lockups Clock sections, scan_in to scan_out
+========================== ========== ======= ================================================
+0, 2, 4, 6, 9, 13, 14, 15  1,167 each 0       core_clk
+1, 3, 5, 7, 8, 11          1,168 each 0       core_clk
+10                         1,168      2       core_clk 817, apb_clk 350, core_clk 1
+12                         1,168      3       core_clk 1,132, apb_clk 33, tck 2, core_clk 1
+========================== ========== ======= ================================================
 
 Memory BIST
 -----------
 
-One controller at core_clk drives every memory wrapper at once with the same operation, address and data bit. The data bit is replicated over the word. Each wrapper acts only on addresses below its depth (2048, 128 or 64), compares its own read data at its read-data register and keeps a sticky fail flag, which is cleared at the start of each run. The 128x64 two-port macro is written through its write port and read through its read port in every element.
-
-The sequence is March C- over addresses 0 to 2047, one operation a cycle.
+One controller at core_clk runs March C- over addresses 0 to 2047 on all macros at once, one operation a cycle, and each wrapper acts only below its own depth.
 
 ======= ========== =============== ======
 Element Order      Operations      Cycles
@@ -28,63 +50,50 @@ M4      descending read 1, write 0 4,096
 M5      ascending  read 0          2,048
 ======= ========== =============== ======
 
-The March itself takes 20,480 cycles, and the wrappers are held in BIST for 20,484 cycles, which lets the last read reach its compare. That is 25.6 us at 800 MHz. Before the March the core must quiesce, and that wait depends on traffic, since the egress first finishes the frame that it is sending. The BIST select is the output of the buffer ``u_bist/u_active_buf``, which the mode constraints hold at 0 in functional mode and at 1 in BIST mode.
+The March takes 20,480 cycles, and with the last compare the wrappers stay in BIST for 20,484, 25.6 us at 800 MHz. Before it the core quiesces, which takes as long as the frame on the stream needs to finish. A run ends when done rises or when start is cleared, and either way the lanes and the camera map are cleared as by a core reset. A run cut short leaves done low and the fail bits meaningless.
 
-The run ends when done rises or when the start bit falls. Either way the lanes and the camera map are cleared as a core reset clears them. A run that is cut short leaves the fail flags meaningless, and done stays low.
+The TAP's instruction register has 4 bits and captures 0001. IDCODE (0001) reads 0x1F5A0001, BIST (1000) selects the 11-bit BIST register, and every other code selects BYPASS. A TAP reset selects IDCODE and clears start.
 
-TAP
----
+======== ===================================================================
+Bit      BIST register, shifted in and out from bit 0
+======== ===================================================================
+0        start, written at every Update-DR
+1        done, captured at Capture-DR
+2 + 3l   fail, lane l's point store (2048x39)
+3 + 3l   fail, lane l's chain-end table (128x64)
+4 + 3l   fail, lane l's split stack (64x28)
+======== ===================================================================
 
-The instruction register has 4 bits and captures 0001. A TAP reset selects IDCODE and clears the BIST start bit.
+The fail bits read 0 until done is high. The tester changes TMS and TDI after the falling edge of tck and samples TDO at the rising edge, with core_clk running throughout. Bits are listed in time order.
 
-=========== ====== ===============================================
-Instruction Code   Data register
-=========== ====== ===============================================
-IDCODE      0001   32 bits, 0x1F5A0001
-BIST        1000   2 + 3 x lanes bits, 11 with three lanes
-BYPASS      1111   one bit, also selected by every other code
-=========== ====== ===============================================
-
-The BIST register is shifted in and out from bit 0. The fail bits read 0 until done is high, because they are captured only while the synchronized done is high.
-
-========== ==================================================
-Bit        Field
-========== ==================================================
-0          start, written at Update-DR
-1          done, captured at Capture-DR
-2 + 3l     fail, lane l's point store (2048x39)
-3 + 3l     fail, lane l's chain-end table (128x64)
-4 + 3l     fail, lane l's split stack (64x28)
-========== ==================================================
-
-Running BIST from the TAP
--------------------------
-
-The tester changes TMS and TDI after the falling edge of TCK and samples TDO at the rising edge. Bits are listed in time order, and the register lengths are those of four lanes. core_clk must run throughout.
-
-==== =========================== ================================ ==============================================
+==== =========================== ================================ ================================================
 Step TMS                         TDI                              Effect
-==== =========================== ================================ ==============================================
+==== =========================== ================================ ================================================
 1    1 1 1 1 1 0                 any                              Test-Logic-Reset, then Run-Test/Idle
-2    1 1 0 0, 0 0 0 1, 1 0       any, 0 0 0 1, any                shifts BIST into the IR (TDO shows 1 0 0 0)
-3    1 0 0, 0 (13 times) 1, 1 0  any, 1 then 0 (13 times), any    sets start at Update-DR
+2    1 1 0 0, 0 0 0 1, 1 0       any, 0 0 0 1, any                BIST into the IR (TDO shows 1 0 0 0)
+3    1 0 0, 0 (10 times) 1, 1 0  any, 1 then 0 (10 times), any    sets start at Update-DR
 4    0 for 1,300 cycles or more  any                              the core quiesces and runs the March
-5    as step 3                   as step 3                        TDO's second bit is done, the next 12 are fails
-6    1 0 0, 0 (13 times) 1, 1 0  any, 0 (14 times), any           clears start, done falls
-==== =========================== ================================ ==============================================
+5    as step 3                   as step 3                        TDO shows start, done and fail bits 2 to 10
+6    1 0 0, 0 (10 times) 1, 1 0  any, 0 (11 times), any           clears start, done falls
+==== =========================== ================================ ================================================
 
-Step 5 is repeated until done reads 1. Its TDI keeps the start bit set, since every Update-DR writes it. All macros pass when every fail bit reads 0. Step 6 ends the run, and so does a TAP reset by TMS or by ``trst_n``. Any of them before done reads 1 aborts the run.
+Step 5 is repeated until done reads 1, and keeps start set because every Update-DR writes it. All macros pass when bits 2 to 10 read 0. Step 6 ends the run, and so does a TAP reset by TMS or trst_n. Before done reads 1, either aborts it.
 
-Coverage
---------
+Netlist simulations
+-------------------
 
-Sign-off measures line and branch coverage of the RTL over all twelve runs of the top-level testbench together, with every lane instance counted as one module. Both must reach 90%. Cases from the reference model cover the functional paths, and two of them were written for coverage. One is a notched spiral whose ring needs 65 split-stack entries, so the simplifier keeps every vertex of one segment. The other has zigzag stripes that use up the point-store words while their vertices still fit and then overflow at the first close of the last line. A slow ``poly_tready`` (one cycle in eight) on a third case leaves a lane's output FIFO full when its trailer is due. The BIST runs also inject faults into each kind of macro, the TAP scans pass through both pause states, and a run resets the core and APB domains in test mode.
+``make netlist-sims`` passed on the fifth run's final netlist with zero-delay gates.
 
-Nine branches that no input can reach are left out of the count, each with its reason in the sign-off configuration. Three are the defaults of state registers with unused codes. The other six follow from the contour format and the frame order. A ring's second and last vertices are never its farthest from v0, every ring has at least four vertices, a segment's ends never meet, and the lane egress reads the point store only after the linker and the simplifier have finished with it. Without these exclusions the runs cover 99.1% of the lines and 98.9% of the branches. With them, sign-off's check gives these figures.
+============= ========================================================= =========================================================
+Target        Run                                                       Result
+============= ========================================================= =========================================================
+netlist-shift 1,297 shift cycles through all chains at once, tck with   every chain shifted as defined, lengths measured
+              the tester clock                                          1,167 and 1,168, no error at scan_out or at any flop
+netlist-bist  IDCODE, then the steps above with a poll every 40 tck     IDCODE 0x1F5A0001, done on the 24th poll, 26.9 us after
+              cycles, clean and with data bit 0 stuck at 0 in lane 2's  start, all pass clean and bit 9 alone with the fault
+              chain-end table
+netlist-reset all flops unknown, each reset at its minimum length, then no control output unknown, mask_ready high at 54.7 ns
+              2,000 idle core_clk cycles
+============= ========================================================= =========================================================
 
-========= ====== ======= ========
-Measure   Points Covered Coverage
-========= ====== ======= ========
-Lines     1,824  1,824   100%
-Branches  782    782     100%
-========= ====== ======= ========
+On an earlier stitched netlist each simulation was also seen to fail on a broken input, the shift among them when tck was held low (run record Netlist simulations on the stitched netlist). Capture has not been simulated, the shift has not run at speed with real delays, and no ATPG patterns or fault coverage exist yet. The shift constraints time tck with the tester clock, so the hops into and out of chain 12's tck section have full checks. On the fifth run's final database with sign-off's extraction, their worst hold slack is +125 ps at FF into the tck section and +4.9 ns out of it through the lockup latch.
