@@ -264,6 +264,36 @@ Every flop is a scan flop except those with an asynchronous reset, which are the
 
 While the BIST select is high, every SRAM wrapper takes its address, data and controls from the March controller. The controller drives all wrappers with the same operation, address and data bit, and the bit is repeated over the word. A wrapper acts only on addresses below its depth (2048, 128 or 64), compares its own read data at its read-data register, and sets a sticky fail flag on a mismatch. The two-port chain-end table is written through its write port and read through its read port in every element. The flags are cleared when a run starts and by the core reset, but not by the lane clear that ends a run, so they hold until the TAP reads them.
 
+Size
+----
+
+The requirement estimates about 50,000 placed instances with four lanes. The first full synthesis counted 170,506 cells with four lanes and 130,456 with three, about three times the estimate, so LANES is 3 and the block has nine macros. The planned size is about 150,000 placed instances with taps, or about 120,000 cells in sign-off's count, which leaves out buffers and ties. Nothing is padded or cut to meet either figure, and the locked cell ceiling stays as it is (sign-off's size check allows 1.5 times it).
+
+The count by unit comes from the synthesis statistics of the flow (Yosys with the flow's ASAP7 mapping, hierarchy kept, RTL of the fifth routed run). A lane's figures are lane 0's. The other two lanes differ by up to 500 cells in the linker and the simplifier, since each copy is mapped on its own.
+
+============================== ======== ========= ========
+Unit                           Per      Cells     Flops
+============================== ======== ========= ========
+linker records                 lane     16,059    2,387
+linker with its two queues     lane     8,063     1,116
+simplifier with measure        lane     7,989     654
+extractor                      lane     3,652     636
+SRAM wrappers                  lane     1,073     320
+lane egress                    lane     952       145
+point store and lane glue      lane     680       127
+ingress                        block    11,551    1,732
+APB registers and crossings    block    3,352     622
+egress                         block    1,088     141
+BIST controller                block    319       29
+TAP                            block    292       61
+reset synchronizers, top       block    33        4
+total, three lanes                      131,456   18,744
+============================== ======== ========= ========
+
+The linker's records are the largest item: chain aliases, left neighbours, contour heads, types and parents, 64 entries each, held in flip-flops with their read multiplexers, since a lane has no fourth memory. The estimate in the requirement assumed them in memory.
+
+From synthesis to the placed block the count grows by the cells that the flow adds. In the fifth routed run's final database (148,289 instances) these were 8,169 tap cells, 725 clock-tree buffers, 3,366 hold buffers, 2,048 buffers from timing and slew repair, and 547 tie cells, beside the 9 macros and 133,425 other cells: the 131,456 of synthesis, with the scan stage's lockup latches and buffers whose names do not tell which stage added them. The slope window adds an estimated 7,200 cells (section Merging straight runs).
+
 Floorplan and clocking
 ----------------------
 
