@@ -47,9 +47,10 @@ signoff-run: gds macro-libs power-sources-check
 own-checks: gds
 	$(MAKE) -k layout-checks netlist-sims
 
-# CI: the function checks beside the flow through global placement and the early sign-off run
-ci: model-test
-	$(MAKE) -j2 ci-function ci-flow
+# CI: the model's tests and the function checks beside the flow through global placement and the
+# early sign-off run
+ci:
+	$(MAKE) -j3 model-test ci-function ci-flow
 
 ci-function: macro-libs
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 6

@@ -3,7 +3,9 @@
 
 import argparse
 import hashlib
+import resource
 import subprocess
+import time
 import sys
 from pathlib import Path
 
@@ -48,6 +50,7 @@ def main():
     stamp.unlink(missing_ok=True)
     log_path = folder / f"{args.name}.log"
     print(f"stage {args.name}: running, log in {log_path}")
+    started = time.monotonic()
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         # Lines go out as they come, so that a long stage's progress can be followed.
@@ -57,6 +60,12 @@ def main():
             log.write(line)
             log.flush()
         status = process.wait()
+    # Wall time and the largest resident set of any process that the stage ran, for the run records
+    seconds = time.monotonic() - started
+    peak_gb = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024 ** 2
+    print(f"stage {args.name}: {seconds / 60:.1f} min, peak {peak_gb:.1f} GB, status {status}")
+    with open(folder / "stages.tsv", "a") as times:
+        times.write(f"{args.name}\t{seconds:.0f}\t{peak_gb:.2f}\t{status}\n")
     if status != 0:
         print(f"stage {args.name}: failed with status {status}", file=sys.stderr)
         return status
