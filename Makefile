@@ -39,7 +39,9 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run own-checks
 
-signoff: signoff-run own-checks
+# The command and our own checks read the same final database, so they run side by side.
+signoff: gds
+	$(MAKE) -j2 signoff-run own-checks
 
 signoff-run: gds macro-libs power-sources-check
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
