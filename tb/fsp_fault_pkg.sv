@@ -1,4 +1,4 @@
-// Fault selection for the memory models
+// Fault selection and clock watch for the memory models
 package fsp_fault_pkg;
 
   // A memory model whose hierarchical name contains one of these strings,
@@ -26,6 +26,19 @@ package fsp_fault_pkg;
       end
     end
     return 1'b0;
+  endfunction
+
+  // The memory models sit on the lanes' gated clocks. While the bench sets
+  // clock_watch, every lane is idle and each edge that a model sees is counted.
+  bit    clock_watch = 1'b0;
+  int    clock_edges = 0;
+  string clock_first = "";
+
+  function automatic void note_edge(string path);
+    if (clock_edges == 0) begin
+      clock_first = path;
+    end
+    clock_edges++;
   endfunction
 
 endpackage

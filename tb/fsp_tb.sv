@@ -982,9 +982,40 @@ module fsp_tb;
              ($realtime - start_ns) / 1000.0);
   endtask
 
+  // lane clock gates
+
+  // A lane is idle when no frame is bound to it, BIST is off and the core is
+  // out of reset. In functional mode its clock gate must then be closed. The
+  // memory models sit on the lanes' gated clocks and count the edges that they
+  // see, starting a few cycles after the gate's enable has fallen.
+  localparam int GATE_SETTLE_CYCLES = 8;
+
+  bit bist_started;
+
+  // The watch takes the given number of core cycles in all, from falling edge
+  // to falling edge, so it sees that number less the settling time and one.
+  task automatic watch_idle_lanes(int cycles, string what);
+    int watched;
+    if (test_mode || scan_en || !core_rst_n || bist_started || mask_valid || next_frame != frame_total || in_frame) begin
+      fail($sformatf("%s: lane clocks watched while a lane may be busy", what));
+    end
+    watched = cycles - GATE_SETTLE_CYCLES - 1;
+    repeat (GATE_SETTLE_CYCLES) @(posedge core_clk);
+    @(negedge core_clk);
+    fsp_fault_pkg::clock_edges = 0;
+    fsp_fault_pkg::clock_watch = 1;
+    repeat (watched) @(posedge core_clk);
+    @(negedge core_clk);
+    fsp_fault_pkg::clock_watch = 0;
+    if (fsp_fault_pkg::clock_edges != 0) begin
+      fail($sformatf("%s: memory clock pins of idle lanes rose %0d times in %0d cycles, first %s", what,
+                     fsp_fault_pkg::clock_edges, watched, fsp_fault_pkg::clock_first));
+    end
+  endtask
+
   task automatic finish_cases(string what);
     wait_frames(what);
-    repeat (200) @(posedge core_clk);
+    watch_idle_lanes(200, what);
     check_counters(what);
   endtask
 
@@ -1098,6 +1129,7 @@ module fsp_tb;
     repeat (TAP_RESET_CYCLES) @(posedge tck);
     #(TCK_PERIOD / 4);
     trst_n = 1;
+    bist_started = 0;
   endtask
 
   // all three, each asserted at a random moment
@@ -1154,6 +1186,7 @@ module fsp_tb;
     real         capture_ns;
     int          polls;
     load_ir(IR_BIST);
+    bist_started = 1;
     u_jtag.scan_dr(64'h1, BIST_BITS, captured);
     u_jtag.idle(4);
     first_ready_high_ns = -1;
@@ -1180,6 +1213,7 @@ module fsp_tb;
     watch_ready = 0;
     result = captured[BIST_BITS-1:0];
     u_jtag.scan_dr(64'h0, BIST_BITS, captured);
+    bist_started = 0;
     bist_ended();
   endtask
 
@@ -1490,6 +1524,7 @@ module fsp_tb;
     // TAP reset while BIST runs
     phase = "TAP reset during BIST";
     load_ir(IR_BIST);
+    bist_started = 1;
     u_jtag.scan_dr(64'h1, BIST_BITS, captured);
 
     // An update straight from Capture-DR writes back the captured start bit,
@@ -1658,12 +1693,56 @@ module fsp_tb;
       end
     end
 
-    // In test mode each reset pin drives its domain directly. The APB domain
-    // leaves reset with its pin, so the first access has its usual single wait
-    // state, and the block works on once test_mode falls again.
-    phase = "core and APB resets in test mode";
+    // In test mode each reset pin drives its domain directly, so a domain
+    // takes its reset only at the clock edges that find the pin low. A pulse
+    // inside the high phase of the clock resets nothing. Through a synchronizer
+    // the same pulse would hold the domain in reset for two edges, which clears
+    // the core's configuration (mask_ready falls) and the APB registers.
+    phase = "reset pulses between clock edges in test mode";
     finish_cases("before test mode");
+    if (!mask_ready) begin
+      fail("mask_ready is low with the core configured and idle");
+    end
     test_mode = 1;
+    @(posedge core_clk);
+    #(core_period / 8);
+    core_rst_n = 0;
+    #(core_period / 4);
+    core_rst_n = 1;
+    repeat (16) begin
+      @(negedge core_clk);
+      if (!mask_ready) begin
+        fail("mask_ready fell after a core reset pulse that no clock edge saw in test mode");
+      end
+    end
+    send_probe(PROBE_LABEL_B, 3, 12);
+    wait_frames("probe after a core reset pulse between edges");
+
+    // A pulse over a single rising edge resets the core at that edge.
+    @(negedge core_clk);
+    #(core_period / 8);
+    core_rst_n = 0;
+    @(posedge core_clk);
+    #(core_period / 8);
+    core_rst_n = 1;
+    clear_core_state();
+    writes_since_core_reset = 0;
+    @(negedge core_clk);
+    if (mask_ready) begin
+      fail("mask_ready stayed high after a core reset pulse over one clock edge in test mode");
+    end
+
+    @(posedge apb_clk);
+    #(APB_PERIOD / 8);
+    apb_rst_n = 0;
+    #(APB_PERIOD / 4);
+    apb_rst_n = 1;
+    apb_expect(REG_CLASS_ENABLE, class_enable, "after an APB reset pulse that no clock edge saw in test mode");
+    apb_expect(REG_CLASS_ID_LO, class_id_lo, "after an APB reset pulse that no clock edge saw in test mode");
+
+    // The APB domain leaves reset with its pin, so the first access has its
+    // usual single wait state, and the block works on once test_mode falls.
+    phase = "core and APB resets in test mode";
     core_reset_pulse();
     apb_reset_pulse();
     apb_read(REG_ID, data);
@@ -1858,10 +1937,10 @@ module fsp_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
-    repeat (100) @(posedge core_clk);
     if (next_frame != frame_total || in_frame) begin
       fail("frames still due at the end");
     end
+    watch_idle_lanes(100, "end of run");
     $display("FIGURE cycles %0d", longint'($realtime / core_period));
     if (!failed) begin
       $display("BENCH PASS");

@@ -21,4 +21,11 @@ module fakeram7_2048x39 (
     end
   end
 
+  // edges seen by the bench's clock watch
+  always @(posedge clk) begin
+    if (fsp_fault_pkg::clock_watch) begin
+      fsp_fault_pkg::note_edge($sformatf("%m.clk"));
+    end
+  end
+
 endmodule

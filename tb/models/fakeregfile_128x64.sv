@@ -28,4 +28,17 @@ module fakeregfile_128x64 (
     end
   end
 
+  // edges seen by the bench's clock watch
+  always @(posedge wclk) begin
+    if (fsp_fault_pkg::clock_watch) begin
+      fsp_fault_pkg::note_edge($sformatf("%m.wclk"));
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (fsp_fault_pkg::clock_watch) begin
+      fsp_fault_pkg::note_edge($sformatf("%m.rclk"));
+    end
+  end
+
 endmodule
