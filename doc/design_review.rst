@@ -156,7 +156,7 @@ The plan's revision after the first full pass (planned size, straight edges at a
    * - 5
      - A hook 20 ps early at SS is about 9 ps early at FF, against about 18 ps needed at FF, so the low end of the hook tolerance fails SRAM input hold.
      - medium
-     - Not accepted for this design as measured. The fifth routed run meets hold at every SRAM input at FF in every mode, worst +7.4 ps, with no hold buffer on any SRAM input path, while its hooks arrive up to 18 ps after the mean of their pin flops. The hook target is set at SS, where the tree is built, and the hold check at FF remains the test.
+     - Not accepted for this design as measured. The fifth routed run meets hold at every SRAM input at FF in every mode, worst +7.4 ps, with no hold buffer on any SRAM input path, while its latest hook arrives 8.3 ps after the mean of its pin flops at SS and 6.1 ps after it at FF (own clock check on its final database with sign-off's extraction). The hook target is set at SS, where the tree is built, and the hold check at FF remains the test.
      - SRAM-input hold at FF, with the count of hold buffers on macro inputs, on the clean rebuild
 
 Review of the slope window

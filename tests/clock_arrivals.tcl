@@ -34,6 +34,28 @@ foreach macro $macro_names {
   }
 }
 
+# Pin flops of each macro
+# The scan flops of the macro's wrapper, the set that the clock tree stage hangs the hook against
+set wrappers {}
+foreach macro $macro_names {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $macro"] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[string last / $name] < 0} {
+      error "macro $name sits in no wrapper"
+    }
+    puts "macro_cell $name"
+    dict set wrappers $name [string range $name 0 [string last / $name]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  dict for {name wrapper} $wrappers {
+    if {[string first $wrapper [$inst getName]] == 0} {
+      puts "pin_flop $name [$inst getName]"
+    }
+  }
+}
+
 # Mask-port flops
 # Those whose D pin a mask input reaches, or whose output drives mask_ready, through buffers
 # and inverters only.
