@@ -145,6 +145,18 @@ bist     TT     +251.3       +11.9        +111.4
 bist     FF     +288.0       +4.6         +149.0
 ======== ====== ============ ============ ================
 
+Shift mode's worst setup, +134.8 ps at SS, is not a path on the 10 ns shift clock. It runs from
+core_rst_n to g_lane[0].u_lane/u_linker/u_records/chain_alias[39][5]/D and is bound by the common
+SDC's one-core-period maximum delay on the reset inputs (1,250 ps, with the clock latency of the
+reference flop, 382.9 ps, at the start). The test-mode reset bypass takes 49.6 ps, two BUFx16f
+across the lane 121.4 ps, the record table's select decode 185.8 ps and the gates before the D pin
+201.9 ps, so the path arrives at 1,099.8 ps against 1,234.6 ps. In shift, scan enable holds every
+scan flop on SI, so this D input is never captured there and the bound means nothing in that
+mode; it matters in capture, which times it the same way with the same slack. The worst paths
+that the shift clocks bound are tdo (+710.2 ps, half a cycle) and a lockup-latch hop into
+u_apb_regs/status_copy[82]/SI (+4,532.1 ps), both on the constraints of commit 98cc11f, which time
+tck with the tester clock (port slack record).
+
 No path or pin in these reports is marked violated. The run then printed its verdicts after
 4,980 seconds: slack passed 84 of 85 items and electrical 25 of 26, each failing only on its
 pending row (nothing failed under fsp:slack or fsp:electrical); both rows are now removed. The
