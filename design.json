@@ -18,6 +18,8 @@
     "rtl/fsp_extractor.sv",
     "rtl/fsp_linker_queue.sv",
     "rtl/fsp_linker_records.sv",
+    "rtl/fsp_linker_decode.sv",
+    "rtl/fsp_linker_window.sv",
     "rtl/fsp_linker.sv",
     "rtl/fsp_point_store.sv",
     "rtl/fsp_simplifier_measure.sv",
@@ -84,7 +86,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +cases=sustained_w32,sustained_w256,sustained_w2048",
-      "+test=cases +cases=random_small,shapes,random_wide",
+      "+test=cases +cases=random_small,shapes,random_wide,deep_splits,last_line_overflow,shapes:slow",
       "+test=cases +ready=random +seed=2 +cases=random_wide,random_small,invalid_cameras",
       "+test=apb",
       "+test=bist +cases=random_small,config_between_frames:shift6,config_between_frames:shift8",
@@ -93,8 +95,8 @@
       "+test=reset_sweep",
       "+test=reset_random +cases=shapes,config_between_frames",
       "+test=cases +cases=trapezoid,lanes_plus_one,restart,invalid_cameras",
-      "+test=cases +cases=shapes,config_between_frames,empty_after_dense:hold,complex_lanes,class_neighbours",
-      "+test=cases +cases=deep_splits,last_line_overflow,shapes:slow"
+      "+test=cases +cases=shapes,config_between_frames,empty_after_dense:hold,complex_lanes,class_neighbours,curved_edge,slope_turns,tolerance_zero",
+      "+test=cases +cases=road_1_2,road_1_3,road_2_5,road_3_2,road_4_1"
     ]
   },
   "spec": "doc/plan.rst",

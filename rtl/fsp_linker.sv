@@ -4,7 +4,10 @@
 // decision stage then continues, opens, joins or closes one pair a cycle, writes
 // the vertices, and forwards a join's chain IDs to the next decision in a loop
 // of its own. New chain ends return to the merge stage through the chain-end
-// table, or straight into its queue when the table holds nothing unread.
+// table, or straight into its queue when the table holds nothing unread. Each
+// end carries the merge window of its straight run, decoded in a stage after
+// the table read, and the merge stage tests it against the next transition so
+// that the decision knows whether the new vertex replaces the last one.
 module fsp_linker
   import fsp_pkg::*;
 (
@@ -31,9 +34,7 @@ module fsp_linker
   output logic [63:0]                tab_wr_data,
   output logic                       tab_rd_en,
   output logic [6:0]                 tab_rd_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]                tab_rd_data,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // point-store writes
   output logic                       pw_valid,
@@ -61,6 +62,7 @@ module fsp_linker
   localparam int PREV_DEPTH = 6;
   localparam int QUEUE_DEPTH = 4;
   localparam int STEP_BITS = COORD_BITS + 1;
+  localparam int DECODED_BITS = OFFSET_BITS + 1;
   localparam int LINE_BITS = ROW_BITS + 1;
   localparam int COUNT_BITS = 12;
   localparam int TABLE_BITS = 7;
@@ -72,13 +74,20 @@ module fsp_linker
     logic [COORD_BITS-1:0]      x;
     logic                       rising;
     logic [CHAIN_BITS-1:0]      chain;
-    logic                       stepped;
-    logic [STEP_BITS-1:0]       step;
     logic [POINT_ADDR_BITS-1:0] addr;
     logic [POINT_ADDR_BITS-1:0] link;
+    merge_window_t              window;
   } chain_end_t;
 
   localparam int END_BITS = $bits(chain_end_t);
+
+  // An end on its way to the merge stage also carries the offsets of A and C
+  // decoded from its window.
+  typedef struct packed {
+    chain_end_t              word;
+    logic [DECODED_BITS-1:0] lower;
+    logic [DECODED_BITS-1:0] upper;
+  } queued_end_t;
 
   typedef struct packed {
     logic [COORD_BITS-1:0] x;
@@ -109,7 +118,11 @@ module fsp_linker
     logic                  first_rising;
     logic [COORD_BITS-1:0] second_column;
     logic                  second_rising;
-    logic                  same_step;
+    logic                  merges;
+    logic                  step_fits;
+    merge_window_t         merged;
+    logic [OFFSET_BITS:0]  merged_lower;
+    logic [OFFSET_BITS:0]  merged_upper;
   } pair_t;
 
   // A point-store write keeps only the word's fields that vary. The flags
@@ -144,7 +157,8 @@ module fsp_linker
 
   // table traffic state
   logic [2:0]            read_pipe;
-  logic [1:0]            in_flight;
+  logic                  decoded_valid;
+  logic [2:0]            in_flight;
   logic [2:0]            table_count;
   logic [2:0]            point_count;
 
@@ -216,21 +230,21 @@ module fsp_linker
   // table holds nothing unread, straight from the decision stage. Their chain
   // IDs are renamed as they land and take each join while they wait, so the
   // merge stage needs no alias lookup.
-  chain_end_t prev_item [PREV_DEPTH];
-  chain_end_t prev_current [PREV_DEPTH];
-  chain_end_t prev_padded [PREV_DEPTH + 2];
-  chain_end_t prev_next [PREV_DEPTH];
-  logic [2:0] prev_count;
-  logic [1:0] prev_take;
-  logic [1:0] append_count;
-  chain_end_t append_first;
-  chain_end_t append_second;
+  queued_end_t prev_item [PREV_DEPTH];
+  queued_end_t prev_current [PREV_DEPTH];
+  queued_end_t prev_padded [PREV_DEPTH + 2];
+  queued_end_t prev_next [PREV_DEPTH];
+  logic [2:0]  prev_count;
+  logic [1:0]  prev_take;
+  logic [1:0]  append_count;
+  queued_end_t append_first;
+  queued_end_t append_second;
 
   always_comb begin
     for (int i = 0; i < PREV_DEPTH; i++) begin
       prev_current[i] = prev_item[i];
-      if (join_valid && prev_item[i].chain == join_from) begin
-        prev_current[i].chain = join_to;
+      if (join_valid && prev_item[i].word.chain == join_from) begin
+        prev_current[i].word.chain = join_to;
       end
       prev_padded[i] = prev_current[i];
     end
@@ -279,8 +293,10 @@ module fsp_linker
   logic                  line_start;
 
   // list heads
-  chain_end_t prev_first;
-  chain_end_t prev_second;
+  queued_end_t prev_first;
+  /* verilator lint_off UNUSEDSIGNAL */
+  queued_end_t prev_second;
+  /* verilator lint_on UNUSEDSIGNAL */
   item_t      cur_first;
   /* verilator lint_off UNUSEDSIGNAL */
   item_t      cur_second;
@@ -319,9 +335,9 @@ module fsp_linker
   assign prev_seen = 4'(prev_count) + 4'(handed);
 
   always_comb begin
-    prev_first_x = prev_first.x;
-    prev_second_x = prev_second.x;
-    prev_second_rising = prev_second.rising;
+    prev_first_x = prev_first.word.x;
+    prev_second_x = prev_second.word.x;
+    prev_second_rising = prev_second.word.rising;
     if (prev_count == 3'd0) begin
       prev_first_x = pair.first_column;
       prev_second_x = pair.second_column;
@@ -511,11 +527,37 @@ module fsp_linker
   logic [CHAIN_BITS-1:0] pair_second_chain;
   logic [CHAIN_BITS-1:0] first_chain;
   logic [CHAIN_BITS-1:0] second_chain;
-  logic                  same_step;
 
   assign pair_free = !pair_valid || decide;
-  assign same_step = prev_first.stepped
-                     && (STEP_BITS'(cur_first.x) - STEP_BITS'(prev_first.x) == prev_first.step);
+
+  // merge window of the first end against the first transition
+  // The test reads the queue head and the transition head from their flops,
+  // and its result waits in the pair register, so no part of it lies on the
+  // pick or on the decision.
+  logic [BOUND_BITS-1:0]   bound;
+  logic                    merges;
+  logic                    step_fits;
+  merge_window_t           merged;
+  logic [DECODED_BITS-1:0] merged_lower;
+  logic [DECODED_BITS-1:0] merged_upper;
+
+  always_ff @(posedge clk) begin
+    bound <= (info.tolerance > TOL_BITS'(16)) ? BOUND_BITS'(16) : info.tolerance[BOUND_BITS-1:0];
+  end
+
+  fsp_linker_window u_window (
+    .bound        (bound),
+    .last_x       (prev_first.word.x),
+    .new_x        (cur_first.x),
+    .window       (prev_first.word.window),
+    .lower_offset (prev_first.lower),
+    .upper_offset (prev_first.upper),
+    .merges       (merges),
+    .step_fits    (step_fits),
+    .merged       (merged),
+    .merged_lower (merged_lower),
+    .merged_upper (merged_upper)
+  );
 
   // A held pair takes each join as it passes, so its chain IDs stay current.
   assign first_chain = (join_valid && pair_first_chain == join_from) ? join_to : pair_first_chain;
@@ -536,15 +578,19 @@ module fsp_linker
       pair.kind <= issue_done ? PAIR_DONE : take_meet ? PAIR_MEET : take_open ? PAIR_OPEN : PAIR_CONTINUE;
       pair.line_start <= line_start;
       pair.line <= line;
-      pair.first_end <= prev_first;
-      pair.second_end <= prev_second;
+      pair.first_end <= prev_first.word;
+      pair.second_end <= prev_second.word;
       pair.first_column <= cur_first.x;
       pair.first_rising <= cur_first.rising;
       pair.second_column <= cur_second.x;
       pair.second_rising <= cur_second.rising;
-      pair.same_step <= same_step;
-      pair_first_chain <= prev_current[0].chain;
-      pair_second_chain <= prev_current[1].chain;
+      pair.merges <= merges;
+      pair.step_fits <= step_fits;
+      pair.merged <= merged;
+      pair.merged_lower <= merged_lower;
+      pair.merged_upper <= merged_upper;
+      pair_first_chain <= prev_current[0].word.chain;
+      pair_second_chain <= prev_current[1].word.chain;
     end else begin
       pair_first_chain <= first_chain;
       pair_second_chain <= second_chain;
@@ -579,39 +625,55 @@ module fsp_linker
   assign joining = is_meet && first_chain != second_chain;
 
   // continue
-  // A continue on the same column step rewrites the end's last word in place.
-  // A new head vertex takes a fresh word pointing at the old head. A new tail
-  // vertex fills the tail's reserved word and reserves a fresh one.
-  chain_end_t            continued;
+  // A vertex that merges rewrites the end's last word in place. A new head
+  // vertex takes a fresh word pointing at the old head. A new tail vertex
+  // fills the tail's reserved word and reserves a fresh one.
+  queued_end_t           continued;
   logic                  new_vertex;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [STEP_BITS-1:0]  step_now;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign new_vertex = !pair.same_step;
+  assign new_vertex = !pair.merges;
   assign step_now = STEP_BITS'(pair.first_column) - STEP_BITS'(pair.first_end.x);
 
   always_comb begin
-    continued.x = pair.first_column;
-    continued.rising = pair.first_end.rising;
-    continued.chain = first_chain;
-    continued.stepped = 1'b1;
-    continued.step = pair.same_step ? pair.first_end.step : step_now;
-    if (pair.same_step) begin
-      continued.addr = pair.first_end.addr;
-      continued.link = pair.first_end.link;
+    continued.word.x = pair.first_column;
+    continued.word.rising = pair.first_end.rising;
+    continued.word.chain = first_chain;
+    if (pair.merges) begin
+      continued.word.addr = pair.first_end.addr;
+      continued.word.link = pair.first_end.link;
     end else if (pair.first_end.rising) begin
-      continued.addr = free[POINT_ADDR_BITS-1:0];
-      continued.link = pair.first_end.addr;
+      continued.word.addr = free[POINT_ADDR_BITS-1:0];
+      continued.word.link = pair.first_end.addr;
     end else begin
-      continued.addr = pair.first_end.link;
-      continued.link = free[POINT_ADDR_BITS-1:0];
+      continued.word.addr = pair.first_end.link;
+      continued.word.link = free[POINT_ADDR_BITS-1:0];
+    end
+  end
+
+  // A new vertex starts a window from L with m = 1, or closes it when the
+  // step does not fit the offset field.
+  always_comb begin
+    continued.word.window = '0;
+    continued.lower = '0;
+    continued.upper = '0;
+    if (pair.merges) begin
+      continued.word.window = pair.merged;
+      continued.lower = pair.merged_lower;
+      continued.upper = pair.merged_upper;
+    end else if (pair.step_fits) begin
+      continued.word.window.rows = 4'd1;
+      continued.word.window.offset = step_now[OFFSET_BITS-1:0];
     end
   end
 
   // open
   // The head word points at the tail word, which points at the tail's
   // reserved word, so an open takes three addresses for two vertices.
-  chain_end_t                 opened_first;
-  chain_end_t                 opened_second;
+  queued_end_t                opened_first;
+  queued_end_t                opened_second;
   logic [CHAIN_BITS-1:0]      open_chain;
   logic [POINT_ADDR_BITS-1:0] free_one;
   logic [POINT_ADDR_BITS-1:0] free_two;
@@ -622,18 +684,18 @@ module fsp_linker
 
   always_comb begin
     opened_first = '0;
-    opened_first.x = pair.first_column;
-    opened_first.rising = pair.first_rising;
-    opened_first.chain = open_chain;
-    opened_first.addr = pair.first_rising ? free[POINT_ADDR_BITS-1:0] : free_one;
-    opened_first.link = pair.first_rising ? free_one : free_two;
+    opened_first.word.x = pair.first_column;
+    opened_first.word.rising = pair.first_rising;
+    opened_first.word.chain = open_chain;
+    opened_first.word.addr = pair.first_rising ? free[POINT_ADDR_BITS-1:0] : free_one;
+    opened_first.word.link = pair.first_rising ? free_one : free_two;
 
     opened_second = '0;
-    opened_second.x = pair.second_column;
-    opened_second.rising = pair.second_rising;
-    opened_second.chain = open_chain;
-    opened_second.addr = pair.first_rising ? free_one : free[POINT_ADDR_BITS-1:0];
-    opened_second.link = pair.first_rising ? free_two : free_one;
+    opened_second.word.x = pair.second_column;
+    opened_second.word.rising = pair.second_rising;
+    opened_second.word.chain = open_chain;
+    opened_second.word.addr = pair.first_rising ? free_one : free[POINT_ADDR_BITS-1:0];
+    opened_second.word.link = pair.first_rising ? free_two : free_one;
   end
 
   // join or close
@@ -688,8 +750,8 @@ module fsp_linker
   point_write_t point_first;
   point_write_t point_second;
   logic [1:0]   end_push;
-  chain_end_t   end_first;
-  chain_end_t   end_second;
+  queued_end_t  end_first;
+  queued_end_t  end_second;
 
   always_comb begin
     point_push = 2'd0;
@@ -702,17 +764,17 @@ module fsp_linker
     end_second = opened_second;
     if (is_continue) begin
       point_push = 2'd1;
-      point_first.addr = continued.addr;
-      point_first.next = continued.link;
+      point_first.addr = continued.word.addr;
+      point_first.next = continued.word.link;
       point_first.x = pair.first_column;
       end_push = 2'd1;
     end else if (is_open) begin
       point_push = 2'd2;
-      point_first.addr = opened_first.addr;
-      point_first.next = opened_first.link;
+      point_first.addr = opened_first.word.addr;
+      point_first.next = opened_first.word.link;
       point_first.x = pair.first_column;
-      point_second.addr = opened_second.addr;
-      point_second.next = opened_second.link;
+      point_second.addr = opened_second.word.addr;
+      point_second.next = opened_second.word.link;
       point_second.x = pair.second_column;
       end_push = 2'd2;
       end_first = opened_first;
@@ -854,17 +916,62 @@ module fsp_linker
   // An end read back from the table carries the chain ID it was written
   // with. The alias table holds every join up to two decisions back, and the
   // join register the one before.
-  chain_end_t            read_end;
-  chain_end_t            landed;
-  logic [CHAIN_BITS-1:0] landed_chain;
-  logic [CHAIN_BITS-1:0] landed_alias;
+  chain_end_t              read_end;
+  queued_end_t             landed;
+  logic [CHAIN_BITS-1:0]   landed_chain;
+  logic [CHAIN_BITS-1:0]   landed_alias;
+  logic [DECODED_BITS-1:0] landed_lower;
+  logic [DECODED_BITS-1:0] landed_upper;
 
   assign read_end = tab_rd_data[END_BITS-1:0];
   assign landed_chain = read_end.chain;
 
+  // window decode
+  // The two divisions by m take a stage of their own after the read data
+  // register, and the end takes the next join there as it does in the queue.
+  queued_end_t decoded;
+  queued_end_t decoded_current;
+
+  fsp_linker_decode u_lower_decode (
+    .rows    (read_end.window.rows),
+    .offset  (read_end.window.offset),
+    .row     (read_end.window.lower_row),
+    .residue (read_end.window.lower_residue),
+    .decoded (landed_lower)
+  );
+
+  fsp_linker_decode u_upper_decode (
+    .rows    (read_end.window.rows),
+    .offset  (read_end.window.offset),
+    .row     (read_end.window.upper_row),
+    .residue (read_end.window.upper_residue),
+    .decoded (landed_upper)
+  );
+
   always_comb begin
-    landed = read_end;
-    landed.chain = (join_valid && landed_alias == join_from) ? join_to : landed_alias;
+    landed.word = read_end;
+    landed.word.chain = (join_valid && landed_alias == join_from) ? join_to : landed_alias;
+    landed.lower = landed_lower;
+    landed.upper = landed_upper;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      decoded_valid <= 1'b0;
+    end else begin
+      decoded_valid <= read_land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decoded <= landed;
+  end
+
+  always_comb begin
+    decoded_current = decoded;
+    if (join_valid && decoded.word.chain == join_from) begin
+      decoded_current.word.chain = join_to;
+    end
   end
 
   always_comb begin
@@ -873,9 +980,9 @@ module fsp_linker
     append_second = end_second;
     if (bypass) begin
       append_count = end_push;
-    end else if (read_land) begin
+    end else if (decoded_valid) begin
       append_count = 2'd1;
-      append_first = landed;
+      append_first = decoded_current;
     end
   end
 
@@ -887,8 +994,8 @@ module fsp_linker
     .rst         (rst),
     .flush       (frame_start || stopped),
     .push_count  (table_push),
-    .push_first  (end_first),
-    .push_second (end_second),
+    .push_first  (end_first.word),
+    .push_second (end_second.word),
     .pop         (1'b1),
     .head_valid  (table_head_valid),
     .head        (table_head),
@@ -901,12 +1008,13 @@ module fsp_linker
   // The queue holds the newest ends, so its head's place is the produce index
   // less the ends still queued.
   assign tab_wr_addr = produce_index - TABLE_BITS'(table_count);
-  assign tab_wr_data = {{(64 - END_BITS){1'b0}}, table_head};
+  assign tab_wr_data = table_head;
 
   // A read goes out only for an end written in an earlier cycle, and only
-  // while the queue has room for it when it lands three cycles later.
-  assign in_flight = 2'(read_pipe[0]) + 2'(read_pipe[1]) + 2'(read_pipe[2]);
-  assign read_issue = !stopped && unread != '0 && (prev_count + 3'(in_flight)) <= 3'(PREV_DEPTH - 1);
+  // while the queue has room for it when it leaves the decode four cycles
+  // later.
+  assign in_flight = 3'(read_pipe[0]) + 3'(read_pipe[1]) + 3'(read_pipe[2]) + 3'(decoded_valid);
+  assign read_issue = !stopped && unread != '0 && (4'(prev_count) + 4'(in_flight)) <= 4'(PREV_DEPTH - 1);
   assign tab_rd_en = read_issue;
   assign tab_rd_addr = fetch_index;
 

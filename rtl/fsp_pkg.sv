@@ -20,6 +20,20 @@ package fsp_pkg;
   localparam int POINT_ADDR_BITS = 11;
   localparam int STACK_DEPTH = 64;
 
+  // merge window of a chain end, kept in its table word
+  localparam int MERGE_ROWS = 15;
+  localparam int OFFSET_BITS = 7;
+  localparam int BOUND_BITS = 5;
+
+  typedef struct packed {
+    logic [3:0]             rows;
+    logic [OFFSET_BITS-1:0] offset;
+    logic [3:0]             lower_row;
+    logic [1:0]             lower_residue;
+    logic [3:0]             upper_row;
+    logic [1:0]             upper_residue;
+  } merge_window_t;
+
   // point-store word
   localparam int POINT_WORD_BITS = 39;
   localparam int PW_X_LSB = 0;

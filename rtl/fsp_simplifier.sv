@@ -225,6 +225,14 @@ module fsp_simplifier
   assign measure_in_y = measure_in_threshold ? segment_b_y : returned_y;
   assign measure_flush = frame_start || abort;
 
+  // Merging spent min(T, 1 pixel) of the tolerance, so we work with the rest.
+  // The frame's settings hold from its start, long before the first segment.
+  logic [TOL_BITS-1:0] tolerance_left;
+
+  always_ff @(posedge clk) begin
+    tolerance_left <= (info.tolerance > TOL_BITS'(16)) ? info.tolerance - TOL_BITS'(16) : '0;
+  end
+
   fsp_simplifier_measure u_measure (
     .clk           (clk),
     .rst           (rst),
@@ -234,7 +242,7 @@ module fsp_simplifier
     .segment_bx    (segment_b_x),
     .segment_by    (segment_b_y),
     .unit_mode     (unit_mode),
-    .tolerance     (info.tolerance),
+    .tolerance     (tolerance_left),
     .in_valid      (measure_in_valid),
     .in_threshold  (measure_in_threshold),
     .in_x          (measure_in_x),
