@@ -1,0 +1,226 @@
+Hand-off views and their read-back
+==================================
+
+The views were written from the final database of the fifth routed run (build/flow/final.odb of
+26 December, 12:29, with final.gds from its gds stage and the chain definition written at
+stitching; run record Fifth routed run), with ``make handoff HANDOFF_DIR=build/exp/handoff/views``
+on commit fd20cd9 with this change to flow/handoff.mk, flow/handoff_timing.tcl and the new
+flow/handoff_check.tcl and flow/handoff_check.py. ``make handoff-check`` with the same folder then
+read every view back as chip integration would. The layout, netlist, parasitics, constraints and
+chain views passed. The Liberty models missed the 5 ps limit at every port interface at both
+corners, so the check ends FAIL with 33 misses, all of them on the Liberty.
+
+Views
+-----
+
+``make handoff`` took 10 minutes 18 seconds with four OpenROAD sessions at a time, and the
+read-back 6 minutes 39 seconds with four OpenSTA sessions at a time and KLayout.
+
+=============================== ============= ===================================================
+File                            Bytes         Written by
+=============================== ============= ===================================================
+fsp.gds                         274,814,548   copy of the gds stage's GDS
+fsp.v                           39,123,911    write_verilog, without taps and fill
+fsp.lef                         56,461        write_abstract_lef -bloat_occupied_layers
+fsp_ss.lib                      253,233       write_timing_model, functional mode, SS alone loaded
+fsp_ff.lib                      252,659       write_timing_model, functional mode, FF alone loaded
+fsp_ss.spef                     259,641,627   the flow's own extraction, in the netlist's naming
+fsp_ff.spef                     259,641,627   the same at FF
+constraints/fsp_func.sdc        166,108       write_sdc after constraints/func.sdc, SS
+constraints/fsp_shift.sdc       1,737,423     the same for shift
+constraints/fsp_capture.sdc     166,053       the same for capture
+constraints/fsp_bist.sdc        152,333       the same for bist
+scan_chains.json                3,250,536     copy of the stitch stage's definition
+scan_chains.def                 1,643,360     the same as DEF
+=============================== ============= ===================================================
+
+What the build did before
+-------------------------
+
+As it stood, ``make handoff`` wrote the GDS, netlist and abstract and then stopped in the SS
+Liberty session, after 4 minutes 45 seconds::
+
+  [WARNING STA-1648] .../fsp_ss.spef line 8665392, instance clkbuf_2_2_0_g_lane\[0\].u_lane/lane_clk:Y not found.
+  Error: handoff_timing.tcl, 96 .../fsp_ss.spef leaves 600 nets with no or partial parasitics
+
+Synthesis leaves the flattened hierarchy's slashes bare in its names, and the clock tree builder
+escapes them in the 596 buffers and 596 nets that it adds. The SPEF reader finds only one of the
+two forms. The timing session now renames the tree's objects to the bare form before extracting,
+as sign-off's own extraction does. The extracted file is then identical to sign-off's extraction
+of this database (SS.spef of its run in build/signoff/full7), byte for byte apart from the date
+line, so the hand-off keeps the flow's own extraction. It needs nothing from a sign-off run, whose folder is emptied each time.
+The kit has one set of extraction rules, so the SS and FF files are identical too, as sign-off's
+SS, TT and FF files are.
+
+That file has a bar as divider, which OpenROAD needs to read its own names back. OpenSTA, reading
+it against the Verilog netlist, found no name with a slash and left 134,377 drivers unannotated
+and 4,808 partly annotated. The hand-off SPEF
+therefore takes the slash as divider and escapes every slash inside a name, and the bar-divided
+file stays under work/ for the timing sessions. Read against fsp.v, the hand-off SPEF leaves 146
+drivers unannotated, none of which has a load.
+
+write_timing_model also counted the SDC's 5 fF output load into every clock-to-output table, on
+top of the load that the parent puts on the pin. The model is now written with set_load ignored,
+as set_driving_cell already was. The chain DEF, which was copied only if present, is now a
+required view, and each view is a make target of its own, so the four mode sessions run side by
+side.
+
+============================================ ============================ ============================
+SS                                           As found                     Now
+============================================ ============================ ============================
+views written                                GDS, netlist, LEF            all 13
+SS Liberty session                           stopped, 600 nets without    every loaded net annotated
+                                             parasitics
+netlist drivers without parasitics (OpenSTA) 134,377                      146, none with a load
+late clock to output, Liberty against flat   -13.9 to -16.6 ps            +0.3 to +4.6 ps
+early clock to output, Liberty against flat  +26.3 to +42.7 ps            +13.1 to +29.0 ps
+============================================ ============================ ============================
+
+The clock-to-output figures in the first column come from the as-found script with only the
+renaming added, so that its session could finish. They are the largest difference of each
+interface, as in the tables below, and the negative ones are pessimistic.
+
+Liberty against flat timing
+---------------------------
+
+Flat timing is the netlist and SPEF views in OpenSTA, with the kit's Liberty at the corner and the
+functional constraints without driving cells, as the model was written. The model is read in a
+wrapper that instantiates ``fsp`` with the netlist's ports, with the same clocks, 5 fF on every
+output, the 5% derates and the reset bound. In both sessions every port is timed from zero at its
+own clock's edge with no uncertainty. The figure for an input is its setup and hold slack, and
+for an output its latest and earliest arrival, so a difference between the sessions is a
+difference in the block's arcs. A positive figure below means that the Liberty is the more
+optimistic. The limit is 5 ps, half the hold uncertainty.
+
+========================= ===== ========= ========= ================= =================
+SS, largest difference    Ports Setup     Hold      Late clock to out Early clock to out
+========================= ===== ========= ========= ================= =================
+mask                      136   +22.2     +21.9     +0.3              +15.7
+polygon stream            67    +29.4     +24.2     +4.6              +26.6
+APB                       88    +20.3     +12.6     +2.7              +16.1
+scan and test             34    +23.4     +24.0     +0.3              +29.0
+JTAG                      3     +13.2     +10.3     +3.4              +13.1
+resets                    3     +308.2
+========================= ===== ========= ========= ================= =================
+
+========================= ===== ========= ========= ================= =================
+FF, largest difference    Ports Setup     Hold      Late clock to out Early clock to out
+========================= ===== ========= ========= ================= =================
+mask                      136   +12.5     +12.8     +0.3              +7.7
+polygon stream            67    +18.2     +15.2     +6.0              +14.7
+APB                       88    +11.5     +7.4      +4.2              +7.8
+scan and test             34    +14.6     +14.8     +0.3              +14.8
+JTAG                      3     +8.4      +6.8      +2.8              +5.5
+resets                    3     +189.6
+========================= ===== ========= ========= ================= =================
+
+The model carries no on-chip variation. With the derates set to 1.0 in the flat session,
+mask_valid's setup slack at SS is 1,382.34 ps and its hold slack -167.02 ps, which are the
+Liberty's figures to the hundredth of a picosecond (1,362.36 and -186.40 ps with the derates). A
+model written with late derates of 2.0 came out identical to the one without. write_timing_model
+thus writes nominal delays, and an input's setup and hold both come out optimistic by 5% of the
+capture clock's insertion delay plus 5% of the path from the pin (0.05 x (274.2 + 125.5) =
+20.0 ps for mask_valid's setup). At the outputs the top's own derates act on the model's arcs,
+so the late clock to output agrees within 0.3 ps at most outputs. The largest difference,
+poly_tdata[43] (+6.0 ps at FF, +3.9 ps at SS), has 29.7 ps of wire between its output buffer and
+the pin at FF, with a slew of 102 ps at the pin, and the table does not put the load behind that
+wire as flat timing does.
+
+The Liberty holds one clock-to-output table an output, the slowest path, so the top's hold check
+at a block output sees the late figure derated early, 5.5 to 29.0 ps later than the earliest
+arrival in flat timing. The resets are bounded in the block by set_max_delay -ignore_clock_latency
+1250, which no Liberty arc can hold. Their model arcs are plain setup checks against the clock,
+and with the same bound at the top they credit the block's clock insertion delay (308.2 ps at
+core_rst_n at SS, 101.6 and 124.8 ps at apb_rst_n and trst_n).
+
+Until the model carries the block's variation, the top should time the block flat from fsp.v
+and the SPEF, which the read-back shows annotating every loaded net, or keep the margins above at
+the block's ports.
+
+For comparison, a model written as the trap in ``signoff help closing`` describes, from the
+functional constraints with their driving cells and loads left in, puts 71 ps more insertion
+delay on the clock pin (396.3 against 324.9 ps), and the check reads it as 88.2 ps optimistic in
+setup and 51.2 ps pessimistic in hold at the mask port (Seen to fail, below).
+
+LEF against GDS
+---------------
+
+KLayout read the GDS, and the abstract was held to its outline, to its pin shapes and labels on
+the PIN and LABEL layers of the platform's layer map, and to every metal shape of M1 to M9,
+flattened.
+
+============================ ================================================================
+Item                         Result
+============================ ================================================================
+size                         259.632 x 216.810 um in both, the GDS outline at (0, 0), 0 nm apart
+pins                         336 in each, 203 shapes on M4, 131 on M5, 83 on M9 (VDD, VSS),
+                             each on its labelled GDS shape, largest position difference 0 nm
+obstructions M1 to M9        one rectangle a layer, from (0, 0) to (259.632, 215.789), with
+                             0 um2 of GDS metal outside the obstruction and pins of its layer
+============================ ================================================================
+
+The obstructions stop at y = 215.789 um, the highest metal in the GDS (M3), so the top 1.021 um
+of the block is open on every layer. The six implant layers of the obstruction (LVTN to SLVTP)
+have no entry in the layer map and were not compared.
+
+Constraints on the netlist
+--------------------------
+
+Each mode's SDC was read in OpenSTA on fsp.v with the kit's SS Liberty and the macros' views,
+with every warning while it was read counted, and check_setup listed the unconstrained
+endpoints.
+
+======= ============= ========================
+Mode    SDC warnings  Unconstrained endpoints
+======= ============= ========================
+func    0             0
+shift   0             0
+capture 0             0
+bist    0             0
+======= ============= ========================
+
+The sequential libraries are read from a copy without the ICG's condition on its falling arc, as
+sign-off and our clock checks read them. With the kit's files as they are, OpenSTA leaves every
+register behind the lane clock gates unclocked in shift and bist mode, and check_setup lists
+26,550 unconstrained endpoints in each. Chip integration needs the same change to its copy.
+
+The chain definition
+--------------------
+
+The JSON and the DEF both hold 16 chains in the same order, 1,167 to 1,171 cells a chain with
+the five lockup latches, and all 18,685 cells are instances of fsp.v.
+
+Seen to fail
+------------
+
+A copy of the views under build/exp/handoff/bad had one fault of each kind: the FF Liberty
+removed, the SS Liberty written with driving cells and loads left in, poly_tdata[0] moved up by
+one M4 track in the LEF and its M9 obstruction removed, the output delays of poly_tdata[10] to
+[19] deleted from the func SDC and its BIST select pin misspelt, and one chain cell in the DEF
+renamed. ``make handoff-check HANDOFF_DIR=build/exp/handoff/bad`` ended with exit status 2::
+
+  miss: view fsp_ff.lib is missing or empty
+  miss: SS mask: the Liberty's setup is +88.2 ps off the flat timing at mask_labels[60], beyond 5.0 ps
+  timing FF: cannot run: build/exp/handoff/bad/check/model_FF.txt is missing, so its session failed or did not run (log beside it)
+  miss: pin poly_tdata[0] on M4 at (259.44, 13.152, 259.632, 13.176) is 48.0 nm from its GDS shape
+  miss: M9 holds shapes in the GDS and has no obstruction in the LEF
+  miss: func: the SDC gives 1 warnings on the netlist, first STA-363 pin 'u_bist/u_active_buff/Y' not found.
+  miss: func: 10 unconstrained endpoints, first ['poly_tdata[10]', 'poly_tdata[11]', 'poly_tdata[12]']
+  miss: chain 0: 1 cells absent from the netlist, first g_lane[0].u_lane/u_linker/u_records/chain_left[24][9]$_DFFE_PP_
+  FAIL handoff: a part of the check could not run, and 27 misses
+
+A report that a session leaves unfinished or with a line that the script does not know also
+fails the check, as a missing one does.
+
+Not checked
+-----------
+
+- No TT views were written, and sign-off's TT timing has no view to compare with.
+- The Liberty's input constraints are scalar, so the top sees no effect of its driver's slew on
+  them. Only the functional mode has a Liberty model.
+- The SDC sessions count the warnings that OpenSTA's Tcl commands give while the SDC is read.
+  A warning raised inside the timer's C++ code is printed but not counted.
+- The GDS also holds the placement blockages (layer 31/0) and the mask-port region (32/0) from
+  the DEF, and six of the nine blockages, the macro halos at the north edge, reach 0.9 um beyond
+  the outline's top edge. Neither is a layer of the kit, and the check leaves them out of the
+  outline comparison.
