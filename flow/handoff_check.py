@@ -261,13 +261,21 @@ PORT_LINES = {
     "output": rf"output (\S+) late_arrival {NUMBER} early_arrival {NUMBER}",
     "ports": r"ports (\d+)",
     "annotation": r"unannotated (\d+) loaded (\d+) partial (\d+)",
+    "derate": r"derate (early|late) (\S+) (\d+(?:\.\d+)?)",
 }
+
+# The resets are asynchronous inputs that the top must synchronize or treat as such. The block bounds
+# them with set_max_delay -ignore_clock_latency, and the model's only arc from each is a setup check
+# that has the block's clock insertion delay folded in, so the top can hold neither the bound nor
+# the release against it. Their figures are listed and not judged.
+UNJUDGED = {"resets"}
 
 
 def read_ports(path):
     ports = {}
     count = None
     annotation = None
+    derates = {}
     for kind, groups in read_report(path, PORT_LINES):
         if kind in ("input", "output"):
             name, first, second = groups
@@ -275,11 +283,13 @@ def read_ports(path):
                            None if second == "none" else float(second))
         elif kind == "ports":
             count = int(groups[0])
+        elif kind == "derate":
+            derates[groups[0]] = (groups[1], float(groups[2]))
         else:
             annotation = tuple(int(value) for value in groups)
     if count is None or count != len(ports):
         raise CannotRun(f"{path} lists {len(ports)} ports and counts {count}")
-    return ports, annotation
+    return ports, annotation, derates
 
 
 def compare_timing(views, corner, limit):
@@ -287,10 +297,14 @@ def compare_timing(views, corner, limit):
     misses = []
     columns = [("input", 0, "setup"), ("input", 1, "hold"), ("output", 0, "late clock to output"),
                ("output", 1, "early clock to output")]
-    flat, annotation = read_ports(views / "check" / f"flat_{corner}.txt")
-    model, _ = read_ports(views / "check" / f"model_{corner}.txt")
+    flat, annotation, _ = read_ports(views / "check" / f"flat_{corner}.txt")
+    model, _, derates = read_ports(views / "check" / f"model_{corner}.txt")
     if annotation is None:
         raise CannotRun(f"the flat {corner} report has no annotation line")
+    if sorted(derates) != ["early", "late"]:
+        raise CannotRun(f"the {corner} model report gives derates {sorted(derates)}, not early and late")
+    results.append(f"model {corner}: cell delay derates on " +
+                   " and ".join(f"{cell} {side} {value}" for side, (cell, value) in sorted(derates.items())))
     unannotated, loaded, partial = annotation
     results.append(f"parasitics {corner}: the SPEF leaves {unannotated} drivers of the netlist unannotated, "
                    f"{loaded} of them with a load, and {partial} partly annotated")
@@ -301,6 +315,7 @@ def compare_timing(views, corner, limit):
         misses.append(f"{corner}: ports differ between the netlist and the Liberty wrapper: "
                       f"{sorted(set(flat) ^ set(model))[:5]}")
     worst = {}
+    unjudged = []
     for name in sorted(set(flat) & set(model)):
         kind, *flat_figures = flat[name]
         _, *model_figures = model[name]
@@ -322,6 +337,9 @@ def compare_timing(views, corner, limit):
             difference = model_value - flat_value
             if label == "late clock to output":
                 difference = -difference
+            if interface in UNJUDGED:
+                unjudged.append(f"{name} {label} {difference:+.1f}")
+                continue
             key = (interface, label)
             if key not in worst or abs(difference) > abs(worst[key][0]):
                 worst[key] = (difference, name)
@@ -342,6 +360,11 @@ def compare_timing(views, corner, limit):
                               f"flat timing at {name}, beyond {limit} ps")
         if any(cell.strip() != "-" for cell in cells):
             results.append(f"  {interface:16} {ports:>5} " + " ".join(cells))
+    if unjudged:
+        results.append(f"not judged, asynchronous resets: {', '.join(unjudged)}")
+    # write_timing_model writes one clock-to-output table an output and clock edge, from the late
+    # paths, and has no option for the early ones. The top's hold check at an output thus sees the
+    # slowest path derated early, and the early column is judged as the others are.
     return results, misses
 
 

@@ -188,9 +188,10 @@ if {$role eq "flat"} {
   report_ports
 
 # Liberty model of the block in a wrapper that takes the netlist's ports
-# Clocks, the port load, the global derates and the bound on the resets are those of the functional
-# constraints, as the top would apply them. The derates then reach the model's clock-to-output arcs
-# and no timing check.
+# Clocks, the port load and the bound on the resets are those of the functional constraints. The
+# top's early and late derates reach the block as they reach any cell, so the common constraints'
+# values go on the model's cell as cell delay derates. OpenSTA applies them to the clock-to-output
+# arcs and to no setup or hold arc.
 } elseif {$role eq "model"} {
   set library $folder/fsp_[string tolower $corner].lib
   read_liberty $library
@@ -226,12 +227,21 @@ if {$role eq "flat"} {
   set handle [open constraints/common.sdc]
   append text \n [read $handle]
   close $handle
+  # An empty object list would make the derate global, so the cell must be found.
+  set cell_name fsp_[string tolower $corner]/fsp
+  set block_cell [get_lib_cells -quiet $cell_name]
+  if {[llength $block_cell] != 1} {
+    error "$library holds no cell $cell_name"
+  }
   set taken {create_clock 0 set_load 0 set_timing_derate 0 reset_inputs 0}
   foreach line [split $text \n] {
     if {[regexp {^\s*(create_clock|set_load)\s} $line -> command]
-        || [regexp {^\s*(set_timing_derate) -(?:early|late) [0-9.]+\s*$} $line -> command]
         || [regexp {^\s*(?:set|set_max_delay|set_false_path)\s.*\m(reset_inputs)\M} $line -> command]} {
       eval $line
+      dict incr taken $command
+    } elseif {[regexp {^\s*(set_timing_derate) -(early|late) ([0-9.]+)\s*$} $line -> command side derate]} {
+      set_timing_derate -cell_delay -$side $derate $block_cell
+      puts $report "derate $side $cell_name $derate"
       dict incr taken $command
     }
   }

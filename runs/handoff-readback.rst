@@ -8,13 +8,19 @@ on commit fd20cd9 with this change to flow/handoff.mk, flow/handoff_timing.tcl a
 flow/handoff_check.tcl and flow/handoff_check.py. ``make handoff-check`` with the same folder then
 read every view back as chip integration would. The layout, netlist, parasitics, constraints and
 chain views passed. The Liberty models missed the 5 ps limit at every port interface at both
-corners, so the check ends FAIL with 33 misses, all of them on the Liberty.
+corners, so the check ended FAIL with 33 misses, all of them on the Liberty.
+
+A second read-back of the same views, on commit b8d6716 with a change to flow/handoff_check.tcl and
+flow/handoff_check.py, reads the model with the top's own derates on the block's cell and leaves
+the three resets unjudged. Its figures are the first read-back's to the tenth of a picosecond, and
+it ends FAIL with 31 misses, all of them on the Liberty.
 
 Views
 -----
 
 ``make handoff`` took 10 minutes 18 seconds with four OpenROAD sessions at a time, and the
-read-back 6 minutes 39 seconds with four OpenSTA sessions at a time and KLayout.
+read-back 6 minutes 39 seconds with four OpenSTA sessions at a time and KLayout (7 minutes 53
+seconds the second time). The views were not rebuilt for the second read-back.
 
 =============================== ============= ===================================================
 File                            Bytes         Written by
@@ -84,10 +90,18 @@ Liberty against flat timing
 ---------------------------
 
 Flat timing is the netlist and SPEF views in OpenSTA, with the kit's Liberty at the corner and the
-functional constraints without driving cells, as the model was written. The model is read in a
-wrapper that instantiates ``fsp`` with the netlist's ports, with the same clocks, 5 fF on every
-output, the 5% derates and the reset bound. In both sessions every port is timed from zero at its
-own clock's edge with no uncertainty. The figure for an input is its setup and hold slack, and
+functional constraints without driving cells, as the model was written. The model is read as the
+top would read it, as one instance of ``fsp`` in a wrapper with the netlist's ports, with the same
+clocks, 5 fF on every output and the reset bound. The top's on-chip variation applies to the
+block's cell as to any other cell, so the session puts the common constraints' derates on the
+model's cell (fsp_ff/fsp at FF)::
+
+  set_timing_derate -cell_delay -early 0.95 [get_lib_cells fsp_ss/fsp]
+  set_timing_derate -cell_delay -late 1.05 [get_lib_cells fsp_ss/fsp]
+
+The values are read from the common constraints, and the session's report lists them. The first
+read-back set the same values as global derates. In both sessions every port is timed from zero at
+its own clock's edge with no uncertainty. The figure for an input is its setup and hold slack, and
 for an output its latest and earliest arrival, so a difference between the sessions is a
 difference in the block's arcs. A positive figure below means that the Liberty is the more
 optimistic. The limit is 5 ps, half the hold uncertainty.
@@ -100,7 +114,6 @@ polygon stream            67    +29.4     +24.2     +4.6              +26.6
 APB                       88    +20.3     +12.6     +2.7              +16.1
 scan and test             34    +23.4     +24.0     +0.3              +29.0
 JTAG                      3     +13.2     +10.3     +3.4              +13.1
-resets                    3     +308.2
 ========================= ===== ========= ========= ================= =================
 
 ========================= ===== ========= ========= ================= =================
@@ -111,8 +124,22 @@ polygon stream            67    +18.2     +15.2     +6.0              +14.7
 APB                       88    +11.5     +7.4      +4.2              +7.8
 scan and test             34    +14.6     +14.8     +0.3              +14.8
 JTAG                      3     +8.4      +6.8      +2.8              +5.5
-resets                    3     +189.6
 ========================= ===== ========= ========= ================= =================
+
+The SS model report is line for line that of the first read-back, and the FF figures agree with
+it to the tenth of a picosecond. OpenSTA applies a cell delay derate to the model's
+clock-to-output arcs and to none of its setup and hold arcs, and the global derates had reached
+the same arcs and no others.
+
+============================== ================================ ================================
+Model session                  First read-back                  Second read-back
+============================== ================================ ================================
+derates                        global, -early 0.95, -late 1.05  -cell_delay on the model's cell,
+                                                                same values
+setup, hold, clock to output   tables above                     the same to 0.1 ps
+resets                         2 misses (+308.2 and +189.6 ps)  listed, not judged
+check                          FAIL, 33 misses                  FAIL, 31 misses
+============================== ================================ ================================
 
 The model carries no on-chip variation. With the derates set to 1.0 in the flat session,
 mask_valid's setup slack at SS is 1,382.34 ps and its hold slack -167.02 ps, which are the
@@ -120,18 +147,39 @@ Liberty's figures to the hundredth of a picosecond (1,362.36 and -186.40 ps with
 model written with late derates of 2.0 came out identical to the one without. write_timing_model
 thus writes nominal delays, and an input's setup and hold both come out optimistic by 5% of the
 capture clock's insertion delay plus 5% of the path from the pin (0.05 x (274.2 + 125.5) =
-20.0 ps for mask_valid's setup). At the outputs the top's own derates act on the model's arcs,
-so the late clock to output agrees within 0.3 ps at most outputs. The largest difference,
-poly_tdata[43] (+6.0 ps at FF, +3.9 ps at SS), has 29.7 ps of wire between its output buffer and
-the pin at FF, with a slew of 102 ps at the pin, and the table does not put the load behind that
-wire as flat timing does.
+20.0 ps for mask_valid's setup).
 
-The Liberty holds one clock-to-output table an output, the slowest path, so the top's hold check
-at a block output sees the late figure derated early, 5.5 to 29.0 ps later than the earliest
-arrival in flat timing. The resets are bounded in the block by set_max_delay -ignore_clock_latency
-1250, which no Liberty arc can hold. Their model arcs are plain setup checks against the clock,
-and with the same bound at the top they credit the block's clock insertion delay (308.2 ps at
-core_rst_n at SS, 101.6 and 124.8 ps at apb_rst_n and trst_n).
+No derate at the top can stand in for that. A setup or hold value of the model is the path from
+the pin less the clock's insertion delay, plus the register's own check, and the two parts need
+derates in opposite directions. Derating the checks as well (set_timing_derate -cell_check on the
+same cell, in a scratch session at SS) moves them the wrong way, since mask_valid's setup value is
+negative (-142.0 ps). Its setup slack rose from 1,382.34 to 1,388.96 ps and its hold slack from
+-167.02 to -158.67 ps, so the model would be 26.6 ps optimistic in setup and 27.7 ps in hold
+instead of 20.0 and 19.4 ps. The setup and hold misses at the inputs are therefore real, from
++6.8 ps (tdi hold at FF) to +29.4 ps (poly_tready setup at SS).
+
+At the outputs the top's derates act on the model's arcs, so the late clock to output agrees
+within 0.3 ps at most outputs. The largest difference, poly_tdata[43] (+6.0 ps at FF, +3.9 ps at
+SS), has 29.7 ps of wire between its output buffer and the pin at FF, with a slew of 102 ps at
+the pin, and the table does not put the load behind that wire as flat timing does. It misses the
+limit at FF.
+
+The early clock to output has no table of its own. write_timing_model writes one table an output
+and clock edge, from the latest path, and its only options are -scene, -library_name and
+-cell_name, so OpenSTA cannot write a min table. (read_liberty -min could take a separate early
+model at the top, if one could be written.) With the early derate on that table, the top's hold
+check at a block output sees the latest path derated by 0.95, which is 5.5 to 29.0 ps later than
+the earliest arrival in flat timing. The column is judged against the same 5 ps and misses at
+every interface at both corners.
+
+The resets are bounded in the block by set_max_delay -ignore_clock_latency 1250, which no Liberty
+arc can hold. Their model arcs are single setup checks against the clock with the block's clock
+insertion delay folded in (-286.98 ps at core_rst_n at SS). Under the same bound at the top they
+credit that delay to the reset path, by 308.2, 101.6 and 124.8 ps at core_rst_n, apb_rst_n and
+trst_n at SS (189.6, 59.4 and 78.4 ps at FF), and the top can recover neither the bound nor the
+path from them. The resets are asynchronous inputs that the top must treat as such (Suhail-FSP
+integration notes, section Resets), so the check lists their figures and no longer judges them.
+The reason is written in flow/handoff_check.py.
 
 Until the model carries the block's variation, the top should time the block flat from fsp.v
 and the SPEF, which the read-back shows annotating every loaded net, or keep the margins above at
@@ -210,7 +258,12 @@ renamed. ``make handoff-check HANDOFF_DIR=build/exp/handoff/bad`` ended with exi
   FAIL handoff: a part of the check could not run, and 27 misses
 
 A report that a session leaves unfinished or with a line that the script does not know also
-fails the check, as a missing one does.
+fails the check, as a missing one does. For the second read-back, a copy of its reports under
+build/exp/handoff2/bad had the late derate line removed from the SS model report, and
+flow/handoff_check.py on that copy ended with exit status 2::
+
+  timing SS: cannot run: the SS model report gives derates ['early'], not early and late
+  FAIL handoff: a part of the check could not run, and 16 misses
 
 Not checked
 -----------
