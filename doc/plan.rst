@@ -140,21 +140,23 @@ Line  N         Decision                              m    d    A at (a, jA), st
 
 On line 6, A is decoded from jA = 4 and the stored 2 as f = floor(2 * 4 / 5) - 1 = 0 and a = 0 + (2 - 0) mod 4 = 2. Test 4 gives abs(192 - 240) <= 96, test 5 gives 192 >= 96 and test 6 gives 144 <= 192. The edge runs on in the same way, and at line 16 the cap makes N new, so it keeps (10, 0), (17, 15), (25, 30) and so on. The equal-step overwrite that this rule replaces kept a word every line on the same edge.
 
-The tests and the choice of A and C take a few products of an 8-bit offset and a 4-bit line count. The terms that do not depend on N can be formed while the end is on its way from the table to the pair, so that the test result is ready with the pair, as the equal-step flag is today. Decoding a and c takes two floor divisions by m, which do not fit one 1.25 ns cycle (2.3 ns for a divider and 1.5 ns for a reciprocal product at SS, synthesized alone), so the decode takes a stage of its own in the table read. An end that goes from the decision straight back into the previous-row queue carries its decoded a and c with it. The estimated cost per lane, against the 13-bit step compare that it replaces, is:
+The tests and the choice of A and C take a few products of an 8-bit offset and a 4-bit line count. The terms that do not depend on N are formed while the end is on its way from the table to the pair, so that the test result is ready with the pair, as the equal-step flag was. Decoding a and c takes two floor divisions by m, which do not fit one 1.25 ns cycle (2.3 ns for a divider and 1.5 ns for a reciprocal product at SS, synthesized alone), so the decode takes a register stage of its own after the table read. It multiplies d by round(64 * j / m) from a small table, which gives the exact floor whenever the vertex lies within one column of the chord. An end that goes from the decision straight back into the previous-row queue carries its decoded a and c with it.
+
+The flow's synthesis of the RTL with the window (the rehearsal before the clean rebuild) counted 151,437 cells against 133,086 without it, 18,351 more, or about 6,100 a lane:
 
 =================================================================== ===========
-Logic                                                               Cells
+Logic, lane 0                                                       Cells
 =================================================================== ===========
-decoding a and c: two floor divisions by m of an 11-bit product      900
-tests 4 to 6: six products of up to 12 by 4 bits, three compares    550
-choice of A and C: four products, two compares                       350
-decoded a and c in the previous-row queue and the pair register      300
-nine more word bits in the eleven copies of the word held in flops   350
-equal-step compare and its fields, removed                           -50
-total                                                                2,400
+window test and the choice of A and C (fsp_linker_window)            4,442
+two decoders (fsp_linker_decode)                                     1,104
+linker's own logic, with the wider word                              667
+previous-row queue, with decoded a and c                             211
+simplifier, which now takes T - b from a register                    -258
+records and the rest                                                 23
+total                                                                6,189
 =================================================================== ===========
 
-That is about 7,200 cells for three lanes, 6% of the 119,460 cells of the fifth routed run. The table word keeps its width, with no spare bit.
+The window test is about three times its first estimate, since each of its six products and three compares is built for speed. The table word keeps its width, with no spare bit.
 
 Contours
 --------
@@ -267,9 +269,9 @@ While the BIST select is high, every SRAM wrapper takes its address, data and co
 Size
 ----
 
-The requirement estimates about 50,000 placed instances with four lanes. The first full synthesis counted 170,506 cells with four lanes and 130,456 with three, about three times the estimate, so LANES is 3 and the block has nine macros. The planned size is about 150,000 placed instances with taps, or about 120,000 cells in sign-off's count, which leaves out buffers and ties. Nothing is padded or cut to meet either figure, and the locked cell ceiling stays as it is (sign-off's size check allows 1.5 times it).
+The requirement estimates about 50,000 placed instances with four lanes. The first full synthesis counted 170,506 cells with four lanes and 130,456 with three, about three times the estimate, so LANES is 3 and the block has nine macros. The planned size was about 150,000 placed instances with taps, or about 120,000 cells in sign-off's count, which leaves out buffers and ties, and the slope window (below) adds about 20,000. Nothing is padded or cut to meet either figure, and the locked cell ceiling stays as it is (sign-off's size check allows 1.5 times it).
 
-The count by unit comes from the synthesis statistics of the flow (Yosys with the flow's ASAP7 mapping, hierarchy kept, RTL of the fifth routed run). A lane's figures are lane 0's. The other two lanes differ by up to 500 cells in the linker and the simplifier, since each copy is mapped on its own.
+The count by unit comes from the synthesis statistics of the flow (Yosys with the flow's ASAP7 mapping, hierarchy kept, RTL of the fifth routed run). A lane's figures are lane 0's. The other two lanes differ by up to 500 cells in the linker and the simplifier, since each copy is mapped on its own, and the total is the tool's own count of the whole hierarchy.
 
 ============================== ======== ========= ========
 Unit                           Per      Cells     Flops
@@ -287,12 +289,12 @@ egress                         block    1,088     141
 BIST controller                block    319       29
 TAP                            block    292       61
 reset synchronizers, top       block    33        4
-total, three lanes                      131,456   18,744
+total, three lanes                      133,086   18,744
 ============================== ======== ========= ========
 
 The linker's records are the largest item: chain aliases, left neighbours, contour heads, types and parents, 64 entries each, held in flip-flops with their read multiplexers, since a lane has no fourth memory. The estimate in the requirement assumed them in memory.
 
-From synthesis to the placed block the count grows by the cells that the flow adds. In the fifth routed run's final database (148,289 instances) these were 8,169 tap cells, 725 clock-tree buffers, 3,366 hold buffers, 2,048 buffers from timing and slew repair, and 547 tie cells, beside the 9 macros and 133,425 other cells: the 131,456 of synthesis, with the scan stage's lockup latches and buffers whose names do not tell which stage added them. The slope window adds an estimated 7,200 cells (section Merging straight runs).
+From synthesis to the placed block the count grows by the cells that the flow adds. In the fifth routed run's final database (148,289 instances) these were 8,169 tap cells, 725 clock-tree buffers, 3,366 hold buffers, 2,048 buffers from timing and slew repair, and 547 tie cells, beside the 9 macros and 133,425 other cells: the 133,086 of synthesis, with the scan stage's lockup latches and buffers whose names do not tell which stage added them. The slope window adds 18,351 cells at synthesis (section Merging straight runs), so with it the planned size is about 170,000 placed instances with taps, or about 138,000 in sign-off's count.
 
 Floorplan and clocking
 ----------------------
