@@ -9,7 +9,9 @@ from pathlib import Path
 import fsp_model as model
 
 GUARD = 16
-TRAPEZOID_WIDTH = 32
+LATER_INDEX_BITS = 20
+TRAPEZOID_WIDTH = 48
+TRAPEZOID_SWAY = (0, 1, 2, 1, 0, -1, -2, -1)
 
 
 # Shapes
@@ -64,19 +66,23 @@ def trapezoid_rows(saved, height=1024, width=TRAPEZOID_WIDTH):
     """A region whose sides bend at every row, widening slowly, needing 2050 - saved words.
 
     Each saved word repeats one step of the right side, which puts that vertex on the chord
-    of its neighbours, so the next vertex replaces it.
+    of its neighbours, so the next vertex replaces it. The whole region also sways two pixels
+    each way over 64 rows. Without the sway the zigzag's vertices tie for the farthest from
+    most chords, and the first of them, next to the segment's start, wins every split, so
+    simplifying the kept ring takes 168,000 vertex reads instead of 33,000.
     """
     left_steps = side_steps(height, -1, set())
     right_steps = side_steps(height, 1, {200 + 300 * k for k in range(saved)})
-    left = 12
-    right = 20
+    left = width // 2 - 4
+    right = width // 2 + 4
     rows = empty_rows(width, height)
     for y in range(height):
         left += left_steps[y]
         right += right_steps[y]
-        if not (0 < left < right < width):
+        sway = TRAPEZOID_SWAY[y // 8 % len(TRAPEZOID_SWAY)]
+        if not (0 < left + sway < right + sway < width):
             raise ValueError("trapezoid leaves the frame")
-        paint(rows, y, left, right)
+        paint(rows, y, left + sway, right + sway)
     return rows
 
 
@@ -939,14 +945,17 @@ def last_line_overflow_case():
 
 
 def road_case(numerator, denominator, width):
-    """A 1024-row road at half a pixel and at one pixel of tolerance."""
+    """A road at half a pixel and at one pixel of tolerance. The frame ends on the row after
+    the road leaves its side, or at 1024 rows, where the half-pixel road still runs."""
     name = f"road_{numerator}_{denominator}"
-    config = model.Config((0x21, 0, 0, 0, 0, 0, 0, 0), 0b1, 8, width // 16 - 1, 1023)
-    case = Case(name, config, f"1024-row road, {width} wide, straight edges at {numerator}/{denominator} pixel a row, "
+    rows = road_rows(width, 1024, numerator, denominator)
+    height = min(1024, max(y for y, row in enumerate(rows) if any(row)) + 2)
+    rows = rows[:height]
+    config = model.Config((0x21, 0, 0, 0, 0, 0, 0, 0), 0b1, 8, width // 16 - 1, height - 1)
+    case = Case(name, config, f"{height}-row road, {width} wide, straight edges at {numerator}/{denominator} pixel a row, "
                               "tolerance 0.5 then 1 pixel")
     case.report_words = True
     generator = random.Random(100 * numerator + denominator)
-    rows = road_rows(width, 1024, numerator, denominator)
     case.add(flat(frame_beats(rows, config, 0, generator)))
     case.write_before_next_beat(model.Config(config.class_ids, config.enables, 16, config.beats, config.rows))
     case.add(guard_starts(flat(frame_beats(rows, case.current, 1, generator))))
@@ -1012,7 +1021,7 @@ def tolerance_zero_case():
     return case
 
 
-ROADS = [(1, 2, 560), (1, 3, 256), (2, 5, 256), (3, 2, 256), (4, 1, 256)]
+ROADS = [(1, 2, 560), (1, 3, 128), (2, 5, 128), (3, 2, 256), (4, 1, 256)]
 
 
 def all_cases():
@@ -1065,7 +1074,9 @@ def write_case(case, out):
         "out": out_lines,
     }
     if later:
-        files["apbmid"] = [f"{index:03x}{address:03x}{data:08x}" for index, writes in later for address, data in writes]
+        if later[-1][0] >= 1 << LATER_INDEX_BITS:
+            raise ValueError(f"{case.name}: beat index {later[-1][0]} of a later write does not fit")
+        files["apbmid"] = [f"{index:05x}{address:03x}{data:08x}" for index, writes in later for address, data in writes]
     for suffix, lines in files.items():
         (out / f"{case.name}.{suffix}.hex").write_text("".join(line + "\n" for line in lines))
 

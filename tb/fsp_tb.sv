@@ -169,10 +169,21 @@ module fsp_tb;
     return case_list[index];
   endfunction
 
+  // stall limits
+  // One frame's simplification may keep the stream quiet, and a start-of-frame waiting for a
+  // lane, for this long. A frame holds at most 2,048 vertices. At worst every split keeps the
+  // vertex next to an end of its segment, so the ring walk and the segments read
+  // 2,048 + 2,046 + 2,045 + ... + 1 = 2,096,129 vertices at three cycles each, with about 20 cycles
+  // more for each of the 2,046 segments, 6.33 million cycles in all. Sending the frame at one
+  // word in eight afterwards takes 17,000 more.
+  localparam int FRAME_CYCLES = 6_500_000;
+
   // watchdog
+  // The default outlasts a frame that takes the simplifier's worst case (FRAME_CYCLES, 8.1 ms)
+  // after a run's other traffic, so that the checks below report a stall first.
   initial begin
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
-      watchdog_us = 600;
+      watchdog_us = 10000;
     end
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run still going after %0d us", watchdog_us));
@@ -647,8 +658,8 @@ module fsp_tb;
         break;
       end
       waits++;
-      if (waits > 100000) begin
-        fail("mask_ready stayed low for 100000 cycles");
+      if (waits > FRAME_CYCLES) begin
+        fail($sformatf("mask_ready stayed low for %0d cycles", FRAME_CYCLES));
       end
     end
   endtask
@@ -667,7 +678,7 @@ module fsp_tb;
   logic [143:0] case_beats [BEAT_CAPACITY];
   logic [67:0]  case_words [WORD_CAPACITY];
   logic [43:0]  case_writes [WRITE_CAPACITY];
-  logic [55:0]  case_later_writes [WRITE_CAPACITY];
+  logic [63:0]  case_later_writes [WRITE_CAPACITY];
   int           case_later_count;
   logic [31:0]  case_lengths [5];
   string        case_name;
@@ -745,6 +756,16 @@ module fsp_tb;
     if (case_lengths[4] !== '1 && case_later_count != int'(case_lengths[4])) begin
       fail($sformatf("case %s: %s is missing or short", name, case_file(name, "apbmid")));
     end
+
+    // A write due at or after the end would never be done, and one out of order would be late.
+    for (int i = 0; i < case_later_count; i++) begin
+      if (int'(case_later_writes[i][63:44]) >= case_beat_count
+          || (i > 0 && case_later_writes[i][63:44] < case_later_writes[i - 1][63:44])) begin
+        fail($sformatf("case %s: write %0d between beats is due before beat %0d, out of order or past the %0d beats",
+                       name, i, case_later_writes[i][63:44], case_beat_count));
+      end
+    end
+
     case_last_sof = -1;
     for (int i = 0; i < case_beat_count; i++) begin
       if (case_beats[i][135:134] != 0) begin
@@ -836,9 +857,9 @@ module fsp_tb;
     later = 0;
     for (int i = 0; i < case_beat_count; i++) begin
       logic [143:0] beat;
-      if (later < case_later_count && int'(case_later_writes[later][55:44]) == i) begin
+      if (later < case_later_count && int'(case_later_writes[later][63:44]) == i) begin
         end_beats();
-        while (later < case_later_count && int'(case_later_writes[later][55:44]) == i) begin
+        while (later < case_later_count && int'(case_later_writes[later][63:44]) == i) begin
           apb_write(case_later_writes[later][43:32], case_later_writes[later][31:0]);
           later++;
         end
@@ -882,7 +903,7 @@ module fsp_tb;
       end else begin
         quiet++;
       end
-      if (quiet > 100000) begin
+      if (quiet > FRAME_CYCLES) begin
         fail($sformatf("%s: %0d of %0d frames sent, the stream stopped", what, next_frame, frame_total));
       end
     end
@@ -1223,7 +1244,7 @@ module fsp_tb;
     while (!mask_ready) begin
       @(posedge core_clk);
       cycles++;
-      if (cycles > 100000) begin
+      if (cycles > FRAME_CYCLES) begin
         fail($sformatf("%s: mask_ready stayed low", what));
       end
     end
