@@ -177,7 +177,7 @@ constraints  constraints/fsp_MODE.sdc          one file for each of func, shift,
 scan chains  scan_chains.def, scan_chains.json the chain definition written at stitching, every cell with its scan input and output
 ============ ================================= ==========================================================================================
 
-Sign-off timed every mode at SS, TT and FF. The views cover SS and FF. They were built from the fifth routed run's final database and read back with ``make handoff-check`` (run record Hand-off views read back). The abstract matches the GDS in size and in all 336 pins, every mode's constraints leave no endpoint unconstrained on the netlist, and the chain files name every scan cell of the netlist.
+Sign-off timed every mode at SS, TT and FF. The views cover SS and FF. They were built from the fifth routed run's final database and read back with ``make handoff-check`` (run record Hand-off views and their read-back). The abstract matches the GDS in size and in all 336 pins, every mode's constraints leave no endpoint unconstrained on the netlist, and the chain files name every scan cell of the netlist.
 
 The timing models are optimistic. OpenSTA writes them at nominal delay, without the 5% on-chip variation that the constraints apply, and a derate put on the model's cell at the top reaches only its clock-to-output arcs. Against flat timing of the final database, the models' input checks are 7 to 29 ps optimistic, and their one clock-to-output table per output gives an early figure up to 29 ps too early. Until a model carries the block's variation, the top should time the block flat, from the netlist and its parasitics, and use the models only for early planning. The reset inputs have no meaningful arc in the models, since their constraint is a maximum delay without clock latency, and the top must treat them as asynchronous.
 
