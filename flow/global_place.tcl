@@ -112,9 +112,100 @@ dict for {name entry} $port_flops {
 
 buffer_ports
 global_connect
+
+# Placement regions
+# Each lane is placed in the column between its own macros, above the control band, and the
+# egress in the strip beside the poly_* pins, with those ports' buffers. The regions serve
+# global placement only and are removed before legalization, since clock and repair buffers
+# join no group and the legalizer would push them out of the lane or strip they serve.
+set lane_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set lane [lane_of $inst]
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  if {[dict exists $lane_spans $lane]} {
+    lassign [dict get $lane_spans $lane] other_left other_right
+    set left [expr {min($left, $other_left)}]
+    set right [expr {max($right, $other_right)}]
+  }
+  dict set lane_spans $lane [list $left $right]
+}
+set lane_floor [expr {[$core yMin] + [dbu $lane_region_floor]}]
+dict for {lane span} $lane_spans {
+  set region [odb::dbRegion_create $block lane_$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [lindex $span 0] $lane_floor [lindex $span 1] [$core yMax]
+  odb::dbGroup_create $region lane_$lane
+}
+# A lane's macros join its group, or the placer would not see them as obstacles to its cells.
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    [$block findGroup lane_$lane] addInst $inst
+  }
+}
+
+set egress_ports {}
+set pin_bottom [$core yMax]
+set pin_top [$core yMin]
+foreach bterm [$block getBTerms] {
+  if {![string match poly_* [$bterm getName]]} continue
+  lappend egress_ports $bterm
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_bottom [expr {min($pin_bottom, [$box yMin])}]
+  set pin_top [expr {max($pin_top, [$box yMax])}]
+}
+set region [odb::dbRegion_create $block egress]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$core xMax] - [dbu $egress_width]}] [expr {max($pin_bottom, [$core yMin])}] \
+  [$core xMax] [expr {min($pin_top, [$core yMax])}]
+set egress_group [odb::dbGroup_create $region egress]
+foreach inst [$block getInsts] {
+  if {[string match u_egress/* [$inst getName]]} {
+    $egress_group addInst $inst
+  }
+}
+foreach bterm $egress_ports {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[is_buffer [$iterm getInst]]} {
+      $egress_group addInst [$iterm getInst]
+    }
+  }
+}
+
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set members [llength [[lindex [$region getGroups] 0] getInsts]]
+  puts [format "global_place: region %s, %d instances, x %.3f to %.3f um, y %.3f to %.3f um" [$region getName] \
+    $members [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+}
+
+# The placer counts every placement blockage against each region's area, so the macro halos'
+# blockages made GPL-0301 (576% in a lane's column). They are lifted while it runs. The rows cut
+# around the halos still keep legalized cells out.
+set halos {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend halos $blockage [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach {blockage box} $halos {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Each timing-driven step runs a full design repair, about 20 minutes at this size, so we take one.
 global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow $timing_reweight_overflow
 global_connect
+
+foreach {blockage box} $halos {
+  odb::dbBlockage_create $block {*}$box
+}
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # The region keeps the port flops in reach through later legalization. It is made only now,
 # since the placer fails on a region whose members are all fixed. The legalizer keeps every

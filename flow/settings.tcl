@@ -25,6 +25,9 @@ set stack_depth 125.0
 # Mask-port flops
 set port_flop_reach 10.0
 
+# Placement regions
+set lane_region_floor 30.0
+
 # Pins
 set west_pin_layer M4
 set east_pin_layer M4

@@ -81,6 +81,10 @@ def main():
     def box(shape):
         return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
 
+    def centre(inst):
+        outline = inst.getBBox()
+        return ((outline.xMin() + outline.xMax()) / 2, (outline.yMin() + outline.yMax()) / 2)
+
     # Settings against the specification
     utilization = float(settings["utilization"])
     tolerance = float(settings["utilization_tolerance"])
@@ -183,6 +187,31 @@ def main():
     judged = f"{len(intruders)} cells inside a halo {intruders[:3]}" if legal else "cells not legalized yet"
     check("macro keep-outs", cut == len(keepouts) and blocked == len(keepouts) and (not legal or not intruders),
           f"{settings['macro_halo']} um halos: {cut} of {len(keepouts)} free of rows, {blocked} under a blockage, {judged}")
+
+    # Lane columns and the egress strip, as the global placer left them
+    lane_floor = core.yMin() + float(settings["lane_region_floor"]) * scale
+    strays = []
+    for lane in sorted(lanes):
+        left = min(inst.getBBox().xMin() for inst in lanes[lane].values())
+        right = max(inst.getBBox().xMax() for inst in lanes[lane].values())
+        pattern = re.compile(rf"^g_lane\\?\[{lane}\\?\]")
+        members = [inst for inst in cells if pattern.match(inst.getName())]
+        outside = [inst.getName() for inst in members if not (left <= centre(inst)[0] <= right and lane_floor <= centre(inst)[1])]
+        if not members or outside:
+            strays.append(f"lane {lane}: {len(outside)} of {len(members)} cells outside {outside[:2]}")
+    check("lane columns", not strays, "; ".join(strays) or
+          f"every lane's cells in its column, at least {settings['lane_region_floor']} um above the core's south edge")
+
+    strip_left = core.xMax() - float(settings["egress_width"]) * scale
+    egress = [inst for inst in cells if inst.getName().startswith("u_egress/")]
+    for bterm in block.getBTerms():
+        if bterm.getName().startswith("poly_") and bterm.getNet() is not None:
+            egress += [iterm.getInst() for iterm in bterm.getNet().getITerms()
+                       if iterm.getInst().getMaster().getName().startswith("BUF")]
+    outside = [inst.getName() for inst in egress if centre(inst)[0] < strip_left]
+    check("egress strip", bool(egress) and not outside,
+          f"{len(egress)} egress cells and port buffers, {len(outside)} west of the "
+          f"{settings['egress_width']} um strip {outside[:3]}")
 
     region = block.findRegion("mask_port_flops")
     members = [inst for group in (region.getGroups() if region else []) for inst in group.getInsts()]
