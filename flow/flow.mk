@@ -95,8 +95,15 @@ global_route: repair
 # ROUTE_END_ITER=N stops detailed routing after its iteration N, counted from 0, so that 1 runs two
 # (flow/route.tcl); it is part of the stage's command and so of its key.
 ROUTE_END_ITER ?=
+
+# The router runs with jemalloc, which hands each batch of workers' memory back when the batch
+# ends; with the C library's allocator the route stage held 42 GB between batches and peaked at
+# 47.1 GB, with jemalloc 42.8 GB (runs/route-memory.rst).
+JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/*/libjemalloc.so.2 /usr/lib64/libjemalloc.so.2))
+ROUTER_ENV = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC),$(error libjemalloc.so.2 not found: install the libjemalloc2 package))
+
 route: global_route
-	$(call late_stage,route,$(FLOW_DIR)/global_route.odb,,ROUTE_END_ITER=$(ROUTE_END_ITER))
+	$(call late_stage,route,$(FLOW_DIR)/global_route.odb,,ROUTE_END_ITER=$(ROUTE_END_ITER) $(ROUTER_ENV))
 
 # The ECO repairs the routed database and leaves it without wires (eco); eco_route routes it
 # again from the kept guides and extracts it.
@@ -104,7 +111,7 @@ eco: route
 	$(call late_stage,eco,$(FLOW_DIR)/route.odb)
 
 eco_route: eco
-	$(call late_stage,eco_route,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/eco_route.spef)
+	$(call late_stage,eco_route,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/eco_route.spef,$(ROUTER_ENV))
 
 # FINAL_FROM=route takes the routed database to filler without the ECO stages, for a sign-off
 # run before the ECO's repairs; the default is the repaired and routed database.
