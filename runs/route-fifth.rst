@@ -271,7 +271,7 @@ to 20.8 ps late (lane 1's chain-end table), one split stack went 27 ps early, an
 domain's mean arrival rose by 10 ps, because the hooks' load slowed the tree nets that they joined.
 The trial was not taken further.
 
-A second trial (not in this commit's flow) fed each hook from a line of buffers that starts beside
+A second trial (the clock tree of commit 6c4e973 on) fed each hook from a line of buffers that starts beside
 the lane's clock gate. Lines taken from the gate's output itself, or from the root nets of the
 lane's tree, slowed the lane's 5,385 registers by 20 to 28 ps, since the gate is an ICGx1 and
 the root nets span the lane. With a BUFx8 beside the gate as the common root of its lane's three
@@ -298,13 +298,22 @@ lane 2 split stack         +5.4                        +4.0
 The core domain's clock arrivals went from 190.8 to 445.3 ps (mean 407.9) to 190.8 to 446.9 ps
 (mean 412.3), and no hook buffer input saw a slew above 92 ps. The chain-end tables of lanes 0
 and 2 stay late because they lie 118 and 124 um from their gate, and the root, one line stage
-and the hook take longer than the lane's own tree takes to reach their pin flops. The trial's
+and the hook take longer than the lane's own tree takes to reach their pin flops.
+
 The clock-tree stage so changed was then run through repair and global route on the fourth
-run's placement (the hook-line trial, not in this commit's flow). After the global-route stage's
+run's placement (the hook-line trial). After the global-route stage's
 repair, setup was +6.3 ps at SS and hold +5.0 ps at FF, against +6.1 and +5.0 for the fourth
 run's tree, with 2,274 and 89 hold buffers against 2,429 and 118, and no overflow. Its detailed
 route ended with no marker after five iterations (1 hour 23 minutes, peak 47.1 GB). On the ECO
 stage's extraction, before its repair, setup was -2.0 ps at SS and hold -12.3 ps at SS and
 -10.9 ps at FF, against -5.7, -17.8 and -11.8 ps for the fourth run's tree, and the ECO changed
-842 instances against 823. Its second routing, final stage and sign-off have not been run, so
-the hooks' routed arrivals are not known.
+842 instances against 823. Its second routing, final stage and sign-off have not been run.
+
+The clock-tree stage of commit 6c4e973 is this trial's. The own clock check, extended to measure
+each hook against the mean of its own pin flops (commit a329c9f), read the trial's routed
+database with its extraction at SS: every one of the twelve macro clock pins lands 22.7 to
+42.0 ps ahead of its pin flops, within the target of 40 ps +-20 ps (lane 1's split stack
+latest, 17.3 ps from the target; the chain-end tables 31.5 to 34.8 ps ahead). At FF they lie
+16.9 to 26.3 ps ahead. The same check fails on the fifth run's final database, where lane 0's
+chain-end table lands 8.3 ps after its pin flops and three other pins are more than 20 ps from
+the target.

@@ -28,6 +28,10 @@ route-fifth, detailed     637e073  detailed route                               
 route-fifth, ECO          fe2a8b5  ECO, rerouted (h)    +24.8      0          +4.6      0         0         148,289 instances
 route-fifth, sign-off     dccd5df  full sign-off (i)    +24.8      0          +4.6                0         119,460 cells (j)
 route-fifth, verdict      04dcc0b  full sign-off (k)    +24.8      0          +4.6                0         119,460 cells (j)
+regions, global (l)       6c4e973  global route         +5.1       0          +5.0      0                   2,047 hold buffers
+router memory (m)         6c4e973  detailed route                                                 0         peak 42.8 GB
+rehearsal, synthesis (n)  3bead14  synthesis                                                                151,437 cells, 29,725 um2
+rehearsal, placement (n)  3bead14  detailed placement   -161.0     -2,366     +13.0
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -50,6 +54,12 @@ route-fifth, verdict      04dcc0b  full sign-off (k)    +24.8      0          +4
 
 (k) The same databases and configuration, without --record, so that the record check compares the figures with runs/signoff.csv: SIGNOFF PASS, 29 checks passed (runs/route-fifth.rst).
 
+(l) The lane columns and the egress strip at global placement, taken through global route on the fifth run's netlist with the current clock tree (floorplan-regions.rst). Slack as in (b).
+
+(m) The route stage on the same global-route database with jemalloc, twelve threads: the same markers and extracted slack as the run without it, at a lower peak (route-memory.rst).
+
+(n) The RTL with the slope window, synthesized and placed in a folder of its own before the clean rebuild. The placement misses setup in the window test of each lane's linker (bound register to the pair register, about 25 cells deep), which the RTL takes up next.
+
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 
-Records: area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
+Records: route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
