@@ -314,6 +314,6 @@ each hook against the mean of its own pin flops (commit a329c9f), read the trial
 database with its extraction at SS: every one of the twelve macro clock pins lands 22.7 to
 42.0 ps ahead of its pin flops, within the target of 40 ps +-20 ps (lane 1's split stack
 latest, 17.3 ps from the target; the chain-end tables 31.5 to 34.8 ps ahead). At FF they lie
-16.9 to 26.3 ps ahead. The same check fails on the fifth run's final database, where lane 0's
-chain-end table lands 8.3 ps after its pin flops and three other pins are more than 20 ps from
-the target.
+16.9 to 26.3 ps ahead. The same check fails on the fifth run's final database on four pins:
+lane 0's chain-end table, whose two clock pins land 8.3 and 7.4 ps after its pin flops, and
+lane 1's, 16.0 and 16.9 ps ahead.
