@@ -19,6 +19,7 @@
     "rtl/fsp_linker_queue.sv",
     "rtl/fsp_linker_records.sv",
     "rtl/fsp_linker_decode.sv",
+    "rtl/fsp_linker_limits.sv",
     "rtl/fsp_linker_window.sv",
     "rtl/fsp_linker.sv",
     "rtl/fsp_point_store.sv",

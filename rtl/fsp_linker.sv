@@ -6,8 +6,10 @@
 // of its own. New chain ends return to the merge stage through the chain-end
 // table, or straight into its queue when the table holds nothing unread. Each
 // end carries the merge window of its straight run, decoded in a stage after
-// the table read, and the merge stage tests it against the next transition so
-// that the decision knows whether the new vertex replaces the last one.
+// the table read. The products of the window that do not involve the next
+// transition are formed as the end enters the queue, and the merge stage tests
+// the window against that transition so that the decision knows whether the
+// new vertex replaces the last one.
 module fsp_linker
   import fsp_pkg::*;
 (
@@ -82,11 +84,13 @@ module fsp_linker
   localparam int END_BITS = $bits(chain_end_t);
 
   // An end on its way to the merge stage also carries the offsets of A and C
-  // decoded from its window.
+  // decoded from its window, and in the queue the terms of its merge test
+  // that do not depend on the next transition.
   typedef struct packed {
     chain_end_t              word;
     logic [DECODED_BITS-1:0] lower;
     logic [DECODED_BITS-1:0] upper;
+    merge_limits_t           limits;
   } queued_end_t;
 
   typedef struct packed {
@@ -158,6 +162,7 @@ module fsp_linker
   // table traffic state
   logic [2:0]            read_pipe;
   logic                  decoded_valid;
+  merge_limits_t         window_limits;
   logic [2:0]            in_flight;
   logic [2:0]            table_count;
   logic [2:0]            point_count;
@@ -541,6 +546,8 @@ module fsp_linker
   logic [DECODED_BITS-1:0] merged_lower;
   logic [DECODED_BITS-1:0] merged_upper;
 
+  // The bound holds for the whole frame, so the slack that an end takes
+  // into the queue stays valid while it waits there.
   always_ff @(posedge clk) begin
     bound <= (info.tolerance > TOL_BITS'(16)) ? BOUND_BITS'(16) : info.tolerance[BOUND_BITS-1:0];
   end
@@ -552,6 +559,7 @@ module fsp_linker
     .window       (prev_first.word.window),
     .lower_offset (prev_first.lower),
     .upper_offset (prev_first.upper),
+    .limits       (prev_first.limits),
     .merges       (merges),
     .step_fits    (step_fits),
     .merged       (merged),
@@ -654,18 +662,22 @@ module fsp_linker
   end
 
   // A new vertex starts a window from L with m = 1, or closes it when the
-  // step does not fit the offset field.
+  // step does not fit the offset field. A window with m = 1 has limits of
+  // zero and a slack of floor(2 b / 16).
   always_comb begin
     continued.word.window = '0;
     continued.lower = '0;
     continued.upper = '0;
+    continued.limits = '0;
     if (pair.merges) begin
       continued.word.window = pair.merged;
       continued.lower = pair.merged_lower;
       continued.upper = pair.merged_upper;
+      continued.limits = window_limits;
     end else if (pair.step_fits) begin
       continued.word.window.rows = 4'd1;
       continued.word.window.offset = step_now[OFFSET_BITS-1:0];
+      continued.limits.slack = bound / 5'd8;
     end
   end
 
@@ -953,6 +965,7 @@ module fsp_linker
     landed.word.chain = (join_valid && landed_alias == join_from) ? join_to : landed_alias;
     landed.lower = landed_lower;
     landed.upper = landed_upper;
+    landed.limits = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -967,8 +980,36 @@ module fsp_linker
     decoded <= landed;
   end
 
+  // limits of a landing window
+  // An end from the decision goes straight to the queue only while no read
+  // is in flight, so the decoded end and the merged one can share the unit.
+  // Its select is a copy of decoded_valid without the reset, kept apart to
+  // spare the decision's path that flop's load. The two differ only in the
+  // cycle after a reset or frame start, when no end lands.
+  logic                    limit_from_table;
+  merge_window_t           limit_window;
+  logic [DECODED_BITS-1:0] limit_lower;
+  logic [DECODED_BITS-1:0] limit_upper;
+
+  always_ff @(posedge clk) begin
+    limit_from_table <= read_land;
+  end
+
+  assign limit_window = limit_from_table ? decoded.word.window : pair.merged;
+  assign limit_lower = limit_from_table ? decoded.lower : pair.merged_lower;
+  assign limit_upper = limit_from_table ? decoded.upper : pair.merged_upper;
+
+  fsp_linker_limits u_limits (
+    .bound        (bound),
+    .window       (limit_window),
+    .lower_offset (limit_lower),
+    .upper_offset (limit_upper),
+    .limits       (window_limits)
+  );
+
   always_comb begin
     decoded_current = decoded;
+    decoded_current.limits = window_limits;
     if (join_valid && decoded.word.chain == join_from) begin
       decoded_current.word.chain = join_to;
     end

@@ -1,8 +1,8 @@
 // Merge window test of a continue: whether the new vertex N replaces the end's last vertex L.
-// The window gives the lines and offsets of L, A and C from K, with A and C already decoded.
-// Only the column step from L depends on N, so we move the terms of d to the side of each
-// compare that does not, and they form while the step is subtracted. The window that L
-// leaves behind when it is replaced does not depend on N apart from its offset.
+// Only the column step s from L depends on N. The end brings the terms that do not, formed
+// before it reached the queue head, so the test is a subtraction, three short products and
+// their compares. The window that L leaves behind when it is replaced does not depend on N
+// apart from its offset, and forms beside the test.
 module fsp_linker_window
   import fsp_pkg::*;
 (
@@ -15,6 +15,7 @@ module fsp_linker_window
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [OFFSET_BITS:0]   lower_offset,
   input  logic [OFFSET_BITS:0]   upper_offset,
+  input  merge_limits_t          limits,
   output logic                   merges,
   output logic                   step_fits,
   output merge_window_t          merged,
@@ -22,36 +23,20 @@ module fsp_linker_window
   output logic [OFFSET_BITS:0]   merged_upper
 );
 
+  localparam int TEST_BITS = 14;
   localparam int TERM_BITS = 18;
 
+  typedef logic signed [TEST_BITS-1:0] test_t;
   typedef logic signed [TERM_BITS-1:0] term_t;
 
-  // operands
+  // step from L
   logic signed [COORD_BITS+1:0] step;
   logic signed [COORD_BITS+1:0] reach_offset;
   logic signed [7:0]            short_step;
-  term_t                        rows;
-  term_t                        reach;
-  term_t                        offset;
-  term_t                        lower_row;
-  term_t                        upper_row;
-  term_t                        lower;
-  term_t                        upper;
-  term_t                        margin;
-  term_t                        slack;
 
   assign step = signed'({2'b00, new_x}) - signed'({2'b00, last_x});
   assign reach_offset = step + (COORD_BITS + 2)'(signed'(window.offset));
   assign short_step = step[7:0];
-  assign rows = TERM_BITS'(window.rows);
-  assign reach = rows + 18'sd1;
-  assign offset = TERM_BITS'(signed'(window.offset));
-  assign lower_row = TERM_BITS'(window.lower_row);
-  assign upper_row = TERM_BITS'(window.upper_row);
-  assign lower = TERM_BITS'(signed'(lower_offset));
-  assign upper = TERM_BITS'(signed'(upper_offset));
-  assign margin = TERM_BITS'(bound);
-  assign slack = margin * reach;
 
   // tests 1 to 3
   logic window_open;
@@ -63,40 +48,56 @@ module fsp_linker_window
   assign offset_fits = reach_offset >= -14'sd64 && reach_offset <= 14'sd63;
   assign step_fits = step >= -14'sd64 && step <= 14'sd63;
 
-  // test 4, L within the bound of the chord
-  // 16 d n - 16 e m reduces to 16 (d - s m) with e = d + s.
-  term_t chord_term;
+  // tests 4 to 6
+  // The step is cut to eight bits, which holds it exactly whenever test 3 passes.
+  // At m = 1 the stored lines and offsets of A and C are zero, so tests 5 and 6 pass.
+  test_t scaled_step;
+  test_t rows;
+  test_t offset;
+  test_t lower_row;
+  test_t upper_row;
+  test_t lower_limit;
+  test_t upper_limit;
+  test_t slack;
   logic  near_last;
-
-  assign chord_term = 18'sd16 * TERM_BITS'(short_step) * rows;
-  assign near_last = chord_term >= 18'sd16 * offset - slack && chord_term <= 18'sd16 * offset + slack;
-
-  // tests 5 and 6, A and C within the bound
-  // At m = 1 the stored lines and offsets of A and C are zero, so both pass.
-  term_t lower_term;
-  term_t upper_term;
-  term_t lower_limit;
-  term_t upper_limit;
   logic  near_lower;
   logic  near_upper;
 
-  assign lower_term = 18'sd16 * TERM_BITS'(short_step) * lower_row;
-  assign upper_term = 18'sd16 * TERM_BITS'(short_step) * upper_row;
-  assign lower_limit = (18'sd16 * lower - margin) * reach - 18'sd16 * offset * lower_row;
-  assign upper_limit = (18'sd16 * upper + margin) * reach - 18'sd16 * offset * upper_row;
-  assign near_lower = lower_term >= lower_limit;
-  assign near_upper = upper_term <= upper_limit;
+  assign scaled_step = TEST_BITS'(short_step);
+  assign rows = TEST_BITS'(window.rows);
+  assign offset = TEST_BITS'(signed'(window.offset));
+  assign lower_row = TEST_BITS'(window.lower_row);
+  assign upper_row = TEST_BITS'(window.upper_row);
+  assign lower_limit = TEST_BITS'(signed'(limits.lower_limit));
+  assign upper_limit = TEST_BITS'(signed'(limits.upper_limit));
+  assign slack = TEST_BITS'(limits.slack);
+
+  assign near_last = scaled_step * rows - offset + slack >= 14'sd0
+                     && scaled_step * rows - offset - slack <= 14'sd0;
+  assign near_lower = scaled_step * lower_row - lower_limit + slack >= 14'sd0;
+  assign near_upper = scaled_step * upper_row - upper_limit - slack <= 14'sd0;
 
   assign merges = window_open && within_cap && offset_fits && near_last && near_lower && near_upper;
 
   // window after a merge
   // L takes a side when its bound there is at least as tight as the old one,
-  // so on a tie the later vertex binds. At m = 1 it takes both.
-  logic lower_taken;
-  logic upper_taken;
+  // so on a tie the later vertex binds. At m = 1 it takes both. For A the test
+  // is (16 d - b) jA >= (16 a - b) m, where d jA - a m is a less the lower limit.
+  term_t margin;
+  term_t lower_spread;
+  term_t upper_spread;
+  term_t lower_excess;
+  term_t upper_excess;
+  logic  lower_taken;
+  logic  upper_taken;
 
-  assign lower_taken = (18'sd16 * offset - margin) * lower_row >= (18'sd16 * lower - margin) * rows;
-  assign upper_taken = (18'sd16 * offset + margin) * upper_row <= (18'sd16 * upper + margin) * rows;
+  assign margin = TERM_BITS'(bound);
+  assign lower_spread = TERM_BITS'(signed'(lower_offset)) - TERM_BITS'(lower_limit);
+  assign upper_spread = TERM_BITS'(signed'(upper_offset)) - TERM_BITS'(upper_limit);
+  assign lower_excess = 18'sd16 * lower_spread + margin * TERM_BITS'(rows - lower_row);
+  assign upper_excess = 18'sd16 * upper_spread + margin * TERM_BITS'(upper_row - rows);
+  assign lower_taken = lower_excess >= 18'sd0;
+  assign upper_taken = upper_excess <= 18'sd0;
 
   assign merged_lower = lower_taken ? (OFFSET_BITS + 1)'(signed'(window.offset)) : lower_offset;
   assign merged_upper = upper_taken ? (OFFSET_BITS + 1)'(signed'(window.offset)) : upper_offset;

@@ -34,6 +34,15 @@ package fsp_pkg;
     logic [1:0]             upper_residue;
   } merge_window_t;
 
+  // parts of the merge test that a window gives before the new vertex is known
+  localparam int LIMIT_BITS = 13;
+
+  typedef struct packed {
+    logic [BOUND_BITS-1:0] slack;
+    logic [LIMIT_BITS-1:0] lower_limit;
+    logic [LIMIT_BITS-1:0] upper_limit;
+  } merge_limits_t;
+
   // point-store word
   localparam int POINT_WORD_BITS = 39;
   localparam int PW_X_LSB = 0;
