@@ -58,7 +58,7 @@ rehearsal, placement (n)  3bead14  detailed placement   -161.0     -2,366     +1
 
 (m) The route stage on the same global-route database with jemalloc, twelve threads: the same markers and extracted slack as the run without it, at a lower peak (route-memory.rst).
 
-(n) The RTL with the slope window, synthesized and placed in a folder of its own before the clean rebuild. The placement misses setup in the window test of each lane's linker (bound register to the pair register, about 25 cells deep), which the RTL takes up next.
+(n) The RTL with the slope window, synthesized and placed in a folder of its own before the clean rebuild. The placement misses setup in the window test of each lane's linker (bound register to the pair register, about 25 cells deep). Commit c94b3b4 forms the test's terms that do not depend on the new vertex a stage earlier (812 ps for the test at synthesis-only timing, against 1,022).
 
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 

@@ -1,0 +1,121 @@
+Router memory and an ECO that routes only what it changed
+=========================================================
+
+Two questions about the detailed router decide whether a clean rebuild and its sign-off fit in
+one session on this machine (15 cores, 47 GB): what drives the route stage's peak of 47.1 GB, and
+why the ECO routes every net again. All trials here ran on the same input, the global-route
+database of the current clock tree (hook lines, commit 6c4e973, the fifth run's placement), so
+that their figures compare. The machine ran other jobs beside most of them, so their minutes
+are longer than on an idle machine; memory does not depend on that.
+
+Memory is read two ways. The router prints its own figure (``memory = ... peak = ...``) at the
+end of each step, and a sampler read the process's resident set (VmRSS) and its high-water mark
+(VmHWM) from /proc every 30 seconds.
+
+What drives the peak
+--------------------
+
+With the C library's allocator, twelve threads, the route stage's memory climbs through the first
+iteration and never comes back down:
+
+::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:02:09, memory = 15850.97 (MB).
+    Completing 20% with 0 violations.
+    elapsed time = 00:04:23, memory = 28679.17 (MB).
+    ...
+  [INFO DRT-0267] cpu time = 04:50:03, elapsed time = 00:27:01, memory = 42223.91 (MB), peak = 44746.12 (MB)
+    ...
+  [INFO DRT-0267] cpu time = 14:35:44, elapsed time = 01:23:03, memory = 42402.32 (MB), peak = 47064.61 (MB)
+
+Pin access peaks at 4.6 GB, so it is not the cause. The trials below changed one thing each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 50 17
+
+   * - Trial
+     - Threads
+     - What it showed
+     - Peak
+   * - C library, as in the flow
+     - 12
+     - memory held at 42 GB from the end of the first iteration on
+     - 47.1 GB
+   * - MALLOC_MMAP_THRESHOLD_=131072
+     - 12
+     - 16.6 and 29.2 GB at 10% and 20% of the first iteration, as without it (15.9 and 28.7)
+     - stopped at 20%
+   * - MALLOC_ARENA_MAX=2
+     - 12
+     - pin access three times slower, from lock contention on two arenas
+     - stopped in pin access
+   * - jemalloc (LD_PRELOAD)
+     - 12
+     - resident set rises during each batch of workers and falls to 4 to 9 GB when the batch ends; 0 violations and the same extracted slack
+     - 42.8 GB (VmHWM 41.8)
+   * - jemalloc
+     - 8
+     - the first two batches peak at 30.1 and 33.4 GB against 34.7 and 39.5 GB with twelve threads; 20% of the first iteration in 7.6 minutes against 5.2
+     - 33.4 GB at half of the first iteration
+
+So the memory is not lost to fragmentation of large blocks, and the threads account for a
+small part of it. The router builds a batch of workers over the whole die, each holding its
+region's routes until the batch is committed, and the peak follows the largest batch. With
+jemalloc the memory of a finished batch goes back to the system, so the rest of the machine sees
+4 to 9 GB between batches instead of 42 GB, but the largest batch still reaches 41.8 GB, over the
+40 GB that the build must stay under.
+
+The flow now runs the route and eco_route stages with jemalloc (flow/flow.mk), and the stage
+stops with an error where the library is missing. With jemalloc and twelve threads the router's
+result is the same as before: 0 violations after the last iteration, and setup -2.0 ps at SS and
+hold -12.3 ps at SS and -10.9 ps at FF before the ECO.
+
+Not yet tried: the guides (the global router's layer adjustment of 0.25 on M2 to M7, which sets how
+much each net's guide covers) and the number of signal layers.
+
+Why the ECO routes every net
+----------------------------
+
+The ECO repairs the routed database on its extracted parasitics: 842 new, moved or resized
+instances and 1,671 nets whose pins changed. The detailed router then routes the whole design
+again from the kept guides (eco_route, 1 hour 39 minutes). Two attempts to route only the touched
+nets failed.
+
+**Guides of untouched nets removed, new session.** The ECO left the touched nets without wires
+and cleared the guides of the other 138,810 nets (odb's clearGuides), keeping their wires. The
+router then read only the touched nets' guides and assigned tracks to those alone:
+
+::
+
+  [INFO DRT-0157] Number of guides:     11476
+  [INFO DRT-0184] Done with 5296 vertical wires in 10 frboxes and 3800 horizontal wires in 8 frboxes.
+
+against 1,321,313 guides and 635,104 and 447,897 wires in the route stage. Its first iteration of
+search and repair still built workers over the whole die, reading every kept wire, and reached
+only 10% in 9 minutes 19 seconds at 19.1 GB with eight threads (0 violations), no faster than
+routing from scratch. It was stopped there, so its wirelength change was not measured.
+
+**Repair and a second detailed route in the router's own session.** The route stage's session
+routed the design, extracted it, repaired it (the same 842 instances) and called the router
+again, as the flow scripts' own antenna repair does. The second call did not work from the first
+one's state: it ran pin access again (10 minutes), read every net's guides and assigned tracks to
+every net:
+
+::
+
+  [INFO DRT-0157] Number of guides:     1324952
+  [INFO DRT-0184] Done with 636888 vertical wires in 10 frboxes and 448860 horizontal wires in 8 frboxes.
+
+Its first iteration ran at the pace of a full route (10% in 2 minutes 17 seconds at 24 GB), and it
+was stopped there.
+
+So in this version of the router, a routed database handed to detailed_route is routed again
+wherever a net has guides, in a new session or the same one, and every worker reads the whole
+die's wiring. The third attempt left is the one the sign-off command's closing notes describe:
+make every net that must keep its wiring a special net, with its shapes as special wires, in a
+scratch session read from DEF, route the changed nets there, and splice their wiring back. It
+needs a DEF conversion of about 140,000 nets' wiring and was not started in this session. Until
+then the ECO stays in two stages, eco and eco_route, with the figures of the fifth run
+(runs/route-fifth.rst).
