@@ -196,10 +196,11 @@ The kit has no layout for the three SRAM masters. The GDS holds them as empty ce
 Known limits and open items
 ---------------------------
 
-- The SRAM clock pins of the delivered database land 3.4 to 63.7 ps after their target of 40 ps ahead of their pin flops, the chain-end tables latest. Hold at every SRAM input passes with no buffer on it. The clock-tree stage of the current checkout, changed after the fifth run, hangs each SRAM on a line of buffers from its lane's clock gate. In a trial it brought the nine pins to -6.7 to +17.3 ps of the target at the clock-tree stage, but a database built with it has not been routed or signed off. A rebuild from this checkout will therefore not reproduce the delivered clock tree.
-- The ECO routes the whole design again (1 hour 39 minutes at twelve threads), because the router, given a routed database with a few nets unwired, assigns tracks to every net a second time. The router peaks at 47.8 GB.
-- The final database has 148,289 instances with taps (119,460 cells in sign-off's count, buffers and ties aside), against the planned 50,000 and the limits file's ceiling of 100,000. The block has three lanes and nine macros, not four lanes and twelve.
-- A straight edge at a half-pixel slope steps 0, 1, 0, 1 and takes a point-store word a line, so a full-height road with two such edges overflows its lane (second review round, case 4).
-- The sign-off run was not made with --release, and three of the project's own items stay open (the three above on size, slopes and clock hooks).
+The delivered database is the fifth routed run's, signed off at commit 04dcc0b. The repository has moved on since (the slope window in the RTL, hook lines in the clock tree, lane and egress regions at global placement, tck with the tester clock in shift), and no database has yet been built from it to the end, so a rebuild from the current checkout does not reproduce the delivered one.
+
+- The SRAM clock pins of the delivered database miss their target of 40 ps ahead of their pin flops on four pins: lane 0's chain-end table lands 8.3 and 7.4 ps after its pin flops, and lane 1's 16.0 and 16.9 ps ahead. Hold at every SRAM input passes with no buffer on it. The current clock tree puts all twelve pins within the target on its routed database.
+- The delivered database counts a straight edge at a half-pixel slope as a vertex a line, so a full-height road with two such edges overflows its lane. The current RTL keeps a slope window and takes 142 words for that road from a tolerance of one pixel.
+- The ECO routes the whole design again, and the router peaks at 42.8 GB with jemalloc (47.1 GB without), over the 40 GB that a machine without swap leaves.
+- The timing models are optimistic against flat timing (Views and corners, above).
 - The repository holds no ATPG patterns and no fault-coverage figure. The netlist simulations shift every chain and run the BIST through the TAP, but capture mode has not been simulated.
 - The IDCODE's manufacturer field (bits 11 to 1) is 0, which is not an assigned JEDEC code. The chip team must decide the value and how the block's TAP joins the chip's.
