@@ -142,21 +142,23 @@ On line 6, A is decoded from jA = 4 and the stored 2 as f = floor(2 * 4 / 5) - 1
 
 The tests and the choice of A and C take a few products of an 8-bit offset and a 4-bit line count. The terms that do not depend on N are formed while the end is on its way from the table to the pair, so that the test result is ready with the pair, as the equal-step flag was. Decoding a and c takes two floor divisions by m, which do not fit one 1.25 ns cycle (2.3 ns for a divider and 1.5 ns for a reciprocal product at SS, synthesized alone), so the decode takes a register stage of its own after the table read. It multiplies d by round(64 * j / m) from a small table, which gives the exact floor whenever the vertex lies within one column of the chord. An end that goes from the decision straight back into the previous-row queue carries its decoded a and c with it.
 
-The flow's synthesis of the RTL with the window (the rehearsal before the clean rebuild) counted 151,437 cells against 133,086 without it, 18,351 more, or about 6,100 a lane:
+The terms of the tests that do not depend on N (the slack floor(b * n / 16) and the limits of tests 5 and 6) are formed once, after the decode register for an end read from the table and from the merged window for an end that goes straight back, and travel with the end through the previous-row queue in 31 bits. The merge stage then keeps only the three products of the step with m, jA and jC and their compares.
+
+The flow's synthesis of the RTL with the window (commit c94b3b4, the rehearsal before the clean rebuild) counted 153,666 cells against 133,086 without it, 20,580 more, or about 6,900 a lane:
 
 =================================================================== ===========
 Logic, lane 0                                                       Cells
 =================================================================== ===========
-window test and the choice of A and C (fsp_linker_window)            4,442
+window test and the choice of A and C (fsp_linker_window)            1,985
+terms formed ahead of the test (fsp_linker_limits)                   1,448
 two decoders (fsp_linker_decode)                                     1,104
-linker's own logic, with the wider word                              667
-previous-row queue, with decoded a and c                             211
+linker's own logic, with the wider word and the carried terms        2,051
+previous-row queue                                                   211
 simplifier, which now takes T - b from a register                    -258
-records and the rest                                                 23
-total                                                                6,189
+total                                                                6,541
 =================================================================== ===========
 
-The window test is about three times its first estimate, since each of its six products and three compares is built for speed. The table word keeps its width, with no spare bit.
+The window costs about three times its first estimate, since its products and compares are built for speed and its carried terms sit in flops. The table word keeps its width, with no spare bit.
 
 Contours
 --------
@@ -294,7 +296,7 @@ total, three lanes                      133,086   18,744
 
 The linker's records are the largest item: chain aliases, left neighbours, contour heads, types and parents, 64 entries each, held in flip-flops with their read multiplexers, since a lane has no fourth memory. The estimate in the requirement assumed them in memory.
 
-From synthesis to the placed block the count grows by the cells that the flow adds. In the fifth routed run's final database (148,289 instances) these were 8,169 tap cells, 725 clock-tree buffers, 3,366 hold buffers, 2,048 buffers from timing and slew repair, and 547 tie cells, beside the 9 macros and 133,425 other cells: the 133,086 of synthesis, with the scan stage's lockup latches and buffers whose names do not tell which stage added them. The slope window adds 18,351 cells at synthesis (section Merging straight runs), so with it the planned size is about 170,000 placed instances with taps, or about 138,000 in sign-off's count.
+From synthesis to the placed block the count grows by the cells that the flow adds. In the fifth routed run's final database (148,289 instances) these were 8,169 tap cells, 725 clock-tree buffers, 3,366 hold buffers, 2,048 buffers from timing and slew repair, and 547 tie cells, beside the 9 macros and 133,425 other cells: the 133,086 of synthesis, with the scan stage's lockup latches and buffers whose names do not tell which stage added them. The slope window adds 20,580 cells at synthesis (section Merging straight runs), so with it the planned size is about 170,000 placed instances with taps, or about 140,000 in sign-off's count.
 
 Floorplan and clocking
 ----------------------

@@ -32,6 +32,7 @@ regions, global (l)       6c4e973  global route         +5.1       0          +5
 router memory (m)         6c4e973  detailed route                                                 0         peak 42.8 GB
 rehearsal, synthesis (n)  3bead14  synthesis                                                                151,437 cells, 29,725 um2
 rehearsal, placement (n)  3bead14  detailed placement   -161.0     -2,366     +13.0
+rehearsal, synthesis (n)  c94b3b4  synthesis                                                                153,666 cells, 29,968 um2
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.

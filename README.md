@@ -22,13 +22,13 @@ Figures are from the fifth routed run, whose final database was signed off at co
 | Port flops | within 30 ps of the mean | +13.8 ps at SS, +6.8 ps at FF, extracted (own check) | runs/route-fifth.rst |
 | SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 22.7 to 42.0 ps ahead, all twelve pins, on the routed and extracted database of this commit's clock tree (the fifth run's own tree missed on four pins, up to 8.3 ps late) | runs/route-fifth.rst |
 | SLVT share | at most 35% of cells | 23.1% of standard cells (final database) | runs/route-fifth.rst |
-| Outline | rectangle, aspect within 1.4, 53% starting utilization | 259.6 x 216.8 um (aspect 1.198) for the fifth run's netlist; 269.5 x 224.9 um (60,604 um2, aspect 1.198, 52.99%) for the netlist with the slope window, placed in the rehearsal | runs/route-fifth.rst, runs/runs.rst (n) |
+| Outline | rectangle, aspect within 1.4, 53% starting utilization | 259.6 x 216.8 um (aspect 1.198) for the fifth run's netlist; 270.5 x 226.0 um (61,139 um2, aspect 1.197, 53.00%) for the netlist of commit c94b3b4, from the rehearsal's floorplan | runs/route-fifth.rst, runs/runs.rst (n) |
 | Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
 | Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 6.23 mV on VDD (0.89% of the 0.70 V in sign-off's analysis) and 6.36 mV on VSS (0.91%), from the bump points, at 48.87 mW | runs/route-fifth.rst |
 | Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1 | runs/route-fifth.rst |
 | Scan wiring | under 8% of routed wirelength | 3.90% | runs/route-fifth.rst |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% on the RTL of this commit | bench run test=workload |
-| Size | about 50,000 placed instances, 12 macros (requirement's estimate); about 150,000 with taps (plan after the first full pass), about 170,000 with the slope window (plan, section Size) | 148,289 instances with taps, 119,460 cells in sign-off's count (buffers and ties aside), 9 macros (three lanes); the slope window's RTL synthesizes to 151,437 cells against 133,086 | runs/route-fifth.rst, runs/runs.rst (n) |
+| Size | about 50,000 placed instances, 12 macros (requirement's estimate); about 150,000 with taps (plan after the first full pass), about 170,000 with the slope window (plan, section Size) | 148,289 instances with taps, 119,460 cells in sign-off's count (buffers and ties aside), 9 macros (three lanes); the RTL of commit c94b3b4, with the slope window, synthesizes to 153,666 cells against 133,086 | runs/route-fifth.rst, runs/runs.rst (n) |
 | Point store on straight edges | a 1024-line road bounded by straight edges within one eighth of the store from a tolerance of one pixel | at most 142 words in the model at every slope up to 4 pixels a line; the RTL's output matches the model's on every road case | model tests, bench |
 | BIST | March C- on every macro, through the TAP | passes on the stitched netlist, a forced fault sets its macro's bit alone | runs/netlist-sims.rst |
 | Coverage | 90% of lines and branches | 100% and 100% on the RTL of this commit, with nine exclusions | sign-off's coverage check |
