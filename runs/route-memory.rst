@@ -57,11 +57,11 @@ Pin access peaks at 4.6 GB, so it is not the cause. The trials below changed one
      - 42.8 GB (VmHWM 41.8)
    * - jemalloc
      - 8
-     - the first two batches peak at 30.1 and 33.4 GB against 34.7 and 39.5 GB with twelve threads; 20% of the first iteration in 7.6 minutes against 5.2
-     - 33.4 GB at half of the first iteration
+     - the first two batches peak at 30.1 and 33.4 GB against 34.7 and 39.5 GB with twelve threads, but the first iteration ends at 39.9 GB against 41.4 GB, in 51 minutes against 37.5
+     - 40.9 GB in the first iteration (VmHWM 39.9)
 
 So the memory is not lost to fragmentation of large blocks, and the threads account for a
-small part of it. The router builds a batch of workers over the whole die, each holding its
+small part of it: a third fewer threads saved 1.5 GB and cost 36% more time. The router builds a batch of workers over the whole die, each holding its
 region's routes until the batch is committed, and the peak follows the largest batch. With
 jemalloc the memory of a finished batch goes back to the system, so the rest of the machine sees
 4 to 9 GB between batches instead of 42 GB, but the largest batch still reaches 41.8 GB, over the

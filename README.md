@@ -62,7 +62,7 @@ Closed:
 
 Open:
 - The slope window's test after its timing change (812 ps at synthesis-only timing, worst register path 876 ps, landing ends into the previous-row queue) has not been placed and timed in the flow.
-- The router still peaks at 42.8 GB, over the 40 GB that a machine without swap leaves. The threads do little to it (eight threads: first batch 30.1 GB against 34.7 GB); the guides and layers are untried (runs/route-memory.rst).
+- The router still peaks at 42.8 GB, over the 40 GB that a machine without swap leaves. The threads do little to it (eight threads: 40.9 GB in the first iteration against 42.4 GB, 36% slower); the guides and layers are untried (runs/route-memory.rst).
 - The ECO still routes the whole design again. Two attempts to route only its touched nets failed, in a new session with the other nets' guides cleared and in the router's own session; the third, holding the other nets as special wiring from DEF, is not started (runs/route-memory.rst).
 - Turnaround: a clean rebuild and its sign-off took 8 to 9 hours; the ECO and router memory above decide whether they fit in 6.
 - The Liberty models of the hand-off are 7 to 29 ps optimistic at the inputs against flat timing with on-chip variation, since OpenSTA writes them at nominal delay (runs/handoff-readback.rst).
