@@ -66,7 +66,7 @@ Open:
 - The ECO still routes the whole design again. Two attempts to route only its touched nets failed, in a new session with the other nets' guides cleared and in the router's own session; the third, holding the other nets as special wiring from DEF, is not started (runs/route-memory.rst).
 - Turnaround: a clean rebuild and its sign-off took 8 to 9 hours; the ECO and router memory above decide whether they fit in 6.
 - The Liberty models of the hand-off are 7 to 29 ps optimistic at the inputs against flat timing with on-chip variation, since OpenSTA writes them at nominal delay (runs/handoff-readback.rst).
-- Two mutants survive: the chain-end table's write enable during BIST reads stuck high, and a redundant reset term of the linker's join register (runs/mutants.rst).
+- Mutant survivors on the RTL of c94b3b4: one in the chain-end table wrapper's write enable during BIST reads and one in a reset term of the point queue, which the bench does not see at the ports (runs/mutants.rst gives the survivors of the earlier RTL).
 - A merged ring can cross itself where a region is narrower than a pixel, so the design review's claim that every contour is a simple ring holds for the traced boundary, not for the merged one.
 - No ATPG patterns or fault coverage, and capture mode has not been simulated. The IDCODE's manufacturer field is 0.
 
