@@ -119,3 +119,14 @@ scratch session read from DEF, route the changed nets there, and splice their wi
 needs a DEF conversion of about 140,000 nets' wiring and was not started in this session. Until
 then the ECO stays in two stages, eco and eco_route, with the figures of the fifth run
 (runs/route-fifth.rst).
+
+Stage times
+-----------
+
+The flow's stages now write their wall time and peak memory to build/flow/stages.tsv. The
+rehearsal of commit c94b3b4 (synthesis to placement, eight threads, beside other jobs) took
+18.4 minutes for synthesis, 0.7 for the floorplan, 5.9 for the power grid, 0.6 for scan
+replacement, 3.8 for global placement, 4.8 for stitching and 15.3 for placement, none above
+3.6 GB. Detailed routing took 1 hour 45 minutes on the same machine with jemalloc and 1 hour
+23 minutes in the fifth run's trial with nothing beside it. A whole rebuild with its sign-off has
+not been timed since the fifth run's 8 to 9 hours.

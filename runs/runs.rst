@@ -33,6 +33,7 @@ router memory (m)         6c4e973  detailed route                               
 rehearsal, synthesis (n)  3bead14  synthesis                                                                151,437 cells, 29,725 um2
 rehearsal, placement (n)  3bead14  detailed placement   -161.0     -2,366     +13.0
 rehearsal, synthesis (n)  c94b3b4  synthesis                                                                153,666 cells, 29,968 um2
+rehearsal, placement (n)  c94b3b4  detailed placement   +46.7      0          +13.0
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -59,7 +60,7 @@ rehearsal, synthesis (n)  c94b3b4  synthesis                                    
 
 (m) The route stage on the same global-route database with jemalloc, twelve threads: the same markers and extracted slack as the run without it, at a lower peak (route-memory.rst).
 
-(n) The RTL with the slope window, synthesized and placed in a folder of its own before the clean rebuild. The placement misses setup in the window test of each lane's linker (bound register to the pair register, about 25 cells deep). Commit c94b3b4 forms the test's terms that do not depend on the new vertex a stage earlier (812 ps for the test at synthesis-only timing, against 1,022).
+(n) The RTL with the slope window, synthesized and placed in a folder of its own before the clean rebuild. The placement misses setup in the window test of each lane's linker (bound register to the pair register, about 25 cells deep). Commit c94b3b4 forms the test's terms that do not depend on the new vertex a stage earlier (812 ps for the test at synthesis-only timing, against 1,022), and its placement, with the lane and egress regions, meets setup with +46.7 ps in func and capture.
 
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 

@@ -36,7 +36,7 @@ Figures are from the fifth routed run, whose final database was signed off at co
 
 ## Status
 
-The fifth routed run's final database is **signed off**: a full run of `signoff run signoff/fsp.toml` (signoff 1.6d) at commit 04dcc0b ended SIGNOFF PASS with 29 checks passed (runs/route-fifth.rst, section Sign-off verdict). **This commit is not signed off.** Since that run the RTL, the clock tree, global placement, the shift constraints and the router's set-up have changed, and no database has been built from this commit to the end. A rehearsal of the slope window's first RTL through placement missed setup by 161 ps in the window's test (runs/runs.rst, rows rehearsal). Commit c94b3b4 forms the test's terms that do not depend on the new vertex a stage earlier and carries them with the end, which brings the test from 1,022 to 812 ps at synthesis-only timing at SS with the same output cycle for cycle; its placement has not been timed yet. No clean rebuild of one commit and no run with --release has been made. signoff/pending is empty: the three rows it held (size, half-pixel slopes, SRAM clock hooks) are closed below.
+The fifth routed run's final database is **signed off**: a full run of `signoff run signoff/fsp.toml` (signoff 1.6d) at commit 04dcc0b ended SIGNOFF PASS with 29 checks passed (runs/route-fifth.rst, section Sign-off verdict). **This commit is not signed off.** Since that run the RTL, the clock tree, global placement, the shift constraints and the router's set-up have changed, and no database has been built from this commit to the end. A rehearsal of the slope window's first RTL through placement missed setup by 161 ps in the window's test (runs/runs.rst, rows rehearsal). Commit c94b3b4 forms the test's terms that do not depend on the new vertex a stage earlier and carries them with the end, which brings the test from 1,022 to 812 ps at synthesis-only timing at SS with the same output cycle for cycle. The rehearsal's placement of that commit, with the lane and egress regions, meets setup in every mode (worst +46.7 ps in func and capture, placement parasitics and ideal clocks, against +3.2 ps for the fifth run's placement) and hold (+13.0 ps); it went no further than placement. No clean rebuild of one commit and no run with --release has been made. signoff/pending is empty: the three rows it held (size, half-pixel slopes, SRAM clock hooks) are closed below.
 
 **RTL freeze.** The RTL is frozen at commit c94b3b4. It was frozen at 4fe5f7e before and changed at 3bead14 for the slope window, whose reason is the second review round's case 4 and the plan's revision (doc/design_review.rst), and at c94b3b4 for the window test's timing miss at placement (runs/runs.rst). Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -61,7 +61,7 @@ Closed:
 - Everything closed for the fifth run stays as runs/route-fifth.rst gives it: SIGNOFF PASS, all own checks and the netlist simulations on its database.
 
 Open:
-- The slope window's test after its timing change (812 ps at synthesis-only timing, worst register path 876 ps, landing ends into the previous-row queue) has not been placed and timed in the flow.
+- This commit's RTL has been placed (setup +46.7 ps) but not yet taken through the clock tree, routing and the ECO.
 - The router still peaks at 42.8 GB, over the 40 GB that a machine without swap leaves. The threads do little to it (eight threads: 40.9 GB in the first iteration against 42.4 GB, 36% slower); the guides and layers are untried (runs/route-memory.rst).
 - The ECO still routes the whole design again. Two attempts to route only its touched nets failed, in a new session with the other nets' guides cleared and in the router's own session; the third, holding the other nets as special wiring from DEF, is not started (runs/route-memory.rst).
 - Turnaround: a clean rebuild and its sign-off took 8 to 9 hours; the ECO and router memory above decide whether they fit in 6.
