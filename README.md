@@ -92,7 +92,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Commands
 
-The test command is `make ci`. It runs the model's tests and sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone of commit d553df8 with CI=true and an empty HOME failed after 33.7 minutes on this machine (15 cores, beside other runs) at the bump-source check, whose sources were stale for the slope-window netlist's larger outline; its function track had passed. Commit 5033605 regenerated the sources, and in that clone the flow checks and the early sign-off run then passed. A clean clone of 5033605 was still running when this README was written. The last complete pass before is commit dc1a7ab's, in 34.9 minutes.
+The test command is `make ci`. It runs the model's tests and sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone of commit d553df8 with CI=true and an empty HOME failed after 33.7 minutes on this machine (15 cores, beside other runs) at the bump-source check, whose sources were stale for the slope-window netlist's larger outline; its function track had passed. Commit 5033605 regenerated the sources, and a clean clone of it, with CI=true and an empty HOME, passed in 40.5 minutes beside a placement run and other jobs (34.9 minutes for dc1a7ab before). Only documents changed after 5033605.
 
 | Command | What it does |
 |---|---|
