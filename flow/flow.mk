@@ -106,7 +106,8 @@ route: global_route
 	$(call late_stage,route,$(FLOW_DIR)/global_route.odb,,ROUTE_END_ITER=$(ROUTE_END_ITER) $(ROUTER_ENV))
 
 # The ECO repairs the routed database and leaves it without wires (eco); eco_route routes it
-# again from the kept guides and extracts it.
+# again from the kept guides and extracts it. When the routed database meets every check, eco
+# repairs nothing and keeps the wires, and eco_route keeps them too and only extracts.
 eco: route
 	$(call late_stage,eco,$(FLOW_DIR)/route.odb)
 
