@@ -57,8 +57,10 @@ ci:
 ci-function: macro-libs
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 6
 
+# The early run's sixteen timing sessions start once the function track is long done, so they
+# run twelve at a time: with four they took 13 of CI's 40 minutes.
 ci-flow: flow-ci macro-libs
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/stitch.odb --out build/signoff/early -j 4
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/stitch.odb --out build/signoff/early -j 12
 
 clean:
 	rm -rf build/flow build/signoff
