@@ -1,4 +1,4 @@
-// Fault selection and clock watch for the memory models
+// Fault selection, clock watch and access count for the memory models
 package fsp_fault_pkg;
 
   // A memory model whose hierarchical name contains one of these strings,
@@ -39,6 +39,37 @@ package fsp_fault_pkg;
       clock_first = path;
     end
     clock_edges++;
+  endfunction
+
+  // Each memory model adds itself here at time 0. While the bench sets
+  // access_watch, the models count the write and read cycles at their pins.
+  bit    access_watch = 1'b0;
+  string macro_path [$];
+  int    macro_depth [$];
+  int    macro_writes [$];
+  int    macro_reads [$];
+
+  function automatic int add_macro(string path, int depth);
+    macro_path.push_back(path);
+    macro_depth.push_back(depth);
+    macro_writes.push_back(0);
+    macro_reads.push_back(0);
+    return macro_path.size() - 1;
+  endfunction
+
+  function automatic void note_access(int index, bit write);
+    if (write) begin
+      macro_writes[index] = macro_writes[index] + 1;
+    end else begin
+      macro_reads[index] = macro_reads[index] + 1;
+    end
+  endfunction
+
+  function automatic void clear_accesses();
+    foreach (macro_path[i]) begin
+      macro_writes[i] = 0;
+      macro_reads[i] = 0;
+    end
   endfunction
 
 endpackage

@@ -1199,14 +1199,44 @@ module fsp_tb;
     end
   end
 
+  // March C- writes every address of a macro five times and reads it five
+  // times, and a wrapper acts only below its own depth.
+  localparam int MARCH_WRITES = 5;
+  localparam int MARCH_READS  = 5;
+
+  task automatic check_march_accesses(string what);
+    if (fsp_fault_pkg::macro_path.size() != 3 * LANES) begin
+      fail($sformatf("%s: %0d memory models counted their accesses, not %0d", what,
+                     fsp_fault_pkg::macro_path.size(), 3 * LANES));
+    end
+    foreach (fsp_fault_pkg::macro_path[i]) begin
+      if (fsp_fault_pkg::macro_writes[i] != MARCH_WRITES * fsp_fault_pkg::macro_depth[i]
+          || fsp_fault_pkg::macro_reads[i] != MARCH_READS * fsp_fault_pkg::macro_depth[i]) begin
+        fail($sformatf("%s: %s took %0d writes and %0d reads, not %0d and %0d", what,
+                       fsp_fault_pkg::macro_path[i], fsp_fault_pkg::macro_writes[i],
+                       fsp_fault_pkg::macro_reads[i], MARCH_WRITES * fsp_fault_pkg::macro_depth[i],
+                       MARCH_READS * fsp_fault_pkg::macro_depth[i]));
+      end
+    end
+  endtask
+
   // Starts BIST and polls the data register until done. mask_ready must stay
   // low while the register still reads not done, allowing four TCK periods
-  // before Capture-DR for done's crossing.
-  task automatic run_bist(output logic [BIST_BITS-1:0] result, input string what);
+  // before Capture-DR for done's crossing. With count_accesses set, the lanes
+  // must be idle, so that every access at the macro pins up to done belongs to
+  // the March.
+  task automatic run_bist(output logic [BIST_BITS-1:0] result, input string what, input bit count_accesses);
     logic [63:0] captured;
     real         capture_ns;
     int          polls;
     load_ir(IR_BIST);
+    if (count_accesses) begin
+      if (mask_valid || next_frame != frame_total || in_frame) begin
+        fail($sformatf("%s: March accesses counted while a lane may be busy", what));
+      end
+      fsp_fault_pkg::clear_accesses();
+      fsp_fault_pkg::access_watch = 1;
+    end
     bist_started = 1;
     u_jtag.scan_dr(64'h1, BIST_BITS, captured);
     u_jtag.idle(4);
@@ -1232,6 +1262,10 @@ module fsp_tb;
       end
     end
     watch_ready = 0;
+    if (count_accesses) begin
+      fsp_fault_pkg::access_watch = 0;
+      check_march_accesses(what);
+    end
     result = captured[BIST_BITS-1:0];
     u_jtag.scan_dr(64'h0, BIST_BITS, captured);
     bist_started = 0;
@@ -1533,7 +1567,7 @@ module fsp_tb;
         break;
       end
     end
-    run_bist(result, "BIST in mid-frame");
+    run_bist(result, "BIST in mid-frame", 0);
     if (result[BIST_BITS-1:2] != 0) begin
       fail($sformatf("BIST fails 0x%0h with no fault", result[BIST_BITS-1:2]));
     end
@@ -1574,14 +1608,14 @@ module fsp_tb;
     expected[fault_bit] = 1;
     u_jtag.idle(1);
     fsp_fault_pkg::fault_macro = fault_text;
-    run_bist(result, "BIST with a fault");
+    run_bist(result, "BIST with a fault", 1);
     if (result[BIST_BITS-1:2] != expected[BIST_BITS-1:2]) begin
       fail($sformatf("BIST with a fault in %s reads fail bits 0x%0h, expected bit %0d alone", fault_text,
                      result[BIST_BITS-1:2], fault_bit));
     end
     fsp_fault_pkg::fault_macro = "";
     wait_ready("after the failing BIST");
-    run_bist(result, "BIST after the fault is removed");
+    run_bist(result, "BIST after the fault is removed", 1);
     if (result[BIST_BITS-1:2] != 0) begin
       fail($sformatf("BIST after the fault was removed reads fail bits 0x%0h", result[BIST_BITS-1:2]));
     end
@@ -1593,7 +1627,7 @@ module fsp_tb;
     expected[4 + 3 * (LANES - 1)] = 1;
     fsp_fault_pkg::fault_macro = $sformatf("g_lane[0].u_lane.u_point_memory,g_lane[%0d].u_lane.u_split_stack",
                                            LANES - 1);
-    run_bist(result, "BIST with two faults");
+    run_bist(result, "BIST with two faults", 1);
     if (result[BIST_BITS-1:2] != expected[BIST_BITS-1:2]) begin
       fail($sformatf("BIST with faults in %s reads fail bits 0x%0h, expected 0x%0h", fsp_fault_pkg::fault_macro,
                      result[BIST_BITS-1:2], expected[BIST_BITS-1:2]));

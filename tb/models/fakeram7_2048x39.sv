@@ -21,6 +21,19 @@ module fakeram7_2048x39 (
     end
   end
 
+  // write and read cycles seen by the bench's access count
+  int access_index;
+
+  initial begin
+    access_index = fsp_fault_pkg::add_macro($sformatf("%m"), 2048);
+  end
+
+  always @(posedge clk) begin
+    if (fsp_fault_pkg::access_watch && ce_in) begin
+      fsp_fault_pkg::note_access(access_index, we_in);
+    end
+  end
+
   // edges seen by the bench's clock watch
   always @(posedge clk) begin
     if (fsp_fault_pkg::clock_watch) begin

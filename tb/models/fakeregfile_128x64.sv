@@ -28,6 +28,25 @@ module fakeregfile_128x64 (
     end
   end
 
+  // write and read cycles seen by the bench's access count
+  int access_index;
+
+  initial begin
+    access_index = fsp_fault_pkg::add_macro($sformatf("%m"), 128);
+  end
+
+  always @(posedge wclk) begin
+    if (fsp_fault_pkg::access_watch && wen_in) begin
+      fsp_fault_pkg::note_access(access_index, 1'b1);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (fsp_fault_pkg::access_watch && ren_in) begin
+      fsp_fault_pkg::note_access(access_index, 1'b0);
+    end
+  end
+
   // edges seen by the bench's clock watch
   always @(posedge wclk) begin
     if (fsp_fault_pkg::clock_watch) begin
