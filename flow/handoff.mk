@@ -42,12 +42,17 @@ $(HANDOFF_DIR)/fsp.v $(HANDOFF_DIR)/fsp.lef &: $(HANDOFF_ODB) flow/handoff_layou
 	set -o pipefail; $(HANDOFF_RUN) flow/handoff_layout.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/layout.log \
 	  || { rm -f $(HANDOFF_DIR)/fsp.v $(HANDOFF_DIR)/fsp.lef; exit 1; }
 
-# Parasitics and Liberty model of one corner
-$(HANDOFF_DIR)/fsp_%.lib $(HANDOFF_DIR)/fsp_%.spef: $(HANDOFF_TIMING_INPUTS)
+# Parasitics of one corner
+$(HANDOFF_DIR)/fsp_%.spef: $(HANDOFF_TIMING_INPUTS)
+	mkdir -p $(HANDOFF_DIR)/logs
+	set -o pipefail; env HANDOFF_CORNER=$(call upper,$*) HANDOFF_VIEW=parasitics $(HANDOFF_RUN) flow/handoff_timing.tcl 2>&1 \
+	  | tee $(HANDOFF_DIR)/logs/parasitics_$(call upper,$*).log || { rm -f $@; exit 1; }
+
+# Liberty model of one corner, from the corner's parasitics
+$(HANDOFF_DIR)/fsp_%.lib: $(HANDOFF_DIR)/fsp_%.spef $(HANDOFF_TIMING_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/logs
 	set -o pipefail; env HANDOFF_CORNER=$(call upper,$*) HANDOFF_VIEW=liberty $(HANDOFF_RUN) flow/handoff_timing.tcl 2>&1 \
-	  | tee $(HANDOFF_DIR)/logs/liberty_$(call upper,$*).log \
-	  || { rm -f $(HANDOFF_DIR)/fsp_$*.lib $(HANDOFF_DIR)/fsp_$*.spef; exit 1; }
+	  | tee $(HANDOFF_DIR)/logs/liberty_$(call upper,$*).log || { rm -f $@; exit 1; }
 
 # Mode constraints, written in a session with the slow corner's parasitics
 $(HANDOFF_DIR)/constraints/fsp_%.sdc: $(HANDOFF_DIR)/fsp_ss.spef $(HANDOFF_TIMING_INPUTS)

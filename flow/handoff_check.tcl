@@ -191,7 +191,7 @@ if {$role eq "flat"} {
 # Clocks, the port load and the bound on the resets are those of the functional constraints. The
 # top's early and late derates reach the block as they reach any cell, so the common constraints'
 # values go on the model's cell as cell delay derates. OpenSTA applies them to the clock-to-output
-# arcs and to no setup or hold arc.
+# arcs, which the model holds nominal, and to no setup or hold arc, which hold the block's own.
 } elseif {$role eq "model"} {
   set library $folder/fsp_[string tolower $corner].lib
   read_liberty $library

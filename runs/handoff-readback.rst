@@ -15,6 +15,10 @@ flow/handoff_check.py, reads the model with the top's own derates on the block's
 the three resets unjudged. Its figures are the first read-back's to the tenth of a picosecond, and
 it ends FAIL with 31 misses, all of them on the Liberty.
 
+A third read-back, with the two Liberty views written again so that their setup and hold arcs
+carry the block's derates, ends FAIL with 11 misses, all of them on the clock-to-output arcs
+(Derated setup and hold arcs, below).
+
 Views
 -----
 
@@ -189,6 +193,120 @@ For comparison, a model written as the trap in ``signoff help closing`` describe
 functional constraints with their driving cells and loads left in, puts 71 ps more insertion
 delay on the clock pin (396.3 against 324.9 ps), and the check reads it as 88.2 ps optimistic in
 setup and 51.2 ps pessimistic in hold at the mask port (Seen to fail, below).
+
+Derated setup and hold arcs
+---------------------------
+
+This read-back was made on the working tree on top of commit 91d2a80, with changes to
+flow/handoff_timing.tcl, flow/handoff_check.tcl and flow/handoff.mk, which were not committed. The
+views were copied from build/exp/handoff/views to build/exp/handoff3/views, and only the two
+Liberty files were written again from the same database (build/flow/final.odb of the fifth run)::
+
+  make -o build/exp/handoff3/views/fsp_ss.spef -o build/exp/handoff3/views/fsp_ff.spef \
+    HANDOFF_DIR=build/exp/handoff3/views build/exp/handoff3/views/fsp_ss.lib build/exp/handoff3/views/fsp_ff.lib
+  make handoff-check HANDOFF_DIR=build/exp/handoff3/views HANDOFF_JOBS=3
+
+The parasitics are now a view of their own, written by a ``parasitics`` session, and the Liberty
+session reads them, so ``-o`` kept the SPEF files of the first read-back. The two Liberty sessions
+took 10 minutes 7 seconds side by side and the read-back 6 minutes 15 seconds.
+
+We first checked whether write_timing_model honours set_timing_derate at all. One SS session on the
+final database wrote the model twelve times, each with other derates in place. The setup and hold
+slack of mask_valid in that session (functional constraints, so 815 ps of input delay) shows that
+each derate was in force while the model was written.
+
+============================================================ ============== ============== ==========
+Derates in the session                                       Setup slack    Hold slack     Model
+============================================================ ============== ============== ==========
+none (unset_timing_derate)                                   244.80         96.57          reference
+common constraints                                           210.19         63.51          identical
+common, then -late 2.0                                       -186.92        -204.02        identical
+common, then -cell_delay -late 2.0                           -139.09        -172.84        identical
+common, then -cell_check -late 2.0                           193.86         63.51          identical
+common, then -net_delay -late 2.0                            162.36         32.33          identical
+common, then -data -late 2.0                                 91.00          63.51          identical
+common, then -clock -early 0.5                               86.83          -59.61         identical
+common, then -clock -late 2.0                                -67.73         -204.02        identical
+common, then -cell_delay -late 2.0 on every library cell     -139.09        -172.84        identical
+common, then -cell_delay -late 2.0 on every instance         -139.09        -172.84        identical
+-late 2.0, -cell_check -late 2.0, -clock -early 0.5 first    193.86         63.51          identical
+============================================================ ============== ============== ==========
+
+Every model was byte for byte the same file, and the same as the fsp_ss.lib of the first
+read-back, so no table changed at all. The slack was the same after each write as before it.
+In the last row the common constraints' global derates replaced the -late 2.0 and -clock -early 0.5,
+and only the -cell_check derate was left. write_timing_model sets every timing derate aside while
+it works, whether global, on library cells, on instances or on nets, so no form of
+set_timing_derate reaches the model.
+
+The derates can still reach the model through the delays themselves. The Liberty session writes
+the model once as before, then writes the session's delays as SDF and reads them back with each
+minimum multiplied by its early derate and each maximum by its late one, and writes the model
+again with all derates unset. The values are read from the common constraints (0.95 and 1.05, and
+0.90 and 1.10 on the SRAM macros' cell delays). Timing checks are left out of the SDF, so the
+timer computes them from the library, underated as in the common constraints. Three things had
+to be handled before the annotation was complete:
+
+- The database keeps the slashes of the flattened names bare, and write_sdf escapes them.
+  read_sdf then found none of those instances, and with the slashes made bare in the SDF it found
+  the instances but not the pins of the renamed tree buffers. With the slashes escaped in the
+  database as well every name was found, so the instances are renamed to that form for the round
+  trip.
+- read_sdf matches the kit's bare conditions (COND ~B) and misses those in parentheses, such as
+  the OA211's, giving those arcs the unconditional entry's value. In a test netlist of one OA211
+  this moved the earliest arrival through B from 26.1 to 31.0 ps. The unconditional entry now
+  takes the earliest minimum and the latest maximum of every arc between the same pins.
+- The session stops unless every delay and wire arc is annotated (930,232 of 930,598 at SS, the
+  other 366 being the non-sequential checks between the set and reset pins of flops that have
+  both) and unless the worst setup and hold slack of the annotated session equals that of the
+  derated one. Both were equal to the hundredth of a picosecond (24.84 and 18.80 ps at SS, 293.50
+  and 1.94 ps at FF).
+
+The hand-off Liberty takes its setup and hold arcs (410 a corner) from the derated model and every
+other group from the nominal one, and its comment line says so. The top derates the block's cell
+as any other, and a cell delay derate on the model's cell reaches its clock-to-output arcs and none
+of its checks. With the clock-to-output arcs nominal, the top's derate counts once on them, and the
+read-back still puts the common constraints' derates on the model's cell as before. A top that
+leaves the block's cell underated would see the clock-to-output arcs without variation.
+
+We did not shift any table by the read-back's differences. The model's arcs come from
+write_timing_model on the annotated database in OpenROAD, and the read-back's figures from
+OpenSTA with set_timing_derate on the netlist and the hand-off SPEF. In the table below each
+cell gives the second read-back's figure and then this one's.
+
+======================== ================== ================== ================== ==================
+Largest difference, ps   Setup              Hold               Late clock to out  Early clock to out
+======================== ================== ================== ================== ==================
+SS mask                  +22.2, +0.0        +21.9, -0.0        +0.3, +0.3         +15.7, +15.7
+SS polygon stream        +29.4, +0.0        +24.2, -0.0        +4.6, +4.6         +26.6, +26.6
+SS APB                   +20.3, +0.0        +12.6, -0.0        +2.7, +2.7         +16.1, +16.1
+SS scan and test         +23.4, -0.0        +24.0, -0.0        +0.3, +0.3         +29.0, +29.0
+SS JTAG                  +13.2, +0.0        +10.3, -0.0        +3.4, +3.4         +13.1, +13.1
+FF mask                  +12.5, +0.0        +12.8, -0.0        +0.3, +0.3         +7.7, +7.7
+FF polygon stream        +18.2, -0.0        +15.2, +0.0        +6.0, +6.0         +14.7, +14.7
+FF APB                   +11.5, -0.0        +7.4, +0.0         +4.2, +4.2         +7.8, +7.8
+FF scan and test         +14.6, -0.0        +14.8, -0.0        +0.3, +0.3         +14.8, +14.8
+FF JTAG                  +8.4, -0.0         +6.8, +0.0         +2.8, +2.8         +5.5, +5.5
+======================== ================== ================== ================== ==================
+
+The setup and hold arcs now agree with flat timing to 0.05 ps at every port. The resets, which
+are listed and not judged, moved from 308.2, 101.6 and 124.8 ps at core_rst_n, apb_rst_n and
+trst_n at SS to 292.7, 96.3 and 112.1 ps (179.9, 56.1 and 70.9 ps at FF). The 11 misses that are
+left are real. Ten are the early clock to output at every interface, since the model's single
+table comes from the latest path, and one is the late clock to output of poly_tdata[43] at FF,
+from the wire behind its output buffer. Neither depends on the derates, and the check keeps
+failing on them. Until write_timing_model can write an early table, the top should take hold at
+the block's outputs from flat timing.
+
+The round trip was also run on small netlists of a few cells in OpenSTA and OpenROAD. With one
+IOPATH entry removed from the SDF, the session stopped::
+
+  Error: harness4_bad.tcl, 38 1 delay arcs are not annotated from the derated SDF
+
+Not checked in this read-back: the GDS, netlist, abstract, SPEF, constraints and chain views were
+not written again, only read back, and ``make handoff`` was not run from an empty folder with the
+split parasitics target. The Liberty session holds the annotated timing to the derated timing by
+the worst setup and hold slack of the whole block only, and the read-back by every port.
 
 LEF against GDS
 ---------------
