@@ -21,6 +21,10 @@ module fakeram7_2048x39 (
     end
   end
 
+  // Bench watches
+  // Icarus cannot call a package's void function as a statement, so its netlist runs
+  // define FSP_NO_WATCH and leave the clock watch and the access count out.
+`ifndef FSP_NO_WATCH
   // write and read cycles seen by the bench's access count
   int access_index;
 
@@ -40,5 +44,6 @@ module fakeram7_2048x39 (
       fsp_fault_pkg::note_edge($sformatf("%m.clk"));
     end
   end
+`endif
 
 endmodule

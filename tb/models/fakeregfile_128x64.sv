@@ -28,6 +28,10 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Bench watches
+  // Icarus cannot call a package's void function as a statement, so its netlist runs
+  // define FSP_NO_WATCH and leave the clock watch and the access count out.
+`ifndef FSP_NO_WATCH
   // write and read cycles seen by the bench's access count
   int access_index;
 
@@ -59,5 +63,6 @@ module fakeregfile_128x64 (
       fsp_fault_pkg::note_edge($sformatf("%m.rclk"));
     end
   end
+`endif
 
 endmodule

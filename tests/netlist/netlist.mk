@@ -16,7 +16,7 @@ NETLIST_KIT_COMBINATIONAL := $(filter-out $(NETLIST_KIT_SEQUENTIAL),$(wildcard $
 NETLIST_ICARUS_CELLS := $(NETLIST_DIR)/cells/icarus
 NETLIST_VERILATOR_CELLS := $(NETLIST_DIR)/cells/verilator
 NETLIST_MACROS := tb/models/fakeram7_2048x39.sv tb/models/fakeram7_64x28.sv tb/models/fakeregfile_128x64.sv
-NETLIST_ICARUS = iverilog -g2012 -Wno-timescale
+NETLIST_ICARUS = iverilog -g2012 -Wno-timescale -DFSP_NO_WATCH
 NETLIST_VERILATOR = verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
                     -Wno-SPECIFYIGN -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 
