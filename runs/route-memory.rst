@@ -113,12 +113,42 @@ was stopped there.
 
 So in this version of the router, a routed database handed to detailed_route is routed again
 wherever a net has guides, in a new session or the same one, and every worker reads the whole
-die's wiring. The third attempt left is the one the sign-off command's closing notes describe:
-make every net that must keep its wiring a special net, with its shapes as special wires, in a
-scratch session read from DEF, route the changed nets there, and splice their wiring back. It
-needs a DEF conversion of about 140,000 nets' wiring and was not started in this session. Until
-then the ECO stays in two stages, eco and eco_route, with the figures of the fifth run
-(runs/route-fifth.rst).
+die's wiring.
+
+**Untouched nets held as special wiring.** The third attempt keeps the router away from the
+untouched nets by making them special. In a scratch session on the same routed database, the
+ECO's repair ran as the eco stage does (the same 842 instances, 1,671 touched nets and 11,476
+guides). Every other routed net was then marked special and its shapes were copied into special
+wiring (138,186 nets, 2,863,778 shapes, the router's patches taken from the wire's own encoding),
+with its regular wire left in place and its guides cleared for the run. After routing, the
+special wiring is removed, the flag cleared and each net's wire compared with a checksum taken
+before. On the routed database without a repair, that freeze and restore took 5.4 minutes and
+2.2 GB and gave back all 138,186 wires unchanged; with one wire changed by hand it failed as it
+should.
+
+The router then kept to the touched nets. Pin access checked 192,855 pins (498,200 in the route
+stage), track assignment laid only their wires, and the first iteration ran with no violation
+at twice the full route's pace on a third of its threads:
+
+::
+
+  [INFO DRT-0184] Done with 5296 vertical wires in 10 frboxes and 3800 horizontal wires in 8 frboxes.
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 10% with 0 violations.
+      elapsed time = 00:01:09, memory = 11663.19 (MB).
+      Completing 20% with 0 violations.
+      elapsed time = 00:01:09, memory = 11707.95 (MB).
+
+Each session ran under a 14 GB limit of address space, with four threads, so as to leave room
+for the route stage of another run, and both runs stopped on that limit in the first iteration (12.0 and
+13.5 GB resident). The session held 6.6 GB before the router started, 4.8 GB of it timing data,
+and the router's workers still cover the whole die, which added about 6.5 GB in the first fifth
+of the iteration. A route-only session without the timing data could not be tried: the repaired
+database written by write_db in that session could not be read back (read_db stopped with "out
+of memory" under the limit, or ORD-0054 with a higher one), which was not explained. So this attempt
+has no routed result, no DRC count and no slack yet. The script stayed in the scratch folder.
+Until it has run to the end the ECO stays in two stages, eco and eco_route, with the figures of
+the fifth run (runs/route-fifth.rst).
 
 Stage times
 -----------
