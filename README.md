@@ -92,7 +92,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Commands
 
-The test command is `make ci`. It runs the model's tests and sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone of commit d553df8 with CI=true and an empty HOME failed after 33.7 minutes on this machine (15 cores, beside other runs) at the bump-source check, whose sources were stale for the slope-window netlist's larger outline; its function track had passed. Commit 5033605 regenerated the sources, and a clean clone of it, with CI=true and an empty HOME, passed in 40.5 minutes beside a placement run and other jobs (34.9 minutes for dc1a7ab before). Only documents changed after 5033605.
+The test command is `make ci`. It runs the model's tests and sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone of commit d6acfd5 with CI=true and an empty HOME passed in 41.1 minutes on this machine (15 cores), beside the clean rebuild's placement and two other jobs. The flow track sets that time: synthesis took 18.1 minutes (ABC alone 10.3, on one thread), the power grid 5.9, global placement 4.5 and stitching 4.6, and the early sign-off 6.3, against 13 minutes before it ran twelve timing sessions at a time instead of four. The function track had ended after 11 minutes. The aim of 20 minutes is not met: the flow track's stages through stitching took 34 minutes here and 29 in the clean run of commit 5033605, before the early sign-off, and they are the release flow's own stages, which CI must run as they are.
 
 | Command | What it does |
 |---|---|
