@@ -34,6 +34,11 @@ rehearsal, synthesis (n)  3bead14  synthesis                                    
 rehearsal, placement (n)  3bead14  detailed placement   -161.0     -2,366     +13.0
 rehearsal, synthesis (n)  c94b3b4  synthesis                                                                153,666 cells, 29,968 um2
 rehearsal, placement (n)  c94b3b4  detailed placement   +46.7      0          +13.0
+sixth, synthesis (o)      91d2a80  synthesis                                                                153,666 cells, 29,968 um2
+sixth, repair (o)         91d2a80  clock tree, repair   +10.7      0          +3.8                          2,109 hold buffers
+sixth, global (o)         91d2a80  global route         +10.2      0          +5.0      0                   113 hold buffers
+sixth, detailed (o)       91d2a80  detailed route                                                 0         peak 45.4 GB
+sixth, extracted (o)      91d2a80  detailed route (e)   +95.3      0          -12.7
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -64,4 +69,6 @@ rehearsal, placement (n)  c94b3b4  detailed placement   +46.7      0          +1
 
 (a) The working tree just before 79ba45a, which already held most of the linker's cuts. Four lanes were not synthesized again after that commit.
 
-Records: route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
+(o) The clean rebuild of commit 91d2a80 from an empty build folder, the slope-window RTL's first run past placement (runs/route-sixth.rst). Slack as in (b); the routed hold at SS was -20.5 ps.
+
+Records: route-sixth.rst, hold-tails.rst, route-fifth.rst, route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
