@@ -22,7 +22,7 @@ Figures are from the fifth routed run, whose final database was signed off at co
 | Port flops | within 30 ps of the mean | +13.8 ps at SS, +6.8 ps at FF, extracted (own check) | runs/route-fifth.rst |
 | SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 22.7 to 42.0 ps ahead, all twelve pins, on the routed and extracted database of this commit's clock tree (the fifth run's own tree missed on four pins, up to 8.3 ps late) | runs/route-fifth.rst |
 | SLVT share | at most 35% of cells | 23.1% of standard cells (final database) | runs/route-fifth.rst |
-| Outline | rectangle, aspect within 1.4, 53% starting utilization | 259.6 x 216.8 um (aspect 1.198) for the fifth run's netlist; 270.5 x 226.0 um (61,139 um2, aspect 1.197, 53.00%) for the netlist of commit c94b3b4, from the rehearsal's floorplan | runs/route-fifth.rst, runs/runs.rst (n) |
+| Outline | rectangle, aspect within 1.4, 53% starting utilization | 259.6 x 216.8 um (aspect 1.198) for the fifth run's netlist; 270.5 x 226.0 um (61,139 um2, aspect 1.197, 53.00%) for the netlist of commit c94b3b4, from the floorplan of the clean rebuild of commit 91d2a80 | runs/route-fifth.rst, runs/route-sixth.rst |
 | Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
 | Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 6.23 mV on VDD (0.89% of the 0.70 V in sign-off's analysis) and 6.36 mV on VSS (0.91%), from the bump points, at 48.87 mW | runs/route-fifth.rst |
 | Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1 | runs/route-fifth.rst |
@@ -32,11 +32,15 @@ Figures are from the fifth routed run, whose final database was signed off at co
 | Point store on straight edges | a 1024-line road bounded by straight edges within one eighth of the store from a tolerance of one pixel | at most 142 words in the model at every slope up to 4 pixels a line; the RTL's output matches the model's on every road case | model tests, bench |
 | BIST | March C- on every macro, through the TAP | passes on the stitched netlist, a forced fault sets its macro's bit alone | runs/netlist-sims.rst |
 | Coverage | 90% of lines and branches | 100% and 100% on the RTL of this commit, with nine exclusions | sign-off's coverage check |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on the RTL of this commit | runs/mutants.rst |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 on the RTL of this commit | runs/mutants.rst |
 
 ## Status
 
-The fifth routed run's final database is **signed off**: a full run of `signoff run signoff/fsp.toml` (signoff 1.6d) at commit 04dcc0b ended SIGNOFF PASS with 29 checks passed (runs/route-fifth.rst, section Sign-off verdict). **This commit is not signed off.** Since that run the RTL, the clock tree, global placement, the shift constraints and the router's set-up have changed, and no database has been built from this commit to the end. A rehearsal of the slope window's first RTL through placement missed setup by 161 ps in the window's test (runs/runs.rst, rows rehearsal). Commit c94b3b4 forms the test's terms that do not depend on the new vertex a stage earlier and carries them with the end, which brings the test from 1,022 to 812 ps at synthesis-only timing at SS with the same output cycle for cycle. The rehearsal's placement of that commit, with the lane and egress regions, meets setup in every mode (worst +46.7 ps in func and capture, placement parasitics and ideal clocks, against +3.2 ps for the fifth run's placement) and hold (+13.0 ps); it went no further than placement. No clean rebuild of one commit and no run with --release has been made. signoff/pending is empty: the three rows it held (size, half-pixel slopes, SRAM clock hooks) are closed below.
+The fifth routed run's final database is **signed off**: a full run of `signoff run signoff/fsp.toml` (signoff 1.6d) at commit 04dcc0b ended SIGNOFF PASS with 29 checks passed (runs/route-fifth.rst, section Sign-off verdict). **This commit is not signed off**, and no release has been made.
+
+The sixth routed run is the first clean rebuild of one commit: commit 91d2a80, cloned afresh with an empty build folder, under `make signoff SIGNOFF_ARGS="--record --release"` (runs/route-sixth.rst). It is the slope-window RTL's first run past placement. It wrote the rehearsal's netlist byte for byte and its figures at every stage, and met setup and hold after the clock tree (+10.7 ps, +3.8 ps at FF) and at global route (+10.2 ps, +5.0 ps) with no overflow. The router ended with no marker after 1 hour 54 minutes, at a peak of 45.4 GB. On extraction setup has 95.3 ps to spare and hold misses by 20.5 ps at SS and 12.7 ps at FF, so the ECO put in 772 hold buffers and its eco_route stage is routing the whole design again. Its sign-off cannot end in this session: routing and the ECO's routing take about two hours each, and sign-off about three (its timing sessions run one at a time).
+
+signoff/pending is empty.
 
 **RTL freeze.** The RTL is frozen at commit c94b3b4. It was frozen at 4fe5f7e before and changed at 3bead14 for the slope window, whose reason is the second review round's case 4 and the plan's revision (doc/design_review.rst), and at c94b3b4 for the window test's timing miss at placement (runs/runs.rst). Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -45,28 +49,29 @@ The fifth routed run's final database is **signed off**: a full run of `signoff 
 | Every mode closes at both corners against the targets | `make signoff`: sign-off's slack, electrical and clock checks, and tests/port_slack.py | met on the fifth run's database; not yet run on a clean rebuild of this commit |
 | Netlist simulations shift every chain and show BIST passing on every macro through the TAP | `make netlist-sims` (runs/netlist-sims.rst) | met on the fifth run's netlist; not yet run on a clean rebuild |
 | Chain balance, lockup latches and scan wiring measured on the routed database | `make layout-checks` (check-chains, check-scan-wiring) | met on the fifth run's database; not yet run on a clean rebuild |
-| GDS, final netlist, abstract, constraints per mode, scan-chain definition and a one-page test note handed over | `make handoff`, `make handoff-check` (runs/handoff-readback.rst), doc/test.rst | views built and read back from the fifth run's database; the Liberty models are up to 29 ps optimistic against flat timing, so the read-back fails on them; not yet built from a clean rebuild |
+| GDS, final netlist, abstract, constraints per mode, scan-chain definition and a one-page test note handed over | `make handoff`, `make handoff-check` (runs/handoff-readback.rst), doc/test.rst | views built and read back from the fifth run's database; the read-back fails on 11 clock-to-output arcs of the Liberty models; not yet built from a clean rebuild |
 
 Closed:
 - The specification (doc/plan.rst) with the slope window that replaces the equal-step overwrite, the interface (doc/interface.rst), the review table with the revision's review and the window's review (doc/design_review.rst), the integration notes (doc/integration.rst) and the one-page test note (doc/test.rst).
 - The planned size, derived by unit from the synthesis counts (doc/plan.rst, section Size): the fifth run's 148,289 instances meet the plan after the first pass, so the size row left the pending list.
 - Straight edges at any slope: the reference model (91 tests) and the RTL keep a slope window in the chain-end word. A 1024-line road bounded by two half-pixel edges takes 142 point-store words from a tolerance of one pixel, and roads at 1/3, 2/5, 3/2 and 4 pixels a line, a curved edge, slope turns and a tolerance of 0 are bench cases. All twelve bench runs pass in 23.8 s.
-- Mutants: 29 of 30 over all modules and 19 of 20 in control logic. The lane clock gate's test enable stuck high and the reset synchronizer's test-mode select stuck low are now caught (runs/mutants.rst).
+- Mutants: 30 of 30 over all modules and 19 of 20 in control logic on the RTL of c94b3b4 with the bench of commit 4388774. The bench counts every macro's writes and reads during a BIST run against March C-'s 5n and 5n, which catches the chain-end table's write during BIST reads; the lane clock gate's test enable stuck high and the reset synchronizer's test-mode select stuck low were caught before (runs/mutants.rst).
 - SRAM clock hooks: the clock tree hangs each SRAM on a line of buffers from a BUFx8 beside its lane's clock gate, and the own clock check measures each hook against its own pin flops: all twelve clock pins land within the target on the routed and extracted database of that tree (runs/route-fifth.rst).
 - Floorplan against the data flow: global placement holds each lane to its column and the egress to its strip at the poly_* pins; at global route the slack is unchanged, with 316 fewer hold buffers and 1.7% more wire (runs/floorplan-regions.rst).
 - Port slack by interface at SS and FF in every mode, matching sign-off's sessions within 0.003 ps (runs/port-slack.rst).
 - Shift mode: tck shifts with the tester clock, since the TAP's two synchronizers are scan flops, and the hops between core_clk and tck now have hold checks (+125 ps at FF on the fifth run's database). Shift mode's worst setup (+134.8 ps) is named: a reset input under its one-period bound, which means nothing in shift (runs/route-fifth.rst).
-- Hand-off views: `make handoff` builds all thirteen views and `make handoff-check` reads them back; abstract, constraints and chains agree with the layout and netlist (runs/handoff-readback.rst).
-- Router memory: the router runs with jemalloc, which returns each batch's memory (4 to 9 GB between batches instead of 42 GB) and lowers the route stage's peak from 47.1 to 42.8 GB (runs/route-memory.rst).
+- Hand-off views: `make handoff` builds all thirteen views and `make handoff-check` reads them back; abstract, constraints and chains agree with the layout and netlist. The Liberty models' setup and hold arcs now carry the common constraints' derates, through an SDF of the session's derated delays, since write_timing_model sets every derate aside: at every port they agree with flat timing within 0.05 ps, against up to 29.4 ps before (runs/handoff-readback.rst).
+- Router memory: the router runs with jemalloc, which returns each batch's memory (4 to 9 GB between batches instead of 42 GB) and lowered the route stage's peak on the fifth run's netlist from 47.1 to 42.8 GB (runs/route-memory.rst).
+- Netlist simulations: since the memory models' clock watch went in, Icarus stopped at compile on them in netlist-shift and netlist-reset, since it cannot call a package's void function as a statement. Those runs now leave the bench's watches out (commit 01a5e2e), and both pass again on the fifth run's netlist. The clean rebuild's commit 91d2a80 still has the fault.
 - Everything closed for the fifth run stays as runs/route-fifth.rst gives it: SIGNOFF PASS, all own checks and the netlist simulations on its database.
 
 Open:
-- This commit's RTL has been placed (setup +46.7 ps) but not yet taken through the clock tree, routing and the ECO.
-- The router still peaks at 42.8 GB, over the 40 GB that a machine without swap leaves. The threads do little to it (eight threads: 40.9 GB in the first iteration against 42.4 GB, 36% slower); the guides and layers are untried (runs/route-memory.rst).
-- The ECO still routes the whole design again. Two attempts to route only its touched nets failed, in a new session with the other nets' guides cleared and in the router's own session; the third, holding the other nets as special wiring from DEF, is not started (runs/route-memory.rst).
-- Turnaround: a clean rebuild and its sign-off took 8 to 9 hours; the ECO and router memory above decide whether they fit in 6.
-- The Liberty models of the hand-off are 7 to 29 ps optimistic at the inputs against flat timing with on-chip variation, since OpenSTA writes them at nominal delay (runs/handoff-readback.rst).
-- Mutant survivors on the RTL of c94b3b4: one in the chain-end table wrapper's write enable during BIST reads and one in a reset term of the point queue, which the bench does not see at the ports (runs/mutants.rst gives the survivors of the earlier RTL).
+- The clean rebuild of commit 91d2a80 has not reached its final database yet, and has no sign-off run (Status).
+- The router peaks at 45.4 GB on the slope-window netlist (42.8 GB on the fifth run's), over the 40 GB target. The threads do little to it (eight threads: 40.9 GB in the first iteration against 42.4 GB, 36% slower), since the router builds each checkerboard batch of workers over the whole die; the guides and layers are untried (runs/route-memory.rst, runs/route-sixth.rst).
+- The ECO still routes the whole design again, which doubles the routing time. Two attempts to route only its touched nets failed, in a new session with the other nets' guides cleared and in the router's own session. The third holds every other net as special wiring: the router then kept to the touched nets with no violation, but stopped on the 14 GB limit set for the trial, so it has no routed result yet (runs/route-memory.rst). Routed hold misses cannot be headed off by a margin at global route: all of them are scan inputs, and covering them would buffer 18,618 scan hops (runs/hold-tails.rst).
+- Turnaround: the clean rebuild reached the routed database in 4 hours (synthesis 18 minutes, clock tree 25, repair 20, global route 18, routing 2 hours 3 minutes). With the ECO's second routing and sign-off's three hours, a rebuild and its sign-off take about 9 hours, over the 6-hour target and the 8 hours of one session.
+- The hand-off read-back still fails on 11 clock-to-output arcs: the model has one table per output, built from its latest path, so the early clock to output is up to 29 ps optimistic, and one output (poly_tdata[43] at FF) is 6.0 ps late (runs/handoff-readback.rst).
+- One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see; sign-off's own proof of it ended with no verdict (runs/mutants.rst).
 - A merged ring can cross itself where a region is narrower than a pixel, so the design review's claim that every contour is a simple ring holds for the traced boundary, not for the merged one.
 - No ATPG patterns or fault coverage, and capture mode has not been simulated. The IDCODE's manufacturer field is 0.
 
