@@ -146,9 +146,33 @@ and the router's workers still cover the whole die, which added about 6.5 GB in 
 of the iteration. A route-only session without the timing data could not be tried: the repaired
 database written by write_db in that session could not be read back (read_db stopped with "out
 of memory" under the limit, or ORD-0054 with a higher one), which was not explained. So this attempt
-has no routed result, no DRC count and no slack yet. The script stayed in the scratch folder.
-Until it has run to the end the ECO stays in two stages, eco and eco_route, with the figures of
-the fifth run (runs/route-fifth.rst).
+had no routed result.
+
+The same script then ran without the limit on the sixth run's routed database (runs/route-sixth.rst),
+with four threads, beside that run's own eco_route stage. Its repair matched the eco stage's (780
+new, moved or resized instances), it touched 1,550 nets with 10,221 guides and froze 159,824
+nets with 3,319,704 shapes. Pin access took 5 minutes and track assignment laid 4,699 and 3,449
+wires. Then:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 642.
+  [INFO DRT-0267] cpu time = 01:15:50, elapsed time = 00:22:25, memory = 3348.75 (MB), peak = 30211.84 (MB)
+  [INFO DRT-0195] Start 1st optimization iteration.
+      ...
+      Completing 90% with 245 violations.
+      elapsed time = 00:30:57, memory = 22202.75 (MB).
+
+The first iteration took a sixth of the full route's processor time (1 h 16 min against 7 h
+10 min), but the router still built its workers over the whole die in every iteration, and its
+memory rose to 30.2 GB in the first and to 22 to 27 GB at each batch's end in the second, with
+the process at 28.7 GB resident and 7.5 GB in swap. With the eco_route stage at 48 GB beside it
+the machine ran out of swap, so the trial was stopped at 90% of the second iteration, with 245
+markers left, to keep the rebuild's stage alive. It has no DRC-clean result and no slack, and
+whether the markers left are between the new wires and the frozen shapes, which the router
+cannot move, was not found. So holding the other nets as special wiring keeps the router's
+work to the touched nets but not its memory, and each iteration still walks the whole die. The
+script stayed in the scratch folder, and the ECO stays in two stages, eco and eco_route.
 
 Stage times
 -----------
