@@ -68,7 +68,7 @@ Closed:
 Open:
 - The clean rebuild of commit 91d2a80 has not reached its final database yet, and has no sign-off run (Status).
 - The router peaks at 45.4 GB on the slope-window netlist (42.8 GB on the fifth run's), over the 40 GB target. The threads do little to it (eight threads: 40.9 GB in the first iteration against 42.4 GB, 36% slower), since the router builds each checkerboard batch of workers over the whole die; the guides and layers are untried (runs/route-memory.rst, runs/route-sixth.rst).
-- The ECO still routes the whole design again, which doubles the routing time. Two attempts to route only its touched nets failed, in a new session with the other nets' guides cleared and in the router's own session. The third holds every other net as special wiring: the router then kept to the touched nets with no violation, but stopped on the 14 GB limit set for the trial, so it has no routed result yet (runs/route-memory.rst). Routed hold misses cannot be headed off by a margin at global route: all of them are scan inputs, and covering them would buffer 18,618 scan hops (runs/hold-tails.rst).
+- The ECO still routes the whole design again, which doubles the routing time. Two attempts to route only its touched nets failed, in a new session with the other nets' guides cleared and in the router's own session. The third holds every other net as special wiring: on the sixth run's routed database the router then kept to the 1,550 touched nets at a sixth of the processor time, but still walked the whole die in each iteration at up to 30.2 GB, and the trial was stopped with 245 markers left when the machine ran out of swap beside the rebuild's own ECO routing (runs/route-memory.rst). Routed hold misses cannot be headed off by a margin at global route: all of them are scan inputs, and covering them would buffer 18,618 scan hops (runs/hold-tails.rst).
 - Turnaround: the clean rebuild reached the routed database in 4 hours (synthesis 18 minutes, clock tree 25, repair 20, global route 18, routing 2 hours 3 minutes). With the ECO's second routing and sign-off's three hours, a rebuild and its sign-off take about 9 hours, over the 6-hour target and the 8 hours of one session.
 - The hand-off read-back still fails on 11 clock-to-output arcs: the model has one table per output, built from its latest path, so the early clock to output is up to 29 ps optimistic, and one output (poly_tdata[43] at FF) is 6.0 ps late (runs/handoff-readback.rst).
 - One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see; sign-off's own proof of it ended with no verdict (runs/mutants.rst).
