@@ -69,3 +69,98 @@ global route, and hold short by 20.5 ps at SS and 12.7 ps at FF on a few endpoin
 put 772 hold buffers on the endpoints under its 8 ps margin: 780 new, moved or resized instances.
 It then removed the wires of all 159,824 routed nets for eco_route, which routes the design again
 (runs/route-memory.rst gives why).
+
+The eco_route stage routed the repaired design from the kept guides, with twelve threads:
+
+========== ============ ============
+Iteration  Markers      Minutes
+========== ============ ============
+0          50,411       29.9
+1          7,838        46.6
+2          6,237        17.4
+3          158          8.5
+4          10           0.7
+5          0            0.1
+========== ============ ============
+
+It ended with no marker after 1 hour 43 minutes (the stage 1 hour 59 minutes), and extraction
+of the routed-again database gave:
+
+=============== ============ ============ ============ ============ ==========
+Database        Setup SS     Setup FF     Hold SS      Hold FF      Slew
+=============== ============ ============ ============ ============ ==========
+routed          +95.3 ps     +295.6 ps    -20.5 ps     -12.7 ps     2 pins
+routed again    +95.1 ps     +288.5 ps    +13.5 ps     +5.5 ps      0 pins
+=============== ============ ============ ============ ============ ==========
+
+Every endpoint meets setup and hold at both corners with no pin over its slew limit, and hold at
+FF keeps 5.5 ps of the 8 ps margin. For part of the second iteration the ECO trial of
+runs/route-memory.rst ran beside this stage, and the machine swapped; this stage was held for 6
+minutes while the trial went on and was let go once the trial had been stopped. Its peak, 40.8 GB
+resident (the router's own figure 41,807 MB), is lower than the route stage's only because part
+of it was in swap then, and its minutes are longer than they would be alone.
+
+Final database and own checks
+-----------------------------
+
+The final stage placed 868,577 filler cells in 7.3 minutes, and the gds stage wrote the GDS
+(313,536,806 bytes) in 43 seconds. Before filler the database holds 169,304 instances: 160,888
+standard cells, 9 macros and 8,407 taps (148,289 in the fifth run).
+
+``make signoff`` then ran the project's own checks on the final database, at commit 91d2a80:
+
+=============== ===================================================================================
+Check           Result
+=============== ===================================================================================
+SLVT            25.4% of standard cells (at most 35%)
+utilization     53.00% at the start, 54.77% at the end, aspect 1.197
+chains          16 chains of 1,260 to 1,261 flops, four lockups where the domain changes, as defined
+scan wiring     3.58% of routed wirelength (under 8%)
+netlist-bist    BIST through the TAP, clean and with a forced fault: pass, all nine macros read as
+                expected at 29,097.3 ns
+netlist-shift   FAIL: compile error
+netlist-reset   FAIL: compile error
+clocks          core skew 39.7 ps at SS and 34.3 ps at FF; mask-port flops -13.1 and -3.5 ps from
+                the mean; SRAM hooks 20.0 to 44.1 ps ahead of their pin flops at SS; every mode read
+                at SS and func and shift at FF when this record was written
+=============== ===================================================================================
+
+The two compile errors are the fault that commit 01a5e2e mends (Icarus cannot call a package's
+void function as a statement, so it cannot read the memory models since their clock watch went
+in). With that commit's scripts, run from the main checkout on this run's netlist and chain
+definition, both pass: all 16 chains shift their 20,174 flops as defined, and the control outputs
+are known for 2,000 core_clk cycles after reset.
+
+Sign-off
+--------
+
+The sign-off run that ``make signoff`` started stopped at once::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A run with --release compares its figures with a committed runs/signoff.csv, so it cannot write
+that file itself: a release takes one full run with --record, a commit of the file, and a second
+full run with --release, each about three hours on this design. Neither fits in what was left of
+the session. A run of the checks that could end in the remaining time then ran on the same
+databases (``--only`` with its own folder, which is no sign-off):
+
+=============== ======== ===================================================================
+Check           Verdict  Detail
+=============== ======== ===================================================================
+size            pass     2 of 2 items
+design          pass     14 of 14 items
+structure       pass     7 of 7 items
+bench           pass     17 of 17 items
+coverage        pass     12 of 12 items
+placement       pass     4 of 4 items
+equiv           pass     6 of 6 items, compared with scan_en and test_mode at 0
+mutants         pass     29 of 30 over all modules and 19 of 20 in control logic with the
+                         bench of 91d2a80; survivors 13 (caught by the bench of 4388774) and 95
+crossings       pass     14 of 14 items
+gatesim         pass     24 of 24 items
+macros          pass     15 of 15 items
+rtl, drc        running  not ended when this record was written
+=============== ======== ===================================================================
+
+Lock had nothing to compare in the clone's folder. Grid, drop, routing, LVS, parasitics, the
+timing, clock and constraint checks, power and the record were not run on this rebuild.

@@ -39,6 +39,7 @@ sixth, repair (o)         91d2a80  clock tree, repair   +10.7      0          +3
 sixth, global (o)         91d2a80  global route         +10.2      0          +5.0      0                   113 hold buffers
 sixth, detailed (o)       91d2a80  detailed route                                                 0         peak 45.4 GB
 sixth, extracted (o)      91d2a80  detailed route (e)   +95.3      0          -12.7
+sixth, ECO (o)            91d2a80  ECO, rerouted (h)    +95.1      0          +5.5      0         0         169,304 instances
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.

@@ -38,7 +38,9 @@ Figures are from the fifth routed run, whose final database was signed off at co
 
 The fifth routed run's final database is **signed off**: a full run of `signoff run signoff/fsp.toml` (signoff 1.6d) at commit 04dcc0b ended SIGNOFF PASS with 29 checks passed (runs/route-fifth.rst, section Sign-off verdict). **This commit is not signed off**, and no release has been made.
 
-The sixth routed run is the first clean rebuild of one commit: commit 91d2a80, cloned afresh with an empty build folder, under `make signoff SIGNOFF_ARGS="--record --release"` (runs/route-sixth.rst). It is the slope-window RTL's first run past placement. It wrote the rehearsal's netlist byte for byte and its figures at every stage, and met setup and hold after the clock tree (+10.7 ps, +3.8 ps at FF) and at global route (+10.2 ps, +5.0 ps) with no overflow. The router ended with no marker after 1 hour 54 minutes, at a peak of 45.4 GB. On extraction setup has 95.3 ps to spare and hold misses by 20.5 ps at SS and 12.7 ps at FF, so the ECO put in 772 hold buffers and its eco_route stage is routing the whole design again. Its sign-off cannot end in this session: routing and the ECO's routing take about two hours each, and sign-off about three (its timing sessions run one at a time).
+The sixth routed run is the first clean rebuild of one commit: commit 91d2a80, cloned afresh with an empty build folder, under `make signoff` (runs/route-sixth.rst). It is the slope-window RTL's first run past placement. It wrote the rehearsal's netlist byte for byte and its figures at every stage, and met setup and hold after the clock tree (+10.7 ps, +3.8 ps at FF) and at global route (+10.2 ps, +5.0 ps) with no overflow. The router ended with no marker after 1 hour 54 minutes, at a peak of 45.4 GB. On extraction setup had 95.3 ps to spare and hold missed by 20.5 ps at SS and 12.7 ps at FF, so the ECO put in 772 hold buffers and routed the whole design again, in 1 hour 59 minutes, to +95.1 ps of setup at SS and +5.5 ps of hold at FF, with no marker and no pin over its slew limit. The final database (169,304 instances with taps, 9 macros) and its GDS were ready 6 hours 27 minutes after the clone.
+
+Its own checks pass on SLVT (25.4%), utilization (53.00% to 54.77%), chains (16 of 1,260 or 1,261, four lockups), scan wiring (3.58%) and the BIST through the TAP. The shift and reset netlist simulations of commit 91d2a80 stop at compile, a fault mended at commit 01a5e2e, with whose scripts both pass on that netlist. Sign-off refused `--record` together with `--release` (SIGNOFF ERROR: the release run compares figures with the committed record), so a release needs a recording run and a release run of about three hours each, which did not fit; the checks that a run of the remaining time could cover passed on the same databases (`--only`, which is no sign-off; runs/route-sixth.rst). No full sign-off has been run on this rebuild.
 
 signoff/pending is empty.
 
@@ -46,9 +48,9 @@ signoff/pending is empty.
 
 | Exit criterion | Where it is shown | State |
 |---|---|---|
-| Every mode closes at both corners against the targets | `make signoff`: sign-off's slack, electrical and clock checks, and tests/port_slack.py | met on the fifth run's database; not yet run on a clean rebuild of this commit |
-| Netlist simulations shift every chain and show BIST passing on every macro through the TAP | `make netlist-sims` (runs/netlist-sims.rst) | met on the fifth run's netlist; not yet run on a clean rebuild |
-| Chain balance, lockup latches and scan wiring measured on the routed database | `make layout-checks` (check-chains, check-scan-wiring) | met on the fifth run's database; not yet run on a clean rebuild |
+| Every mode closes at both corners against the targets | `make signoff`: sign-off's slack, electrical and clock checks, and tests/port_slack.py | met on the fifth run's database; on the clean rebuild of 91d2a80 the flow's own extraction meets setup and hold at both corners, and sign-off's slack check has not been run |
+| Netlist simulations shift every chain and show BIST passing on every macro through the TAP | `make netlist-sims` (runs/netlist-sims.rst) | met on the fifth run's netlist; on the clean rebuild's final netlist the BIST run passes, and the shift and reset runs pass with the scripts of 01a5e2e (those of 91d2a80 stop at compile) |
+| Chain balance, lockup latches and scan wiring measured on the routed database | `make layout-checks` (check-chains, check-scan-wiring) | met on the clean rebuild's final database: 16 chains of 1,260 or 1,261, four lockups, scan wiring 3.58% |
 | GDS, final netlist, abstract, constraints per mode, scan-chain definition and a one-page test note handed over | `make handoff`, `make handoff-check` (runs/handoff-readback.rst), doc/test.rst | views built and read back from the fifth run's database; the read-back fails on 11 clock-to-output arcs of the Liberty models; not yet built from a clean rebuild |
 
 Closed:
@@ -66,10 +68,10 @@ Closed:
 - Everything closed for the fifth run stays as runs/route-fifth.rst gives it: SIGNOFF PASS, all own checks and the netlist simulations on its database.
 
 Open:
-- The clean rebuild of commit 91d2a80 has not reached its final database yet, and has no sign-off run (Status).
+- The clean rebuild of commit 91d2a80 has its final database and GDS, but no full sign-off run: a release takes a run with --record, its commit, and a run with --release (Status).
 - The router peaks at 45.4 GB on the slope-window netlist (42.8 GB on the fifth run's), over the 40 GB target. The threads do little to it (eight threads: 40.9 GB in the first iteration against 42.4 GB, 36% slower), since the router builds each checkerboard batch of workers over the whole die; the guides and layers are untried (runs/route-memory.rst, runs/route-sixth.rst).
 - The ECO still routes the whole design again, which doubles the routing time. Two attempts to route only its touched nets failed, in a new session with the other nets' guides cleared and in the router's own session. The third holds every other net as special wiring: on the sixth run's routed database the router then kept to the 1,550 touched nets at a sixth of the processor time, but still walked the whole die in each iteration at up to 30.2 GB, and the trial was stopped with 245 markers left when the machine ran out of swap beside the rebuild's own ECO routing (runs/route-memory.rst). Routed hold misses cannot be headed off by a margin at global route: all of them are scan inputs, and covering them would buffer 18,618 scan hops (runs/hold-tails.rst).
-- Turnaround: the clean rebuild reached the routed database in 4 hours (synthesis 18 minutes, clock tree 25, repair 20, global route 18, routing 2 hours 3 minutes). With the ECO's second routing and sign-off's three hours, a rebuild and its sign-off take about 9 hours, over the 6-hour target and the 8 hours of one session.
+- Turnaround: the clean rebuild took 6 hours 27 minutes to its GDS (synthesis 18 minutes, clock tree 25, repair 20, global route 18, routing 2 hours 3 minutes, the ECO 20 minutes and its routing 1 hour 59 minutes). With sign-off's two runs of about three hours each, a release from a clean rebuild takes about 12 hours, over the 6-hour target and the 8 hours of one session.
 - The hand-off read-back still fails on 11 clock-to-output arcs: the model has one table per output, built from its latest path, so the early clock to output is up to 29 ps optimistic, and one output (poly_tdata[43] at FF) is 6.0 ps late (runs/handoff-readback.rst).
 - One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see; sign-off's own proof of it ended with no verdict (runs/mutants.rst).
 - A merged ring can cross itself where a region is narrower than a pixel, so the design review's claim that every contour is a simple ring holds for the traced boundary, not for the merged one.
