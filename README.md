@@ -18,17 +18,17 @@ Figures are from the fifth routed run, whose final database was signed off at co
 | poly_tready | 500 ps input delay | setup +363.1 ps at SS, hold +45.3 ps at FF | runs/port-slack.rst |
 | APB | 40% of apb_clk | inputs +2,578.6 ps setup, +12.1 ps hold; outputs +2,739.5 ps setup, +42.1 ps hold | runs/port-slack.rst |
 | Scan and JTAG pins | 40% of their clock | scan_in +444.0 / +11.6 ps, scan_out +405.1 / +62.1 ps, tms and tdi +11,721.0 / +14.7 ps, tdo +1,710.2 / +10,096.6 ps (setup at SS / hold at FF, func) | runs/port-slack.rst |
-| Core skew | 80 ps | 55.9 ps at SS, 42.5 ps at FF, final database with extracted parasitics (own check) | runs/route-fifth.rst |
-| Port flops | within 30 ps of the mean | +13.8 ps at SS, +6.8 ps at FF, extracted (own check) | runs/route-fifth.rst |
-| SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 22.7 to 42.0 ps ahead, all twelve pins, on the routed and extracted database of this commit's clock tree (the fifth run's own tree missed on four pins, up to 8.3 ps late) | runs/route-fifth.rst |
-| SLVT share | at most 35% of cells | 23.1% of standard cells (final database) | runs/route-fifth.rst |
+| Core skew | 80 ps | 55.9 ps at SS, 42.5 ps at FF, final database with extracted parasitics (own check); sixth run (clean rebuild of 91d2a80): 39.7 ps at SS, 34.3 ps at FF | runs/route-fifth.rst, runs/route-sixth.rst |
+| Port flops | within 30 ps of the mean | +13.8 ps at SS, +6.8 ps at FF, extracted (own check); sixth run: -13.1 ps at SS, -3.5 ps at FF | runs/route-fifth.rst, runs/route-sixth.rst |
+| SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 22.7 to 42.0 ps ahead, all twelve pins, on the routed and extracted database of this commit's clock tree (the fifth run's own tree missed on four pins, up to 8.3 ps late); sixth run: 20.0 to 44.1 ps ahead at SS | runs/route-fifth.rst, runs/route-sixth.rst |
+| SLVT share | at most 35% of cells | 23.1% of standard cells (final database); sixth run: 25.4% | runs/route-fifth.rst, runs/route-sixth.rst |
 | Outline | rectangle, aspect within 1.4, 53% starting utilization | 259.6 x 216.8 um (aspect 1.198) for the fifth run's netlist; 270.5 x 226.0 um (61,139 um2, aspect 1.197, 53.00%) for the netlist of commit c94b3b4, from the floorplan of the clean rebuild of commit 91d2a80 | runs/route-fifth.rst, runs/route-sixth.rst |
 | Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
 | Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 6.23 mV on VDD (0.89% of the 0.70 V in sign-off's analysis) and 6.36 mV on VSS (0.91%), from the bump points, at 48.87 mW | runs/route-fifth.rst |
-| Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1 | runs/route-fifth.rst |
-| Scan wiring | under 8% of routed wirelength | 3.90% | runs/route-fifth.rst |
+| Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1; sixth run: 1,260 to 1,261, four lockup latches | runs/route-fifth.rst, runs/route-sixth.rst |
+| Scan wiring | under 8% of routed wirelength | 3.90%; sixth run: 3.58% | runs/route-fifth.rst, runs/route-sixth.rst |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% on the RTL of this commit | bench run test=workload |
-| Size | about 50,000 placed instances, 12 macros (requirement's estimate); about 150,000 with taps (plan after the first full pass), about 170,000 with the slope window (plan, section Size) | 148,289 instances with taps, 119,460 cells in sign-off's count (buffers and ties aside), 9 macros (three lanes); the RTL of commit c94b3b4, with the slope window, synthesizes to 153,666 cells against 133,086 | runs/route-fifth.rst, runs/runs.rst (n) |
+| Size | about 50,000 placed instances, 12 macros (requirement's estimate); about 150,000 with taps (plan after the first full pass), about 170,000 with the slope window (plan, section Size) | 148,289 instances with taps, 119,460 cells in sign-off's count (buffers and ties aside), 9 macros (three lanes); the RTL of commit c94b3b4, with the slope window, synthesizes to 153,666 cells against 133,086; the sixth run, with the slope window, has 169,304 instances with taps | runs/route-fifth.rst, runs/runs.rst (n), runs/route-sixth.rst |
 | Point store on straight edges | a 1024-line road bounded by straight edges within one eighth of the store from a tolerance of one pixel | at most 142 words in the model at every slope up to 4 pixels a line; the RTL's output matches the model's on every road case | model tests, bench |
 | BIST | March C- on every macro, through the TAP | passes on the stitched netlist, a forced fault sets its macro's bit alone | runs/netlist-sims.rst |
 | Coverage | 90% of lines and branches | 100% and 100% on the RTL of this commit, with nine exclusions | sign-off's coverage check |
