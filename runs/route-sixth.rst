@@ -120,9 +120,11 @@ netlist-bist    BIST through the TAP, clean and with a forced fault: pass, all n
                 expected at 29,097.3 ns
 netlist-shift   FAIL: compile error
 netlist-reset   FAIL: compile error
-clocks          core skew 39.7 ps at SS and 34.3 ps at FF; mask-port flops -13.1 and -3.5 ps from
-                the mean; SRAM hooks 20.0 to 44.1 ps ahead of their pin flops at SS; every mode read
-                at SS and func and shift at FF when this record was written
+macro hold      met at every macro input at FF in every mode, worst +7.7 ps (lane 0's split stack,
+                addr_in[0]), no hold buffer on any macro input
+clocks          pass in every mode at SS and FF: core skew 39.7 ps at SS and 34.3 ps at FF,
+                mask-port flops -13.1 and -3.5 ps from the mean, SRAM hooks 20.0 to 44.1 ps ahead
+                of their pin flops at SS
 =============== ===================================================================================
 
 The two compile errors are the fault that commit 01a5e2e mends (Icarus cannot call a package's
@@ -159,7 +161,9 @@ mutants         pass     29 of 30 over all modules and 19 of 20 in control logic
 crossings       pass     14 of 14 items
 gatesim         pass     24 of 24 items
 macros          pass     15 of 15 items
-rtl, drc        running  not ended when this record was written
+drc             pass     3 of 3 items, on 129 of the die's 644 windows; the SRAMs are black boxes
+                         taken as their LEF pins
+rtl             running  not ended when this record was written
 =============== ======== ===================================================================
 
 Lock had nothing to compare in the clone's folder. Grid, drop, routing, LVS, parasitics, the
