@@ -163,8 +163,9 @@ gatesim         pass     24 of 24 items
 macros          pass     15 of 15 items
 drc             pass     3 of 3 items, on 129 of the die's 644 windows; the SRAMs are black boxes
                          taken as their LEF pins
-rtl             running  not ended when this record was written
+rtl             pass     7 of 7 items
 =============== ======== ===================================================================
 
-Lock had nothing to compare in the clone's folder. Grid, drop, routing, LVS, parasitics, the
+The run ended ``SIGNOFF PARTIAL fsp (not signed off): 13 passed; not applicable: lock``. Lock had
+nothing to compare in the clone's folder. Grid, drop, routing, LVS, parasitics, the
 timing, clock and constraint checks, power and the record were not run on this rebuild.
