@@ -1,4 +1,4 @@
-# fsp hand-off views: GDS, netlist, abstract, Liberty and SPEF at SS and FF, mode constraints and scan chains
+# fsp hand-off views: GDS, netlist, abstract, late and early Liberty and SPEF at SS and FF, mode constraints and scan chains
 # Each timing view comes from a session with one corner loaded, since with several the fast view
 # takes the slow corner's clock-to-output. `make handoff` starts from an empty folder and writes the
 # views HANDOFF_JOBS sessions at a time.
@@ -14,7 +14,7 @@ HANDOFF_MODES := func shift capture bist
 HANDOFF_RUN = env HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
               openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,fsp.gds fsp.v fsp.lef \
-                   $(foreach corner,ss ff,fsp_$(corner).lib fsp_$(corner).spef) \
+                   $(foreach corner,ss ff,fsp_$(corner).lib fsp_$(corner)_min.lib fsp_$(corner).spef) \
                    $(foreach mode,$(HANDOFF_MODES),constraints/fsp_$(mode).sdc) scan_chains.json scan_chains.def)
 HANDOFF_TIMING_INPUTS := $(HANDOFF_ODB) flow/handoff_timing.tcl flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
 upper = $(subst s,S,$(subst f,F,$(1)))
@@ -48,11 +48,11 @@ $(HANDOFF_DIR)/fsp_%.spef: $(HANDOFF_TIMING_INPUTS)
 	set -o pipefail; env HANDOFF_CORNER=$(call upper,$*) HANDOFF_VIEW=parasitics $(HANDOFF_RUN) flow/handoff_timing.tcl 2>&1 \
 	  | tee $(HANDOFF_DIR)/logs/parasitics_$(call upper,$*).log || { rm -f $@; exit 1; }
 
-# Liberty model of one corner, from the corner's parasitics
-$(HANDOFF_DIR)/fsp_%.lib: $(HANDOFF_DIR)/fsp_%.spef $(HANDOFF_TIMING_INPUTS)
+# Late and early Liberty models of one corner, from the corner's parasitics
+$(HANDOFF_DIR)/fsp_%.lib $(HANDOFF_DIR)/fsp_%_min.lib: $(HANDOFF_DIR)/fsp_%.spef $(HANDOFF_TIMING_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/logs
 	set -o pipefail; env HANDOFF_CORNER=$(call upper,$*) HANDOFF_VIEW=liberty $(HANDOFF_RUN) flow/handoff_timing.tcl 2>&1 \
-	  | tee $(HANDOFF_DIR)/logs/liberty_$(call upper,$*).log || { rm -f $@; exit 1; }
+	  | tee $(HANDOFF_DIR)/logs/liberty_$(call upper,$*).log || { rm -f $(HANDOFF_DIR)/fsp_$*.lib $(HANDOFF_DIR)/fsp_$*_min.lib; exit 1; }
 
 # Mode constraints, written in a session with the slow corner's parasitics
 $(HANDOFF_DIR)/constraints/fsp_%.sdc: $(HANDOFF_DIR)/fsp_ss.spef $(HANDOFF_TIMING_INPUTS)

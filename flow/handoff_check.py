@@ -10,7 +10,7 @@ from pathlib import Path
 
 VIEWS = [
     "fsp.gds", "fsp.v", "fsp.lef",
-    "fsp_ss.lib", "fsp_ff.lib", "fsp_ss.spef", "fsp_ff.spef",
+    "fsp_ss.lib", "fsp_ff.lib", "fsp_ss_min.lib", "fsp_ff_min.lib", "fsp_ss.spef", "fsp_ff.spef",
     "constraints/fsp_func.sdc", "constraints/fsp_shift.sdc",
     "constraints/fsp_capture.sdc", "constraints/fsp_bist.sdc",
     "scan_chains.json", "scan_chains.def",
@@ -262,6 +262,7 @@ PORT_LINES = {
     "ports": r"ports (\d+)",
     "annotation": r"unannotated (\d+) loaded (\d+) partial (\d+)",
     "derate": r"derate (early|late) (\S+) (\d+(?:\.\d+)?)",
+    "library": r"library (max|min) (\S+)",
 }
 
 # The resets are asynchronous inputs that the top must synchronize or treat as such. The block bounds
@@ -276,6 +277,7 @@ def read_ports(path):
     count = None
     annotation = None
     derates = {}
+    libraries = {}
     for kind, groups in read_report(path, PORT_LINES):
         if kind in ("input", "output"):
             name, first, second = groups
@@ -285,11 +287,13 @@ def read_ports(path):
             count = int(groups[0])
         elif kind == "derate":
             derates[groups[0]] = (groups[1], float(groups[2]))
+        elif kind == "library":
+            libraries[groups[0]] = groups[1]
         else:
             annotation = tuple(int(value) for value in groups)
     if count is None or count != len(ports):
         raise CannotRun(f"{path} lists {len(ports)} ports and counts {count}")
-    return ports, annotation, derates
+    return ports, annotation, derates, libraries
 
 
 def compare_timing(views, corner, limit):
@@ -297,14 +301,22 @@ def compare_timing(views, corner, limit):
     misses = []
     columns = [("input", 0, "setup"), ("input", 1, "hold"), ("output", 0, "late clock to output"),
                ("output", 1, "early clock to output")]
-    flat, annotation, _ = read_ports(views / "check" / f"flat_{corner}.txt")
-    model, _, derates = read_ports(views / "check" / f"model_{corner}.txt")
+    flat, annotation, _, _ = read_ports(views / "check" / f"flat_{corner}.txt")
+    model, _, derates, libraries = read_ports(views / "check" / f"model_{corner}.txt")
     if annotation is None:
         raise CannotRun(f"the flat {corner} report has no annotation line")
     if sorted(derates) != ["early", "late"]:
         raise CannotRun(f"the {corner} model report gives derates {sorted(derates)}, not early and late")
     results.append(f"model {corner}: cell delay derates on " +
                    " and ".join(f"{cell} {side} {value}" for side, (cell, value) in sorted(derates.items())))
+    if sorted(libraries) != ["max", "min"]:
+        raise CannotRun(f"the {corner} model report reads libraries {sorted(libraries)}, not max and min")
+    results.append(f"model {corner}: late library {libraries['max']}, early library {libraries['min']}")
+    # OpenSTA pairs the two by the cell's name alone, so a late model in the early one's place is
+    # taken as the early model without a word.
+    for side, expected in (("max", f"fsp_{corner.lower()}"), ("min", f"fsp_{corner.lower()}_min")):
+        if libraries[side] != expected:
+            misses.append(f"{corner}: the {side} library is {libraries[side]}, not {expected}")
     unannotated, loaded, partial = annotation
     results.append(f"parasitics {corner}: the SPEF leaves {unannotated} drivers of the netlist unannotated, "
                    f"{loaded} of them with a load, and {partial} partly annotated")
@@ -362,9 +374,6 @@ def compare_timing(views, corner, limit):
             results.append(f"  {interface:16} {ports:>5} " + " ".join(cells))
     if unjudged:
         results.append(f"not judged, asynchronous resets: {', '.join(unjudged)}")
-    # write_timing_model writes one clock-to-output table an output and clock edge, from the late
-    # paths, and has no option for the early ones. The top's hold check at an output thus sees the
-    # slowest path derated early, and the early column is judged as the others are.
     return results, misses
 
 

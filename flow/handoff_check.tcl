@@ -187,14 +187,28 @@ if {$role eq "flat"} {
   time_ports_from_zero
   report_ports
 
-# Liberty model of the block in a wrapper that takes the netlist's ports
-# Clocks, the port load and the bound on the resets are those of the functional constraints. The
-# top's early and late derates reach the block as they reach any cell, so the common constraints'
-# values go on the model's cell as cell delay derates. OpenSTA applies them to the clock-to-output
-# arcs, which the model holds nominal, and to no setup or hold arc, which hold the block's own.
+# Liberty models of the block in a wrapper that takes the netlist's ports
+# The late model is read for the late side and the early one beside it for the early side, as a
+# chip-level session reads a block's views. Clocks, the port load and the bound on the resets are
+# those of the functional constraints. The top's early and late derates reach the block as they
+# reach any cell, so the common constraints' values go on the block's cell as cell delay derates.
+# OpenSTA applies the early one to the early model's clock-to-output arcs and the late one to the
+# late model's, and neither to a setup or hold arc, which hold the block's own.
 } elseif {$role eq "model"} {
-  set library $folder/fsp_[string tolower $corner].lib
-  read_liberty $library
+  foreach {side suffix} {max "" min _min} {
+    set library $folder/fsp_[string tolower $corner]$suffix.lib
+    set handle [open $library]
+    set title [gets $handle]
+    close $handle
+    if {![regexp {^library \((\S+)\) \{$} $title -> name]} {
+      error "$library begins with $title"
+    }
+    read_liberty -$side $library
+    if {![llength [get_lib_cells -quiet $name/fsp]]} {
+      error "$library holds no cell fsp, and OpenSTA pairs the two views by the cell's name"
+    }
+    puts $report "library $side $name"
+  }
   set handle [open $folder/fsp.v]
   set declarations {}
   set names {}
@@ -227,12 +241,13 @@ if {$role eq "flat"} {
   set handle [open constraints/common.sdc]
   append text \n [read $handle]
   close $handle
-  # An empty object list would make the derate global, so the cell must be found.
-  set cell_name fsp_[string tolower $corner]/fsp
-  set block_cell [get_lib_cells -quiet $cell_name]
+  # An empty object list would make the derate global, so the cell must be found. OpenSTA takes a
+  # derate from the cell that the instance is linked to, the late model's, for both models.
+  set block_cell [get_lib_cells -quiet -of_objects [get_cells -quiet block]]
   if {[llength $block_cell] != 1} {
-    error "$library holds no cell $cell_name"
+    error "the wrapper's block instance is linked to no single cell"
   }
+  set cell_name [get_full_name $block_cell]
   set taken {create_clock 0 set_load 0 set_timing_derate 0 reset_inputs 0}
   foreach line [split $text \n] {
     if {[regexp {^\s*(create_clock|set_load)\s} $line -> command]

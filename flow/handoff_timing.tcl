@@ -1,4 +1,4 @@
-# fsp hand-off timing views of one corner: parasitics and a Liberty model, or one mode's constraints
+# fsp hand-off timing views of one corner: parasitics, late and early Liberty, or mode constraints
 
 source flow/setup.tcl
 set_thread_count $::env(HANDOFF_THREADS)
@@ -109,14 +109,15 @@ if {$view eq "parasitics"} {
   exit
 }
 
-# Liberty model of the functional mode
+# Liberty models of the functional mode, late and early
 # write_timing_model counts an input's driving cell into each of its arcs and an output's load into
-# each clock-to-output table, and the parent adds its own driver and load again, so the model is
+# each clock-to-output table, and the parent adds its own driver and load again, so the models are
 # written from the mode's constraints without either.
 if {$view eq "liberty"} {
   set library fsp_[string tolower $corner]
   set nominal_model $folder/work/${library}_nominal.lib
   set derated_model $folder/work/${library}_derated.lib
+  set early_model $folder/work/${library}_early.lib
   foreach command {set_driving_cell set_load} {
     rename ::sta::$command {}
     proc ::sta::$command {args} {}
@@ -159,11 +160,13 @@ if {$view eq "liberty"} {
   set derated_setup [sta::worst_slack -max]
   set derated_hold [sta::worst_slack -min]
 
-  # Derated delays as annotation
-  # The session's delays go out as SDF, and come back with each minimum multiplied by its early
-  # derate and each maximum by its late one. Cell delays and wires take the global derate, and the
-  # macros' cell delays their own. The timing checks are left out, so that the timer computes them
-  # from the library as before, underated as in the common constraints.
+  # Derated and early delays as annotation
+  # The session's delays go out as SDF and come back in two copies. The derated copy has each
+  # minimum multiplied by its early derate and each maximum by its late one. Cell delays and wires
+  # take the global derate, and the macros' cell delays their own. The early copy has every delay
+  # at its nominal minimum, so that the latest path that write_timing_model takes is made of early
+  # delays. The timing checks are left out of both, so that the timer computes them from the
+  # library as before, underated as in the common constraints.
   # read_sdf finds an instance's pins only where the slashes inside its name are escaped, as
   # write_sdf writes them, so the instances take that form from here on.
   foreach inst [$block getInsts] {
@@ -179,7 +182,9 @@ if {$view eq "liberty"} {
   # entry therefore takes the earliest minimum and the latest maximum of all the arcs between the
   # pins, which the timer would take, and the conditional entries keep their own values.
   set input [open $sdf]
-  set output [open $folder/work/${library}_derated.sdf w]
+  set derated_sdf $folder/work/${library}_derated.sdf
+  set early_sdf $folder/work/${library}_early.sdf
+  set outputs [list [open $derated_sdf w] [open $early_sdf w]]
   set early [dict get $derates early]
   set late [dict get $derates late]
   set cell_type ""
@@ -212,7 +217,9 @@ if {$view eq "liberty"} {
         set entries {}
         set extremes {}
       }
-      puts $output $line
+      foreach output $outputs {
+        puts $output $line
+      }
       continue
     }
 
@@ -276,32 +283,66 @@ if {$view eq "liberty"} {
         set factors [list $early $late]
       }
       if {$opening ne ""} {
-        puts $output $opening
+        foreach output $outputs {
+          puts $output $opening
+        }
       } else {
         set values [dict get $extremes $key]
       }
-      set scaled_values [lmap pair $values {
+      set derated_values [lmap pair $values {
         if {![llength $pair]} {
           string cat ()
         } else {
           format (%.6f::%.6f) [expr {[lindex $pair 0] * [lindex $factors 0]}] [expr {[lindex $pair 1] * [lindex $factors 1]}]
         }
       }]
+      set early_values [lmap pair $values {
+        if {![llength $pair]} {
+          string cat ()
+        } else {
+          format (%.6f::%.6f) [lindex $pair 0] [lindex $pair 0]
+        }
+      }]
       set start [lindex $pieces 0 0]
       set finish [lindex $pieces end-2 1]
-      puts $output "[string range $text 0 $start-1][join $scaled_values { }][string range $text $finish+1 end]"
+      foreach output $outputs scaled_values [list $derated_values $early_values] {
+        puts $output "[string range $text 0 $start-1][join $scaled_values { }][string range $text $finish+1 end]"
+      }
       incr scaled
     }
     set delays 0
-    puts $output $line
+    foreach output $outputs {
+      puts $output $line
+    }
   }
   close $input
-  close $output
+  foreach output $outputs {
+    close $output
+  }
   if {!$scaled} {
     error "$sdf holds no delays"
   }
   unset_timing_derate
-  read_sdf $folder/work/${library}_derated.sdf
+
+  # Earliest and latest arrival at each output and edge, in ps
+  proc output_arrivals {side} {
+    set arrivals {}
+    foreach port [all_outputs] {
+      foreach edge {rise fall} {
+        foreach end [find_timing_paths -path_delay $side -${edge}_to $port -group_path_count 20 -endpoint_path_count 20] {
+          set arrival [get_property [lindex [get_property $end points] end] arrival]
+          set key [list [get_full_name $port] $edge]
+          if {![dict exists $arrivals $key]
+              || ($side eq "max" ? $arrival > [dict get $arrivals $key] : $arrival < [dict get $arrivals $key])} {
+            dict set arrivals $key $arrival
+          }
+        }
+      }
+    }
+    return $arrivals
+  }
+  set earliest [output_arrivals min]
+  read_sdf $derated_sdf
 
   # The annotation must time the block as the derates did, to the rounding of the SDF.
   # report_annotated_delay also counts the non-sequential checks between the set and reset pins of
@@ -341,11 +382,40 @@ if {$view eq "liberty"} {
   }
   write_timing_model -library_name $library -cell_name fsp $derated_model
 
-  # Setup and hold arcs of the derated model, every other group of the nominal one
-  # The top derates the block's cell as any other, and a cell delay derate reaches the model's
-  # clock-to-output arcs and none of its checks. The clock-to-output arcs therefore stay nominal,
-  # so that the top's derate is counted once.
-  proc check_groups {path} {
+  # Early model
+  # The early copy holds the same entries, so it replaces every delay of the derated one.
+  # write_timing_model writes one table an output and clock edge from the latest path there, which
+  # is the earliest path only where one path reaches the output. Every output must therefore arrive
+  # as late under the early copy as it did early without it.
+  read_sdf $early_sdf
+  set latest [output_arrivals max]
+  if {[lsort [dict keys $latest]] ne [lsort [dict keys $earliest]]} {
+    error "the early annotation times other outputs than the session did"
+  }
+  set worst_key ""
+  set worst 0.0
+  dict for {key arrival} $earliest {
+    set difference [expr {[dict get $latest $key] - $arrival}]
+    if {$worst_key eq "" || abs($difference) > abs($worst)} {
+      set worst_key $key
+      set worst $difference
+    }
+  }
+  puts [format "handoff: %d output edges, latest arrival under the early annotation at most %.2f ps from the\
+                earliest nominal one (%s)" [dict size $earliest] $worst [join $worst_key { }]]
+  if {abs($worst) > 0.5} {
+    error "the latest path to [join $worst_key { }] under the early annotation is not its earliest path"
+  }
+  write_timing_model -library_name ${library}_min -cell_name fsp $early_model
+
+  set check_types {setup_rising setup_falling hold_rising hold_falling recovery_rising recovery_falling
+                   removal_rising removal_falling}
+  set output_types {rising_edge falling_edge}
+
+  # Timing groups of a model by pin, related pin and type
+  # The clock tree groups are not keyed, since a clock of both edges has two of each, and every
+  # model keeps the nominal model's.
+  proc timing_groups {path types} {
     set handle [open $path]
     set lines [split [string trimright [read $handle] \n] \n]
     close $handle
@@ -365,63 +435,119 @@ if {$view eq "liberty"} {
       if {$line ne $closing} continue
       set text [join $group \n]
       set closing ""
-      if {![regexp {timing_type : ((setup|hold|recovery|removal)_\w+);} $text -> type]} continue
-      if {![regexp {related_pin : "([^"]+)";} $text -> related]} {
-        error "$path: $pin has a $type arc without a related pin"
+      if {![regexp {timing_type : (\w+);} $text -> type]} {
+        error "$path: $pin has a timing group without a type"
       }
+      if {$type in {min_clock_tree_path max_clock_tree_path}} continue
+      if {$type ni $types} {
+        error "$path: timing type $type at $pin not known to the hand-off"
+      }
+      set related ""
+      regexp {related_pin : "([^"]+)";} $text -> related
       set key [list $pin $related $type]
       if {[dict exists $groups $key]} {
-        error "$path: $pin has two $type arcs to $related"
+        error "$path: $pin has two $type groups to $related"
       }
       dict set groups $key $text
     }
     return [list $lines $groups]
   }
-  lassign [check_groups $nominal_model] lines nominal_groups
-  lassign [check_groups $derated_model] -> derated_groups
-  if {[lsort [dict keys $nominal_groups]] ne [lsort [dict keys $derated_groups]]} {
-    error "$nominal_model and $derated_model differ in their setup and hold arcs"
+
+  # Model lines with the groups of the given types taken from another model
+  proc merge_groups {lines groups types note} {
+    set lines [split [join $lines \n] \n]
+    set merged {}
+    set noted 0
+    set pin ""
+    set closing ""
+    set replaced 0
+    foreach line $lines {
+      if {[regexp {^(\s*comment\s*:\s*)".*";$} $line -> opening]} {
+        set line "$opening\"$note\";"
+        incr noted
+      }
+      regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin
+      if {$closing eq "" && [regexp {^(\s*)timing\(\)\s*\{} $line -> indent]} {
+        set closing "$indent\}"
+        set group [list $line]
+        continue
+      }
+      if {$closing eq ""} {
+        lappend merged $line
+        continue
+      }
+      lappend group $line
+      if {$line ne $closing} continue
+      set closing ""
+      set text [join $group \n]
+      set type ""
+      regexp {timing_type : (\w+);} $text -> type
+      if {$type in $types} {
+        set related ""
+        regexp {related_pin : "([^"]+)";} $text -> related
+        set text [dict get $groups [list $pin $related $type]]
+        incr replaced
+      }
+      lappend merged $text
+    }
+    set wanted 0
+    foreach key [dict keys $groups] {
+      if {[lindex $key 2] in $types} {
+        incr wanted
+      }
+    }
+    if {$noted != 1} {
+      error "the model has $noted comment lines, not one"
+    }
+    if {$replaced != $wanted} {
+      error "$replaced groups of types [join $types {, }] replaced of $wanted"
+    }
+    return [list $merged $replaced]
   }
+
+  set types [concat $check_types $output_types]
+  lassign [timing_groups $nominal_model $types] nominal_lines nominal_groups
+  lassign [timing_groups $derated_model $types] -> derated_groups
+  lassign [timing_groups $early_model $types] -> early_groups
+  foreach {name groups} [list derated $derated_groups early $early_groups] {
+    if {[lsort [dict keys $nominal_groups]] ne [lsort [dict keys $groups]]} {
+      error "$nominal_model and the $name model differ in their timing groups"
+    }
+  }
+
+  # Late model: setup and hold arcs of the derated model, every other group of the nominal one
+  # The top derates the block's cell as any other, and a cell delay derate reaches the model's
+  # clock-to-output arcs and none of its checks. The clock-to-output arcs therefore stay nominal,
+  # so that the top's derate is counted once.
   set sram_derates [lmap {cell sides} $cell_derates {
     string cat $cell " " [dict get $sides early] "/" [dict get $sides late]
   }]
-  set note "Written by flow/handoff_timing.tcl. Setup and hold arcs carry the derates early\
-            [dict get $derates early] and late [dict get $derates late] ([join $sram_derates {, }] on\
-            cell delays), clock-to-output and clock tree arcs are nominal."
-  set output [open $folder/$library.lib.partial w]
-  set pin ""
-  set closing ""
-  set replaced 0
-  foreach line $lines {
-    if {[regexp {^\s*comment\s*:\s*"";$} $line]} {
-      set line [regsub {"";} $line "\"$note\";"]
-    }
-    regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin
-    if {$closing eq "" && [regexp {^(\s*)timing\(\)\s*\{} $line -> indent]} {
-      set closing "$indent\}"
-      set group [list $line]
-      continue
-    }
-    if {$closing eq ""} {
-      puts $output $line
-      continue
-    }
-    lappend group $line
-    if {$line ne $closing} continue
-    set closing ""
-    set text [join $group \n]
-    if {[regexp {timing_type : ((setup|hold|recovery|removal)_\w+);} $text -> type]} {
-      regexp {related_pin : "([^"]+)";} $text -> related
-      set text [dict get $derated_groups [list $pin $related $type]]
-      incr replaced
-    }
-    puts $output $text
-  }
-  close $output
-  if {$replaced != [dict size $derated_groups]} {
-    error "$replaced setup and hold arcs replaced of [dict size $derated_groups]"
-  }
+  set check_note "setup and hold arcs carry the derates early [dict get $derates early] and late\
+                  [dict get $derates late] ([join $sram_derates {, }] on cell delays)"
+  set note "Written by flow/handoff_timing.tcl. Late view, read with read_liberty -max beside ${library}_min.\
+            Clock-to-output arcs from the nominal latest paths, $check_note, clock tree arcs nominal."
+  lassign [merge_groups $nominal_lines $derated_groups $check_types $note] late_lines replaced
   puts "handoff: $replaced setup and hold arcs taken from the derated model"
+
+  # Early model: the late model with the clock-to-output arcs of the early one
+  # OpenSTA pairs a -min library with the -max one by the cell's name, so both cells are fsp. The
+  # top's early derate on the block's cell reaches these tables as the late one reaches the late
+  # model's, so they hold the nominal minimum.
+  set note "Written by flow/handoff_timing.tcl. Early view, read with read_liberty -min beside $library.\
+            Clock-to-output arcs from the nominal earliest paths, $check_note, clock tree arcs nominal."
+  lassign [merge_groups $late_lines $early_groups $output_types $note] min_lines replaced
+  set min_lines [lassign $min_lines title]
+  if {$title ne "library ($library) \{"} {
+    error "$nominal_model begins with $title, not library ($library)"
+  }
+  set title "library (${library}_min) \{"
+  puts "handoff: $replaced clock-to-output arcs taken from the early model"
+  foreach {name lines} [list $library $late_lines ${library}_min [concat [list $title] $min_lines]] {
+    set handle [open $folder/$name.lib.partial w]
+    puts $handle [join $lines \n]
+    close $handle
+  }
+  file rename -force $folder/${library}_min.lib.partial $folder/${library}_min.lib
   file rename -force $folder/$library.lib.partial $folder/$library.lib
   exit
 }

@@ -395,3 +395,173 @@ Not checked
   the DEF, and six of the nine blockages, the macro halos at the north edge, reach 0.9 um beyond
   the outline's top edge. Neither is a layer of the kit, and the check leaves them out of the
   outline comparison.
+
+Early clock-to-output models
+----------------------------
+
+This read-back was made on commit 190e03b with the change to flow/handoff_timing.tcl,
+flow/handoff.mk, flow/handoff_check.tcl and flow/handoff_check.py that this section describes,
+before it was committed. The views were written from the final database of the sixth routed run
+(final.odb of 27 December, 16:29, with final.gds and the chain definition beside it; run record
+Sixth routed run), from an empty folder::
+
+  make handoff HANDOFF_ODB=$SIXTH/flow/final.odb HANDOFF_CHAINS=$SIXTH/flow/scan_chains \
+    HANDOFF_DIR=build/exp/handoff4/views HANDOFF_JOBS=3
+  make handoff-check HANDOFF_ODB=$SIXTH/flow/final.odb HANDOFF_CHAINS=$SIXTH/flow/scan_chains \
+    HANDOFF_DIR=build/exp/handoff4/views HANDOFF_JOBS=3
+
+where $SIXTH is the sixth run's build folder.
+
+``make handoff`` took 12 minutes 0 seconds with three sessions at a time, and the read-back 4
+minutes 12 seconds. The figures before the change come from the views that ``make handoff`` of
+commit 190e03b wrote from the same database (build/handoff-rel). Their read-back ended FAIL with
+10 misses, all of them the early clock to output. poly_tdata[43] no longer misses on this
+database (see below).
+
+Each corner now has two models. The late one, fsp_ss.lib or fsp_ff.lib, is the model of the
+sections above, and the top reads it with ``read_liberty -max``. The early one, fsp_ss_min.lib or
+fsp_ff_min.lib, is read beside it with ``read_liberty -min``. It is the late model with the library
+name, the comment line and the 118 clock-to-output groups changed, so its setup, hold and clock
+tree arcs are the late model's.
+
+What OpenSTA does with two models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We tried the pairing first on a block of two flops, a clock buffer, seven buffers and an AND gate,
+with its model written by write_timing_model in OpenSTA and read in a wrapper at the top. The early
+model had its clock-to-output tables from a round trip at the minimum delays, and 100 ps added to
+its hold values and 200 ps to its setup values, so that each library's arcs could be told apart.
+Figures are in ps, at q (one flop and two buffers to the pin) and at the input d.
+
+=========================================================== ======== ======== ========== ==========
+Top session                                                 q early  q late   d hold     d setup
+                                                                              slack      slack
+=========================================================== ======== ======== ========== ==========
+late model alone                                            173.35   178.99   -40.60     1,006.29
+late -max, early -min                                       165.59   178.99   -139.69    1,006.29
+the same, early model read first                            165.59   178.99   -139.69    1,006.29
+early model's cell renamed                                  173.35   178.99   -40.60     1,006.29
+-cell_delay -early 0.5, -late 2.0 on the linked cell        82.79    357.99   -139.69    1,006.29
+the same on the instance                                    82.79    357.99   -139.69    1,006.29
+the same on the early library's cell                        165.59   178.99   -139.69    1,006.29
+-cell_check -early 0.5 on the linked cell                   165.59   178.99   -69.85     1,006.29
+=========================================================== ======== ======== ========== ==========
+
+The -min library gives the early clock to output and the hold checks, and the -max library the
+late clock to output and the setup checks. OpenSTA pairs the two by the cell's name alone. With the
+cell renamed it used the late model on both sides and said nothing, and a second library of the
+same name gave only Warning 1140 (library already exists). The instance is linked to the cell of
+the library read first (the late model in the derate rows), and a derate on that cell or on the
+instance reaches both models, the
+early derate the early model's tables and the late one the late model's. A derate on the early
+library's own cell reaches nothing. Both models' cell is therefore ``fsp``, and the libraries are
+fsp_ss and fsp_ss_min (fsp_ff and fsp_ff_min at FF).
+
+How the early model is written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty session already wrote the session's delays as SDF and read them back derated for the
+setup and hold arcs. It now writes a second copy beside the derated one in the same pass, in which
+every delay is its nominal minimum, the unconditional entries taking the earliest of their
+conditional ones as in the derated copy. After the derated model it reads that copy, whose entries
+are the same and so replace every derated delay, and writes the early model. write_timing_model
+takes the latest path to each output again, but it is made of early delays now.
+
+The tables hold the nominal minimum, not the derated one. The top's early derate reaches them as
+the late derate reaches the late model's tables, so a derated minimum would have counted the 0.95
+twice (0.9025). From flat timing's earliest arrivals (181 to 539 ps at SS, tdo aside), that would
+have put the tables 9 to 27 ps early at SS and 5 to 17 ps early at FF. These two figures are
+computed, and no model was written that way. The setup and hold arcs carry the block's derates in
+both models, and no cell delay derate at the top reaches them. Each variation is thus counted once:
+
+====================================== =============================== ===============================
+Arc                                    Late model (-max)               Early model (-min)
+====================================== =============================== ===============================
+clock to output                        nominal latest path, top's      nominal earliest path, top's
+                                       late derate 1.05 on it          early derate 0.95 on it
+setup and hold                         block's derates, none at top    the same arcs
+clock tree                             nominal                         the same arcs
+====================================== =============================== ===============================
+
+The latest path under the early annotation is the earliest path only where one path reaches the
+output, so the session holds them against each other at every output and edge and stops if they
+differ by more than 0.5 ps. On this database they agree at all 236 output edges to 0.01 ps at both
+corners, since every output is driven from one flop through buffers::
+
+  handoff: 236 output edges, latest arrival under the early annotation at most 0.00 ps from the earliest nominal one (poly_tdata[44] rise)
+  handoff: 410 setup and hold arcs taken from the derated model
+  handoff: 118 clock-to-output arcs taken from the early model
+
+The read-back reads both models, reports each library's name, puts the common constraints' derates
+on the cell that the wrapper's instance is linked to, and judges the early clock to output, now
+from the early model, at the same 5 ps. Every other comparison is as before.
+
+======================== ================== ================== ================== ==================
+Largest difference, ps   Setup              Hold               Late clock to out  Early clock to out
+======================== ================== ================== ================== ==================
+SS mask                  -0.0, -0.0         -0.0, -0.0         +0.3, +0.3         +16.7, -0.2
+SS polygon stream        +0.0, +0.0         -0.0, -0.0         +2.2, +2.2         +21.0, -1.7
+SS APB                   -0.0, -0.0         -0.0, -0.0         +1.0, +1.0         +16.3, -0.8
+SS scan and test         +0.0, +0.0         -0.0, -0.0         +0.3, +0.3         +32.5, -0.3
+SS JTAG                  +0.0, +0.0         -0.0, -0.0         +0.4, +0.4         +15.1, -0.3
+FF mask                  +0.0, +0.0         -0.0, -0.0         +0.3, +0.3         +8.6, -0.3
+FF polygon stream        -0.0, -0.0         +0.0, +0.0         +2.1, +2.1         +10.5, -1.9
+FF APB                   -0.0, -0.0         -0.0, -0.0         +0.9, +0.9         +7.5, -0.8
+FF scan and test         +0.0, +0.0         -0.0, -0.0         +0.3, +0.3         +15.8, -0.3
+FF JTAG                  +0.0, +0.0         -0.0, -0.0         +0.3, +0.3         +7.3, -0.3
+======================== ================== ================== ================== ==================
+
+Each cell gives the figure of commit 190e03b's views and then this one's. The check now ends PASS
+with no miss. The late model is the one of commit 190e03b but for its comment line, so only the
+early column moved. The early tables are now at most 1.9 ps early (pessimistic) at every port.
+The resets, listed and not judged, are unchanged (279.1, 92.2 and 102.4 ps at core_rst_n, apb_rst_n
+and trst_n at SS, 168.7, 54.4 and 67.4 ps at FF).
+
+The wire behind an output buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+write_timing_model builds each clock-to-output table from the output's driving cell. It takes the
+arrival at the pin with the block's own load, adds the driver's library delay at the table's load
+and takes off its delay at the net's own capacitance, both at zero input slew, and puts the net's
+capacitance on the model's pin. The net is thus treated as a lumped capacitance at the driver, and
+the resistance of the wire between the driver and the pin, through which the top's load is
+charged, is not in the table. On the small block, with 2.1 kohm and 6 fF between the last buffer
+and q at FF, the model gave 94.86 ps at 5 fF and flat timing 99.16 ps, with 35 ps of slew at the pin
+against 59 ps.
+
+In the fifth run's database poly_tdata[43] had 29.7 ps of wire behind its buffer, hence the +6.0 ps
+at FF. In the sixth run's its net has 94 ohm and 0.15 fF, and its clock to output agrees within
+0.3 ps on both sides. The largest difference is now at poly_tdata[32] (1,272 ohm, 3.77 fF), +2.2 ps
+late at SS and -1.9 ps early at FF.
+
+A sound change would characterize each table from the block's own timing with each load of the
+table's axis on the pin, instead of from the driver's table. We did not make it, since no output
+misses on this database. Note that in this OpenSTA a set_load on a port after the first timing
+update is not applied to the port's parasitic network: on the small block the arrival stayed at its
+unloaded 88.12 ps for 1.44 and 5 fF, and sta::delays_invalid did not change that. Reading the SPEF
+again after each set_load gave the figures of a fresh session (91.38, 99.16 and 109.91 ps at 1.44,
+5 and 10 fF), so such a characterization must do the same. The flat sessions of the read-back set
+their loads before the first update and are not affected.
+
+Seen to fail
+~~~~~~~~~~~~
+
+A copy of the views under build/exp/handoff4/bad had the SS late model copied in place of
+fsp_ss_min.lib, and the cell in fsp_ff_min.lib renamed to fsp_early.
+``make handoff-check HANDOFF_DIR=build/exp/handoff4/bad HANDOFF_JOBS=3`` ended with exit status 2::
+
+  miss: SS: the min library is fsp_ss, not fsp_ss_min
+  miss: SS mask: the Liberty's early clock to output is +16.7 ps off the flat timing at mask_ready, beyond 5.0 ps
+  miss: SS scan: the Liberty's early clock to output is +32.5 ps off the flat timing at scan_out[3], beyond 5.0 ps
+  timing FF: cannot run: build/exp/handoff4/bad/check/model_FF.txt is missing, so its session failed or did not run (log beside it)
+  FAIL handoff: a part of the check could not run, and 6 misses
+
+The FF session stopped with ``fsp_ff_min.lib holds no cell fsp, and OpenSTA pairs the two views by
+the cell's name``. With the late model in its place, the early column gives the figures of commit
+190e03b's views to the tenth of a picosecond.
+
+Not checked in this read-back: the pairing was tried in OpenSTA alone, and another timer's rules
+for a -min library were not. The session's check of the early path holds only where every output
+is driven by one path, and it stops the build otherwise. The clock tree groups
+(min_clock_tree_path, max_clock_tree_path) of the early model are the late model's, and no check
+reads them. No TT model was written.
