@@ -2,80 +2,87 @@
 
 Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision SoC. It takes per-pixel segmentation labels from up to twelve cameras on a 128-bit stream, marks each pixel drivable when its label matches one of eight programmed classes, traces the outlines and holes of the drivable regions row by row, simplifies each contour with Douglas-Peucker against a programmed tolerance, and sends the polygons on a 64-bit AXI4-Stream. It is one flat block, `fsp`, implemented in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C), with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final database of the fifth routed run, after the ECO, with every net routed and no router marker, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red (its mask-port flops in the column at the west edge), egress orange, control cyan, macros dark grey](runs/place.png)
+![Final database of release 1.0, the sixth routed run, after the ECO, with every net routed and no router marker, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red (its mask-port flops in the column at the west edge), egress orange, control cyan, macros dark grey](runs/place.png)
 
 ## Targets and measured results
 
-Figures are from the fifth routed run, whose final database was signed off at commit 04dcc0b, unless the row says otherwise. The current commit's RTL and flow differ from that run's (Status, below), so they have not made these figures yet.
+Figures are those of release 1.0 (below): the final database of the sixth routed run, the clean rebuild of commit 91d2a80, with sign-off's full run on it and our own checks, unless the row says otherwise. Sign-off's figures are from its run with --record (runs/release-1.0.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | sign-off's slack check passes in every mode and corner after the ECO: setup +24.8 ps at SS, hold +4.6 ps at FF | runs/route-fifth.rst |
+| Clock at SS | 800 MHz (1.25 ns) | sign-off's slack check passes in every mode at SS, TT and FF: setup +95.4 ps at SS (shift and capture, a reset input; +110.3 ps in func and bist), hold +5.5 ps at FF | runs/release-1.0.rst |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | constraints/ |
-| Mask inputs | 815 ps input delay | setup +173.4 ps at SS, hold +11.4 ps at FF (worst pins, func, capture and bist) | runs/port-slack.rst |
-| mask_ready | 815 ps output delay, from a flop | setup +235.5 ps at SS, hold +64.8 ps at FF | runs/port-slack.rst |
-| Polygon outputs | 560 ps output delay | setup +312.8 ps at SS, hold +94.6 ps at FF | runs/port-slack.rst |
-| poly_tready | 500 ps input delay | setup +363.1 ps at SS, hold +45.3 ps at FF | runs/port-slack.rst |
-| APB | 40% of apb_clk | inputs +2,578.6 ps setup, +12.1 ps hold; outputs +2,739.5 ps setup, +42.1 ps hold | runs/port-slack.rst |
-| Scan and JTAG pins | 40% of their clock | scan_in +444.0 / +11.6 ps, scan_out +405.1 / +62.1 ps, tms and tdi +11,721.0 / +14.7 ps, tdo +1,710.2 / +10,096.6 ps (setup at SS / hold at FF, func) | runs/port-slack.rst |
-| Core skew | 80 ps | 55.9 ps at SS, 42.5 ps at FF, final database with extracted parasitics (own check); sixth run (clean rebuild of 91d2a80): 39.7 ps at SS, 34.3 ps at FF | runs/route-fifth.rst, runs/route-sixth.rst |
-| Port flops | within 30 ps of the mean | +13.8 ps at SS, +6.8 ps at FF, extracted (own check); sixth run: -13.1 ps at SS, -3.5 ps at FF | runs/route-fifth.rst, runs/route-sixth.rst |
-| SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 22.7 to 42.0 ps ahead, all twelve pins, on the routed and extracted database of this commit's clock tree (the fifth run's own tree missed on four pins, up to 8.3 ps late); sixth run: 20.0 to 44.1 ps ahead at SS | runs/route-fifth.rst, runs/route-sixth.rst |
-| SLVT share | at most 35% of cells | 23.1% of standard cells (final database); sixth run: 25.4% | runs/route-fifth.rst, runs/route-sixth.rst |
-| Outline | rectangle, aspect within 1.4, 53% starting utilization | 259.6 x 216.8 um (aspect 1.198) for the fifth run's netlist; 270.5 x 226.0 um (61,139 um2, aspect 1.197, 53.00%) for the netlist of commit c94b3b4, from the floorplan of the clean rebuild of commit 91d2a80 | runs/route-fifth.rst, runs/route-sixth.rst |
-| Layers | signals M1 to M7, power on M8 and M9 | no signal wire above M7 in global or detailed routing | runs/route-first.rst |
-| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 6.23 mV on VDD (0.89% of the 0.70 V in sign-off's analysis) and 6.36 mV on VSS (0.91%), from the bump points, at 48.87 mW | runs/route-fifth.rst |
-| Scan chains | sixteen, within two flops, lockups | 1,167 to 1,168, five DLLx1; sixth run: 1,260 to 1,261, four lockup latches | runs/route-fifth.rst, runs/route-sixth.rst |
-| Scan wiring | under 8% of routed wirelength | 3.90%; sixth run: 3.58% | runs/route-fifth.rst, runs/route-sixth.rst |
-| Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% on the RTL of this commit | bench run test=workload |
-| Size | about 50,000 placed instances, 12 macros (requirement's estimate); about 150,000 with taps (plan after the first full pass), about 170,000 with the slope window (plan, section Size) | 148,289 instances with taps, 119,460 cells in sign-off's count (buffers and ties aside), 9 macros (three lanes); the RTL of commit c94b3b4, with the slope window, synthesizes to 153,666 cells against 133,086; the sixth run, with the slope window, has 169,304 instances with taps | runs/route-fifth.rst, runs/runs.rst (n), runs/route-sixth.rst |
+| Mask inputs | 815 ps input delay | setup +161.1 ps at SS, hold +8.4 ps at FF (worst pins, func, capture and bist) | runs/release-1.0.rst |
+| mask_ready | 815 ps output delay, from a flop | setup +239.9 ps at SS, hold +69.8 ps at FF | runs/release-1.0.rst |
+| Polygon outputs | 560 ps output delay | setup +395.5 ps at SS, hold +45.3 ps at FF | runs/release-1.0.rst |
+| poly_tready | 500 ps input delay | setup +398.3 ps at SS, hold +28.0 ps at FF | runs/release-1.0.rst |
+| APB | 40% of apb_clk | inputs +2,581.3 ps setup, +17.5 ps hold; outputs +2,750.0 ps setup, +43.0 ps hold | runs/release-1.0.rst |
+| Scan and JTAG pins | 40% of their clock | scan_in +426.9 / +8.4 ps, scan_out +389.2 / +39.6 ps, tms and tdi +11,753.7 / +8.2 ps, tdo +1,737.7 / +10,084.4 ps (setup at SS / hold at FF, func) | runs/release-1.0.rst |
+| Core skew | 80 ps | 39.7 ps at SS, 34.3 ps at FF, extracted (own check) | runs/route-sixth.rst |
+| Port flops | within 30 ps of the mean | -13.1 ps at SS, -3.5 ps at FF (own check) | runs/route-sixth.rst |
+| SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 20.0 to 44.1 ps ahead, all twelve clock pins, routed and extracted (own check) | runs/route-sixth.rst |
+| SLVT share | at most 35% of cells | 25.4% of standard cells | runs/route-sixth.rst |
+| Outline | rectangle, aspect within 1.4, 53% starting utilization | 270.5 x 226.0 um (61,139 um2, aspect 1.197), 53.00% at the start, 54.77% at the end | runs/route-sixth.rst |
+| Layers | signals M1 to M7, power on M8 and M9 | 675 um of signal wire on M7 and none above it (sign-off's routing check) | runs/release-1.0.rst |
+| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 3.73 mV on VDD (0.53% of the 0.70 V in sign-off's analysis) and 4.55 mV on VSS (0.65%), from the bump points, at 51.40 mW | runs/release-1.0.rst |
+| Scan chains | sixteen, within two flops, lockups | 1,260 to 1,261 flops, four lockup latches (DLLx1) | runs/route-sixth.rst |
+| Scan wiring | under 8% of routed wirelength | 3.58% | runs/route-sixth.rst |
+| Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% (sign-off's bench, workload run) | runs/release-1.0.rst |
+| Size | about 50,000 placed instances, 12 macros (requirement's estimate); about 170,000 with taps and three lanes (plan, section Size) | 169,304 instances with taps (160,888 cells in sign-off's count, 153,657 synthesized), 9 macros | runs/route-sixth.rst |
 | Point store on straight edges | a 1024-line road bounded by straight edges within one eighth of the store from a tolerance of one pixel | at most 142 words in the model at every slope up to 4 pixels a line; the RTL's output matches the model's on every road case | model tests, bench |
-| BIST | March C- on every macro, through the TAP | passes on the stitched netlist, a forced fault sets its macro's bit alone | runs/netlist-sims.rst |
-| Coverage | 90% of lines and branches | 100% and 100% on the RTL of this commit, with nine exclusions | sign-off's coverage check |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 on the RTL of this commit | runs/mutants.rst |
+| BIST | March C- on every macro, through the TAP | passes on the final netlist, done 26.9 us after start, a forced fault sets its macro's bit alone | runs/release-1.0.rst |
+| Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions | runs/release-1.0.rst |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | runs/release-1.0.rst, runs/mutants.rst |
+| Hand-off views | read back against the final database | PASS: Liberty within 2.2 ps of flat timing at every port, abstract equal to the GDS, no unconstrained endpoint in any mode | runs/release-1.0.rst |
+| Router memory | every stage under 40 GB at a pinned thread count, without swap | not met: route 45.4 GB, eco_route 40.8 GB (partly in swap), twelve threads | runs/route-sixth.rst |
+| Turnaround | a clean rebuild to sign-off within 6 hours | not met: 6 h 27 min to the GDS, then two sign-off runs of about 3 h each | runs/release-1.0.rst |
 
-## Status
+## Release 1.0
 
-The fifth routed run's final database is **signed off**: a full run of `signoff run signoff/fsp.toml` (signoff 1.6d) at commit 04dcc0b ended SIGNOFF PASS with 29 checks passed (runs/route-fifth.rst, section Sign-off verdict). **This commit is not signed off**, and no release has been made.
+Release 1.0 is commit 0fce8b8, with the sixth routed run's final database. A full run of `signoff run signoff/fsp.toml` (signoff 1.6d) with --record on that database ended **SIGNOFF PASS** with 28 checks passed, and its figures are the commit's runs/signoff.csv. The release run (--release) on the same databases, at commit 0fce8b8, is under way and has no verdict yet, so the release bars have not been shown to hold (runs/release-1.0.rst). CI passed on a clean clone of 0fce8b8, and `make handoff` and its read-back pass on the release database.
 
-The sixth routed run is the first clean rebuild of one commit: commit 91d2a80, cloned afresh with an empty build folder, under `make signoff` (runs/route-sixth.rst). It is the slope-window RTL's first run past placement. It wrote the rehearsal's netlist byte for byte and its figures at every stage, and met setup and hold after the clock tree (+10.7 ps, +3.8 ps at FF) and at global route (+10.2 ps, +5.0 ps) with no overflow. The router ended with no marker after 1 hour 54 minutes, at a peak of 45.4 GB. On extraction setup had 95.3 ps to spare and hold missed by 20.5 ps at SS and 12.7 ps at FF, so the ECO put in 772 hold buffers and routed the whole design again, in 1 hour 59 minutes, to +95.1 ps of setup at SS and +5.5 ps of hold at FF, with no marker and no pin over its slew limit. The final database (169,304 instances with taps, 9 macros) and its GDS were ready 6 hours 27 minutes after the clone.
+The sixth routed run is the first clean rebuild of one commit: commit 91d2a80, cloned afresh with an empty build folder, under `make signoff` (runs/route-sixth.rst). It wrote the rehearsal's netlist byte for byte and met setup and hold at every stage. The router ended with no marker after 1 hour 54 minutes at a peak of 45.4 GB. Hold missed on extraction by up to 20.5 ps at SS and 12.7 ps at FF, so the ECO put in 772 hold buffers and routed the whole design again, to +95.1 ps of setup at SS and +5.5 ps of hold at FF. The GDS was ready 6 hours 27 minutes after the clone. Commit 0fce8b8 differs from 91d2a80 in the bench, the netlist-simulation and hand-off scripts and the records, not in the RTL, constraints or flow: in a checkout of 0fce8b8 with the sixth run's build folder, `make gds` keeps all fifteen stages (inputs unchanged), so the database is that commit's build.
 
-Its own checks pass on SLVT (25.4%), utilization (53.00% to 54.77%), chains (16 of 1,260 or 1,261, four lockups), scan wiring (3.58%) and the BIST through the TAP. The shift and reset netlist simulations of commit 91d2a80 stop at compile, a fault mended at commit 01a5e2e, with whose scripts both pass on that netlist. Sign-off refused `--record` together with `--release` (SIGNOFF ERROR: the release run compares figures with the committed record), so a release needs a recording run and a release run of about three hours each, which did not fit; the checks that a run of the remaining time could cover passed on the same databases (`--only`, which is no sign-off; runs/route-sixth.rst). No full sign-off has been run on this rebuild.
-
-signoff/pending is empty.
+The run records are runs/release-1.0.rst (the release), runs/route-sixth.rst (the rebuild) and runs/handoff-readback.rst (the views). signoff/pending is empty. runs/route-fifth.rst keeps the fifth run, signed off at commit 04dcc0b before the slope window.
 
 **RTL freeze.** The RTL is frozen at commit c94b3b4. It was frozen at 4fe5f7e before and changed at 3bead14 for the slope window, whose reason is the second review round's case 4 and the plan's revision (doc/design_review.rst), and at c94b3b4 for the window test's timing miss at placement (runs/runs.rst). Later RTL changes need a reason from a report, a review finding or a failing test.
 
-| Exit criterion | Where it is shown | State |
+| Exit criterion | Where it is shown | State on the clean rebuild |
 |---|---|---|
-| Every mode closes at both corners against the targets | `make signoff`: sign-off's slack, electrical and clock checks, and tests/port_slack.py | met on the fifth run's database; on the clean rebuild of 91d2a80 the flow's own extraction meets setup and hold at both corners, and sign-off's slack check has not been run |
-| Netlist simulations shift every chain and show BIST passing on every macro through the TAP | `make netlist-sims` (runs/netlist-sims.rst) | met on the fifth run's netlist; on the clean rebuild's final netlist the BIST run passes, and the shift and reset runs pass with the scripts of 01a5e2e (those of 91d2a80 stop at compile) |
-| Chain balance, lockup latches and scan wiring measured on the routed database | `make layout-checks` (check-chains, check-scan-wiring) | met on the clean rebuild's final database: 16 chains of 1,260 or 1,261, four lockups, scan wiring 3.58% |
-| GDS, final netlist, abstract, constraints per mode, scan-chain definition and a one-page test note handed over | `make handoff`, `make handoff-check` (runs/handoff-readback.rst), doc/test.rst | views built and read back from the fifth run's database; the read-back fails on 11 clock-to-output arcs of the Liberty models; not yet built from a clean rebuild |
+| Every mode closes at both corners against the targets | `make signoff`: sign-off's slack, electrical and clock checks; tests/port_slack.py | met: sign-off's slack check passes in all four modes at SS, TT and FF (+95.4 ps setup, +5.5 ps hold), and every port interface has positive slack (tests/port_slack.py, within 0.004 ps of sign-off's sessions) |
+| Netlist simulations shift every chain and, through the TAP, show BIST passing on all macros (12 in the requirement's four-lane estimate, 9 in the three-lane plan, doc/plan.rst section Size) | `make netlist-sims` | met on the final netlist: all 16 chains shift their 20,174 flops as defined, and the BIST passes on all nine macros clean and fails only the faulted macro's bit |
+| Chain balance, lockup latches and scan wiring measured on the routed database | `make layout-checks` (check-chains, check-scan-wiring) | met: 16 chains of 1,260 or 1,261, four lockups, scan wiring 3.58% |
+| GDS, final netlist, abstract, constraints per mode, scan-chain definition and a one-page test note handed over | `make handoff`, `make handoff-check`, doc/test.rst | met: all fifteen views built from the final database and read back, PASS |
 
 Closed:
-- The specification (doc/plan.rst) with the slope window that replaces the equal-step overwrite, the interface (doc/interface.rst), the review table with the revision's review and the window's review (doc/design_review.rst), the integration notes (doc/integration.rst) and the one-page test note (doc/test.rst).
-- The planned size, derived by unit from the synthesis counts (doc/plan.rst, section Size): the fifth run's 148,289 instances meet the plan after the first pass, so the size row left the pending list.
-- Straight edges at any slope: the reference model (91 tests) and the RTL keep a slope window in the chain-end word. A 1024-line road bounded by two half-pixel edges takes 142 point-store words from a tolerance of one pixel, and roads at 1/3, 2/5, 3/2 and 4 pixels a line, a curved edge, slope turns and a tolerance of 0 are bench cases. All twelve bench runs pass in 23.8 s.
-- Mutants: 30 of 30 over all modules and 19 of 20 in control logic on the RTL of c94b3b4 with the bench of commit 4388774. The bench counts every macro's writes and reads during a BIST run against March C-'s 5n and 5n, which catches the chain-end table's write during BIST reads; the lane clock gate's test enable stuck high and the reset synchronizer's test-mode select stuck low were caught before (runs/mutants.rst).
-- SRAM clock hooks: the clock tree hangs each SRAM on a line of buffers from a BUFx8 beside its lane's clock gate, and the own clock check measures each hook against its own pin flops: all twelve clock pins land within the target on the routed and extracted database of that tree (runs/route-fifth.rst).
-- Floorplan against the data flow: global placement holds each lane to its column and the egress to its strip at the poly_* pins; at global route the slack is unchanged, with 316 fewer hold buffers and 1.7% more wire (runs/floorplan-regions.rst).
-- Port slack by interface at SS and FF in every mode, matching sign-off's sessions within 0.003 ps (runs/port-slack.rst).
-- Shift mode: tck shifts with the tester clock, since the TAP's two synchronizers are scan flops, and the hops between core_clk and tck now have hold checks (+125 ps at FF on the fifth run's database). Shift mode's worst setup (+134.8 ps) is named: a reset input under its one-period bound, which means nothing in shift (runs/route-fifth.rst).
-- Hand-off views: `make handoff` builds all thirteen views and `make handoff-check` reads them back; abstract, constraints and chains agree with the layout and netlist. The Liberty models' setup and hold arcs now carry the common constraints' derates, through an SDF of the session's derated delays, since write_timing_model sets every derate aside: at every port they agree with flat timing within 0.05 ps, against up to 29.4 ps before (runs/handoff-readback.rst).
-- Router memory: the router runs with jemalloc, which returns each batch's memory (4 to 9 GB between batches instead of 42 GB) and lowered the route stage's peak on the fifth run's netlist from 47.1 to 42.8 GB (runs/route-memory.rst).
-- Netlist simulations: since the memory models' clock watch went in, Icarus stopped at compile on them in netlist-shift and netlist-reset, since it cannot call a package's void function as a statement. Those runs now leave the bench's watches out (commit 01a5e2e), and both pass again on the fifth run's netlist. The clean rebuild's commit 91d2a80 still has the fault.
-- Everything closed for the fifth run stays as runs/route-fifth.rst gives it: SIGNOFF PASS, all own checks and the netlist simulations on its database.
+- The specification (doc/plan.rst) with the slope window, the interface (doc/interface.rst), the review table with the revision's and the window's reviews (doc/design_review.rst), the integration notes (doc/integration.rst) and the one-page test note (doc/test.rst), all on the release database.
+- Straight edges at any slope: the reference model (91 tests) and the RTL keep a slope window in the chain-end word. A 1024-line road bounded by two half-pixel edges takes 142 point-store words from a tolerance of one pixel.
+- The planned size, derived by unit from the synthesis counts (doc/plan.rst, section Size), met by the release database.
+- SRAM clock hooks: each SRAM hangs on a line of buffers from a BUFx8 beside its lane's clock gate, and all twelve clock pins land 20.0 to 44.1 ps ahead of their pin flops on the release database; every SRAM input meets hold at FF with no hold buffer on it (worst +7.7 ps).
+- Mutants 30 of 30 over all modules and 19 of 20 in control logic (runs/mutants.rst).
+- Hand-off views: `make handoff` writes fifteen views, now with an early Liberty model per corner, whose clock-to-output tables come from the earliest paths, and `make handoff-check` reads them back with no miss (runs/handoff-readback.rst, section Early clock-to-output models).
+- Repeatability: the clean rebuild wrote the rehearsal's netlist and figures at every stage, and every stage's key is a hash of its inputs' content.
+- The ECO: three attempts to route only the nets that it touched failed (a new session with the other nets' guides cleared, the router's own session, and the other nets held as special wiring), so the ECO stays in two stages and routes the whole design again (runs/route-memory.rst). Routed hold misses cannot be headed off by a margin at global route without buffering 18,618 scan hops (runs/hold-tails.rst).
 
 Open:
-- The clean rebuild of commit 91d2a80 has its final database and GDS, but no full sign-off run: a release takes a run with --record, its commit, and a run with --release (Status).
-- The router peaks at 45.4 GB on the slope-window netlist (42.8 GB on the fifth run's), over the 40 GB target. The threads do little to it (eight threads: 40.9 GB in the first iteration against 42.4 GB, 36% slower), since the router builds each checkerboard batch of workers over the whole die; the guides and layers are untried (runs/route-memory.rst, runs/route-sixth.rst).
-- The ECO still routes the whole design again, which doubles the routing time. Two attempts to route only its touched nets failed, in a new session with the other nets' guides cleared and in the router's own session. The third holds every other net as special wiring: on the sixth run's routed database the router then kept to the 1,550 touched nets at a sixth of the processor time, but still walked the whole die in each iteration at up to 30.2 GB, and the trial was stopped with 245 markers left when the machine ran out of swap beside the rebuild's own ECO routing (runs/route-memory.rst). Routed hold misses cannot be headed off by a margin at global route: all of them are scan inputs, and covering them would buffer 18,618 scan hops (runs/hold-tails.rst).
-- Turnaround: the clean rebuild took 6 hours 27 minutes to its GDS (synthesis 18 minutes, clock tree 25, repair 20, global route 18, routing 2 hours 3 minutes, the ECO 20 minutes and its routing 1 hour 59 minutes). With sign-off's two runs of about three hours each, a release from a clean rebuild takes about 12 hours, over the 6-hour target and the 8 hours of one session.
-- The hand-off read-back still fails on 11 clock-to-output arcs: the model has one table per output, built from its latest path, so the early clock to output is up to 29 ps optimistic, and one output (poly_tdata[43] at FF) is 6.0 ps late (runs/handoff-readback.rst).
-- One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see; sign-off's own proof of it ended with no verdict (runs/mutants.rst).
+- Router memory: the route stage peaks at 45.4 GB on this netlist with jemalloc and twelve threads, over the 40 GB target. The router builds each checkerboard batch of workers over the whole die, and the memory climbs within a batch and falls between batches (4 to 44 GB in each iteration), so the threads do little to it; the guides and layers are untried (runs/route-memory.rst).
+- Turnaround: the clean rebuild took 6 hours 27 minutes to its GDS, two hours of which each for the routing and for the ECO's routing again. Sign-off refuses --record with --release, so a release then takes two full sign-off runs (3 hours 5 minutes with --record here), about 12.5 hours in all, over the 6-hour target, and the rebuild and its sign-off ran in two sessions.
+- CI takes 26.7 minutes on a clean clone of the release commit against the aim of 20 (Commands, below).
+- One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see (runs/mutants.rst).
 - A merged ring can cross itself where a region is narrower than a pixel, so the design review's claim that every contour is a simple ring holds for the traced boundary, not for the merged one.
 - No ATPG patterns or fault coverage, and capture mode has not been simulated. The IDCODE's manufacturer field is 0.
+- The SRAM figures are estimates on the kit's typical-only views with a 10% derate, and the SRAM power is the specification's estimate (doc/integration.rst, section Estimates).
+
+### Rebuilding and handing off
+
+On a machine of 15 cores and 47 GB with a swap file, from an empty build folder:
+
+```
+make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12   # the flow to GDS, sign-off writing runs/signoff.csv, our own checks
+git commit runs/signoff.csv
+make signoff-run SIGNOFF_ARGS=--release SIGNOFF_JOBS=12 SIGNOFF_OUT=build/signoff/release
+make handoff && make handoff-check                   # views under build/handoff, and their read-back
+```
 
 ## Layout of the repository
 
@@ -99,16 +106,16 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Commands
 
-The test command is `make ci`. It runs the model's tests and sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone of commit d6acfd5 with CI=true and an empty HOME passed in 41.1 minutes on this machine (15 cores), beside the clean rebuild's placement and two other jobs. The flow track sets that time: synthesis took 18.1 minutes (ABC alone 10.3, on one thread), the power grid 5.9, global placement 4.5 and stitching 4.6, and the early sign-off 6.3, against 13 minutes before it ran twelve timing sessions at a time instead of four. The function track had ended after 11 minutes. The aim of 20 minutes is not met: the flow track's stages through stitching took 34 minutes here and 29 in the clean run of commit 5033605, before the early sign-off, and they are the release flow's own stages, which CI must run as they are.
+The test command is `make ci`. It runs the model's tests and sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone of commit 0fce8b8 with CI=true and an empty HOME passed in 26.7 minutes on this machine (15 cores), beside the first hour of the release sign-off run (twelve jobs) and the port-slack sessions. The flow track sets that time: synthesis took 11.9 minutes (ABC on one thread most of it), the power grid 3.5, global placement 4.3, stitching 2.3 and the other stages 0.8, and the early sign-off run 3.7, whose twelve timing sessions already run at once. The function track had ended after 9.4 minutes. The same CI took 41.1 minutes at commit d6acfd5 beside the clean rebuild's placement and two other jobs, with synthesis alone at 18.1. The aim of 20 minutes is not met. Every stage of the flow track is the release flow's own, on whose outputs the release database rests, and a faster synthesis (another ABC script, or synthesis by unit) would change the netlist and so the release; it is left for the next rebuild.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
-| `make signoff` | the flow to GDS, then sign-off in every mode and corner beside our own checks and netlist simulations; hours; detailed routing peaks at 42.8 GB (runs/route-memory.rst), so a 48 GB machine runs nothing beside it |
+| `make signoff` | the flow to GDS, then sign-off in every mode and corner beside our own checks and netlist simulations; about 9.5 hours from an empty build folder on this machine; detailed routing peaks at 45.4 GB (runs/route-sixth.rst), so a 48 GB machine runs nothing beside it and needs swap |
 | `make model-test` | the reference model's own tests |
 | `make cases` | writes `tests/cases` again from the model |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make synth` ... `make gds` | the flow, one stage at a time (synth, floorplan, pdn, scan, global_place, stitch, place, cts, repair, global_route, route, eco, eco_route, final, gds), each saving a database under `build/flow` and redone only when its inputs' content changes |
 | `make layout-checks`, `make netlist-sims` | our own checks, on `CHECK_ODB` and `NETLIST` |
-| `make handoff`, `make handoff-check` | GDS, netlist, abstract, Liberty and SPEF at SS and FF, mode SDCs and the chain definition, under `build/handoff`, and their read-back against the final database |
+| `make handoff`, `make handoff-check` | GDS, netlist, abstract, late and early Liberty and SPEF at SS and FF, mode SDCs and the chain definition, under `build/handoff`, and their read-back against the final database (`HANDOFF_ODB`, `HANDOFF_CHAINS` and `HANDOFF_DIR` name another database and folder) |
 | `make picture`, `make layout-picture` | the placed picture, and the routed one from the GDS |
