@@ -169,3 +169,7 @@ rtl             pass     7 of 7 items
 The run ended ``SIGNOFF PARTIAL fsp (not signed off): 13 passed; not applicable: lock``. Lock had
 nothing to compare in the clone's folder. Grid, drop, routing, LVS, parasitics, the
 timing, clock and constraint checks, power and the record were not run on this rebuild.
+
+Both full sign-off runs were made on these databases later, from checkouts whose stage keys equal
+those of 91d2a80: one with --record, which ended SIGNOFF PASS with 28 checks passed, and one with
+--release at commit 0fce8b8 (run record Release 1.0).
