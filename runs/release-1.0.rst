@@ -5,8 +5,8 @@ Release 1.0 of Suhail-FSP is commit 0fce8b8. Its database is the final database 
 routed run, the clean rebuild of commit 91d2a80 (run record Sixth routed run). Sign-off's full run with --record on that
 database ended SIGNOFF PASS, and its figures are runs/signoff.csv of 0fce8b8. The release run
 (--release) on the same databases had not ended when this record was written (section Sign-off).
-Our own checks, the port slack and the hand-off read-back pass, and CI passed on a clean clone of
-0fce8b8.
+Our own checks, the port slack and the hand-off read-back pass, and CI passed on clean clones of
+0fce8b8 and 1a96b22.
 
 Commit and database
 -------------------
@@ -215,30 +215,32 @@ The limit is 5 ps for the Liberty comparisons. The asynchronous resets are liste
 CI
 --
 
-A clean clone of commit 0fce8b8, with CI=true and an empty HOME, ran ``.ci/run`` (the README's
-test command, ``make ci``) and passed in 26 minutes 44 seconds. It ran beside the first hour of
-the release run and the port-slack sessions.
+Two clean clones ran ``.ci/run`` (the README's test command, ``make ci``) with CI=true and an
+empty HOME, and both passed: one of the release commit 0fce8b8 beside the release run's first
+hour (twelve jobs busy, and the port-slack sessions), and one of commit 1a96b22, which adds only
+records, while the release run was in its timing sessions, one at a time (load about 1).
 
-===================================== ========== ==================================================
-Step                                  Minutes    Note
-===================================== ========== ==================================================
-function track (lock, design, bench,  9.4        beside the flow track; mutants 9.4 of it
+===================================== ========== ========== =========================================
+Step                                  0fce8b8    1a96b22    Note
+===================================== ========== ========== =========================================
+function track (lock, design, bench,  9.4        7.2        beside the flow track, mostly mutants
 mutants, coverage)
-synth                                 11.9       ABC on one thread
-floorplan, scan                       0.8
-pdn                                   3.5
-global_place                          4.3
-stitch                                2.3
-bump-source, floorplan, chain checks  0.2
-early sign-off                        3.7        twelve timing sessions at once
-total                                 26.7       the flow track and the early run
-===================================== ========== ==================================================
+synth                                 11.9       8.5        ABC on one thread
+floorplan, scan                       0.8        0.6
+pdn                                   3.5        3.0
+global_place                          4.3        2.0
+stitch                                2.3        2.0
+bump-source, floorplan, chain checks  0.2        0.2
+early sign-off                        3.7        3.1        twelve timing sessions at once
+total                                 26.7       19.6       the flow track and the early run
+===================================== ========== ========== =========================================
 
-The clean clone of commit d6acfd5 took 41.1 minutes beside the clean rebuild's placement, with
-synthesis at 18.1 minutes and the early run at 6.3, so the machine's load moves the figure by a
-half. The flow track is the release flow's own stages, whose outputs the release database rests
-on, so none was changed: a faster synthesis (another ABC script, or synthesis by unit) would change
-the netlist and so the release. The aim of 20 minutes is not met.
+Figures are minutes. The clean clone of commit d6acfd5 took 41.1 minutes beside the clean
+rebuild's placement, with synthesis at 18.1 minutes and the early run at 6.3, so the machine's
+load moves the figure by up to a factor of two. On a quiet machine CI meets its aim of 20 minutes,
+and beside a busy sign-off or flow run it does not. The flow track is the release flow's own
+stages, whose outputs the release database rests on, so none was changed: a faster synthesis
+(another ABC script, or synthesis by unit) would change the netlist and so the release.
 
 Open
 ----
@@ -257,8 +259,9 @@ one session                   rebuild and sign-off in the same 12.5 hours agains
                               two sessions
 ECO routing                   1 h 59 min, all 159,824 three attempts to route only the touched nets
                               nets                    failed (runs/route-memory.rst)
-CI time                       26.7 min (aim 20)       the release flow's synthesis (ABC on one
-                                                      thread) and stages through stitching
+CI time                       19.6 min quiet, 26.7    the release flow's synthesis (ABC on one
+                              beside sign-off (aim    thread) and stages through stitching, slower
+                              20)                     on a loaded machine
 mutant 95                     19 of 20 in control     the join register's reset, unobservable at
                                                       any port or macro pin
 merged rings                  (no figure)             a merged ring can cross itself where a region

@@ -39,7 +39,7 @@ Figures are those of release 1.0 (below): the final database of the sixth routed
 
 ## Release 1.0
 
-Release 1.0 is commit 0fce8b8, with the sixth routed run's final database. A full run of `signoff run signoff/fsp.toml` (signoff 1.6d) with --record on that database ended **SIGNOFF PASS** with 28 checks passed, and its figures are the commit's runs/signoff.csv. The release run (--release) on the same databases, at commit 0fce8b8, is under way and has no verdict yet, so the release bars have not been shown to hold (runs/release-1.0.rst). CI passed on a clean clone of 0fce8b8, and `make handoff` and its read-back pass on the release database.
+Release 1.0 is commit 0fce8b8, with the sixth routed run's final database. A full run of `signoff run signoff/fsp.toml` (signoff 1.6d) with --record on that database ended **SIGNOFF PASS** with 28 checks passed, and its figures are the commit's runs/signoff.csv. The release run (--release) on the same databases, at commit 0fce8b8, is under way and has no verdict yet, so the release bars have not been shown to hold (runs/release-1.0.rst). CI passed on clean clones of 0fce8b8 and 1a96b22, and `make handoff` and its read-back pass on the release database.
 
 The sixth routed run is the first clean rebuild of one commit: commit 91d2a80, cloned afresh with an empty build folder, under `make signoff` (runs/route-sixth.rst). It wrote the rehearsal's netlist byte for byte and met setup and hold at every stage. The router ended with no marker after 1 hour 54 minutes at a peak of 45.4 GB. Hold missed on extraction by up to 20.5 ps at SS and 12.7 ps at FF, so the ECO put in 772 hold buffers and routed the whole design again, to +95.1 ps of setup at SS and +5.5 ps of hold at FF. The GDS was ready 6 hours 27 minutes after the clone. Commit 0fce8b8 differs from 91d2a80 in the bench, the netlist-simulation and hand-off scripts and the records, not in the RTL, constraints or flow: in a checkout of 0fce8b8 with the sixth run's build folder, `make gds` keeps all fifteen stages (inputs unchanged), so the database is that commit's build.
 
@@ -67,7 +67,7 @@ Closed:
 Open:
 - Router memory: the route stage peaks at 45.4 GB on this netlist with jemalloc and twelve threads, over the 40 GB target. The router builds each checkerboard batch of workers over the whole die, and the memory climbs within a batch and falls between batches (4 to 44 GB in each iteration), so the threads do little to it; the guides and layers are untried (runs/route-memory.rst).
 - Turnaround: the clean rebuild took 6 hours 27 minutes to its GDS, two hours of which each for the routing and for the ECO's routing again. Sign-off refuses --record with --release, so a release then takes two full sign-off runs (3 hours 5 minutes with --record here), about 12.5 hours in all, over the 6-hour target, and the rebuild and its sign-off ran in two sessions.
-- CI takes 26.7 minutes on a clean clone of the release commit against the aim of 20 (Commands, below).
+- CI meets its aim of 20 minutes only on a quiet machine: 19.6 minutes on a clean clone of commit 1a96b22 beside one timing session, 26.7 minutes on one of the release commit beside a busy sign-off run (Commands, below).
 - One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see (runs/mutants.rst).
 - A merged ring can cross itself where a region is narrower than a pixel, so the design review's claim that every contour is a simple ring holds for the traced boundary, not for the merged one.
 - No ATPG patterns or fault coverage, and capture mode has not been simulated. The IDCODE's manufacturer field is 0.
@@ -106,7 +106,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Commands
 
-The test command is `make ci`. It runs the model's tests and sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone of commit 0fce8b8 with CI=true and an empty HOME passed in 26.7 minutes on this machine (15 cores), beside the first hour of the release sign-off run (twelve jobs) and the port-slack sessions. The flow track sets that time: synthesis took 11.9 minutes (ABC on one thread most of it), the power grid 3.5, global placement 4.3, stitching 2.3 and the other stages 0.8, and the early sign-off run 3.7, whose twelve timing sessions already run at once. The function track had ended after 9.4 minutes. The same CI took 41.1 minutes at commit d6acfd5 beside the clean rebuild's placement and two other jobs, with synthesis alone at 18.1. The aim of 20 minutes is not met. Every stage of the flow track is the release flow's own, on whose outputs the release database rests, and a faster synthesis (another ABC script, or synthesis by unit) would change the netlist and so the release; it is left for the next rebuild.
+The test command is `make ci`. It runs the model's tests and sign-off's lock, design, bench, mutant and coverage checks beside the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and is followed by the bump-source check, the floorplan and chain checks and the early sign-off run on the stitched database. A clean clone of commit 1a96b22 with CI=true and an empty HOME passed in 19.6 minutes on this machine (15 cores), beside the release sign-off run while it ran one timing session at a time (load about 1). The flow track sets that time: synthesis took 8.5 minutes (ABC on one thread most of it), the power grid 3.0, global placement 2.0, stitching 2.0 and the other stages 0.6, and the early sign-off run 3.1, whose twelve timing sessions run at once. The function track had ended after 7.2 minutes. The machine's load moves these stages by up to a factor of two: a clean clone of the release commit 0fce8b8 took 26.7 minutes beside the busy first hour of the release run (synthesis 11.9), and one of commit d6acfd5 41.1 minutes beside the clean rebuild's placement and two other jobs (synthesis 18.1). Every stage of the flow track is the release flow's own, on whose outputs the release database rests, so none was changed; a faster synthesis (another ABC script, or synthesis by unit) would change the netlist and so the release.
 
 | Command | What it does |
 |---|---|
