@@ -1,7 +1,7 @@
 Suhail-FSP integration notes
 ============================
 
-Suhail-FSP is the flat ASAP7 block ``fsp``. It takes segmentation labels on a 128-bit stream at its west edge and sends polygons on a 64-bit AXI4-Stream at its east edge, with APB, scan and JTAG along the south edge. It has three tracer lanes and nine SRAM macros and runs at 800 MHz at the slow corner (SS, 0.63 V, 100 C). The views for chip integration come from the final database of the sixth routed run, the clean rebuild of commit 91d2a80, whose flow inputs are those of the release commit 0fce8b8 (run records Sixth routed run: clean rebuild of commit 91d2a80, and Release 1.0). A full run of ``signoff run signoff/fsp.toml`` (signoff 1.6d, with --record) on that database, from a checkout of commit 190e03b, ended SIGNOFF PASS with 28 checks passed. Every figure below is from that database unless it names another source.
+Suhail-FSP is the flat ASAP7 block ``fsp``. It takes segmentation labels on a 128-bit stream at its west edge and sends polygons on a 64-bit AXI4-Stream at its east edge, with APB, scan and JTAG along the south edge. It has three tracer lanes and nine SRAM macros and runs at 800 MHz at the slow corner (SS, 0.63 V, 100 C). The views for chip integration come from the final database of the sixth routed run, the clean rebuild of commit 91d2a80, whose flow inputs are those of the release commit 0fce8b8 (run records Sixth routed run: clean rebuild of commit 91d2a80, and Release 1.0). A full run of ``signoff run signoff/fsp.toml`` (signoff 1.6d) with --release on that database at the release commit ended SIGNOFF PASS with 29 checks passed, as did the run with --record before it (28 checks, the record not yet compared). Every figure below is from that database unless it names another source.
 
 Outline
 -------

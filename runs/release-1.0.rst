@@ -4,7 +4,8 @@ Release 1.0
 Release 1.0 of Suhail-FSP is commit 0fce8b8. Its database is the final database of the sixth
 routed run, the clean rebuild of commit 91d2a80 (run record Sixth routed run). Sign-off's full run with --record on that
 database ended SIGNOFF PASS, and its figures are runs/signoff.csv of 0fce8b8. The release run
-(--release) on the same databases had not ended when this record was written (section Sign-off).
+(--release) at commit 0fce8b8 on the same databases ended SIGNOFF PASS with 29 checks passed and
+nothing open.
 Our own checks, the port slack and the hand-off read-back pass, and CI passed on clean clones of
 0fce8b8 and 1a96b22.
 
@@ -108,8 +109,16 @@ goals       1      0
 =========== ====== ======== =============================================================
 
 The release run, from a checkout of 0fce8b8 with ``make signoff-run SIGNOFF_ARGS=--release
-SIGNOFF_JOBS=12 SIGNOFF_OUT=build/signoff/release``, started at 20:50 on the same databases. Its
-verdict is not yet in.
+SIGNOFF_JOBS=12 SIGNOFF_OUT=build/signoff/release`` on the same databases, took 3 hours 0 minutes
+and ended::
+
+  SIGNOFF PASS fsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed as in the record run, with the same items and figures, and the record check
+passed its 19 items: each of the 17 recorded figures equal to runs/signoff.csv (within 2%, or 2%
+of the period for a slack), none missing and none unrecorded. signoff/pending is empty, so nothing
+was open under the release bars. The faults check had no [[fault]] to plant, as the project lists
+none that only a release runs.
 
 Own checks
 ----------

@@ -172,4 +172,4 @@ timing, clock and constraint checks, power and the record were not run on this r
 
 Both full sign-off runs were made on these databases later, from checkouts whose stage keys equal
 those of 91d2a80: one with --record, which ended SIGNOFF PASS with 28 checks passed, and one with
---release at commit 0fce8b8 (run record Release 1.0).
+--release at commit 0fce8b8, which ended SIGNOFF PASS with 29 checks passed (run record Release 1.0).

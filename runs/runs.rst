@@ -41,7 +41,7 @@ sixth, detailed (o)       91d2a80  detailed route                               
 sixth, extracted (o)      91d2a80  detailed route (e)   +95.3      0          -12.7
 sixth, ECO (o)            91d2a80  ECO, rerouted (h)    +95.1      0          +5.5      0         0         169,304 instances
 sixth, sign-off (p)       190e03b  full sign-off        +95.4      0          +5.5                0         160,888 cells (j)
-sixth, release (q)        0fce8b8  full sign-off (q)
+sixth, release (q)        0fce8b8  full sign-off (q)    +95.4      0          +5.5                0         160,888 cells (j)
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -76,6 +76,6 @@ sixth, release (q)        0fce8b8  full sign-off (q)
 
 (p) Sign-off's figures with --record on the sixth run's final database, from a checkout whose stage keys equal those of 91d2a80: SIGNOFF PASS, 28 checks passed, the figures of runs/signoff.csv (release-1.0.rst).
 
-(q) The release run (--release) on the same databases at commit 0fce8b8, under way (release-1.0.rst).
+(q) The release run (--release) on the same databases at commit 0fce8b8: SIGNOFF PASS, 29 checks passed, every recorded figure equal to the record (release-1.0.rst).
 
 Records: release-1.0.rst, route-sixth.rst, hold-tails.rst, route-fifth.rst, route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.

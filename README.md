@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Targets and measured results
 
-Figures are those of release 1.0 (below): the final database of the sixth routed run, the clean rebuild of commit 91d2a80, with sign-off's full run on it and our own checks, unless the row says otherwise. Sign-off's figures are from its run with --record (runs/release-1.0.rst).
+Figures are those of release 1.0 (below), commit 0fce8b8: the final database of the sixth routed run, the clean rebuild of commit 91d2a80, with sign-off's full runs on it and our own checks, unless the row says otherwise. Sign-off's figures are from its run with --record, which the release run repeated to the last digit (runs/release-1.0.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Figures are those of release 1.0 (below): the final database of the sixth routed
 
 ## Release 1.0
 
-Release 1.0 is commit 0fce8b8, with the sixth routed run's final database. A full run of `signoff run signoff/fsp.toml` (signoff 1.6d) with --record on that database ended **SIGNOFF PASS** with 28 checks passed, and its figures are the commit's runs/signoff.csv. The release run (--release) on the same databases, at commit 0fce8b8, is under way and has no verdict yet, so the release bars have not been shown to hold (runs/release-1.0.rst). CI passed on clean clones of 0fce8b8 and 1a96b22, and `make handoff` and its read-back pass on the release database.
+Release 1.0 is commit 0fce8b8, with the sixth routed run's final database. A full run of `signoff run signoff/fsp.toml` (signoff 1.6d) with --record on that database ended **SIGNOFF PASS** with 28 checks passed, and its figures are the commit's runs/signoff.csv. The release run (`--release`, signoff 1.6d) on the same databases at commit 0fce8b8 took 3 hours 0 minutes and ended **SIGNOFF PASS fsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, with every recorded figure equal to the record (runs/release-1.0.rst). Release 1.0 is signed off. CI passed on clean clones of 0fce8b8 and 1a96b22, and `make handoff` and its read-back pass on the release database.
 
 The sixth routed run is the first clean rebuild of one commit: commit 91d2a80, cloned afresh with an empty build folder, under `make signoff` (runs/route-sixth.rst). It wrote the rehearsal's netlist byte for byte and met setup and hold at every stage. The router ended with no marker after 1 hour 54 minutes at a peak of 45.4 GB. Hold missed on extraction by up to 20.5 ps at SS and 12.7 ps at FF, so the ECO put in 772 hold buffers and routed the whole design again, to +95.1 ps of setup at SS and +5.5 ps of hold at FF. The GDS was ready 6 hours 27 minutes after the clone. Commit 0fce8b8 differs from 91d2a80 in the bench, the netlist-simulation and hand-off scripts and the records, not in the RTL, constraints or flow: in a checkout of 0fce8b8 with the sixth run's build folder, `make gds` keeps all fifteen stages (inputs unchanged), so the database is that commit's build.
 
@@ -49,7 +49,7 @@ The run records are runs/release-1.0.rst (the release), runs/route-sixth.rst (th
 
 | Exit criterion | Where it is shown | State on the clean rebuild |
 |---|---|---|
-| Every mode closes at both corners against the targets | `make signoff`: sign-off's slack, electrical and clock checks; tests/port_slack.py | met: sign-off's slack check passes in all four modes at SS, TT and FF (+95.4 ps setup, +5.5 ps hold), and every port interface has positive slack (tests/port_slack.py, within 0.004 ps of sign-off's sessions) |
+| Every mode closes at both corners against the targets | `make signoff`: sign-off's slack, electrical and clock checks (release run SIGNOFF PASS); tests/port_slack.py | met: sign-off's slack check passes in all four modes at SS, TT and FF (+95.4 ps setup, +5.5 ps hold), and every port interface has positive slack (tests/port_slack.py, within 0.004 ps of sign-off's sessions) |
 | Netlist simulations shift every chain and, through the TAP, show BIST passing on all macros (12 in the requirement's four-lane estimate, 9 in the three-lane plan, doc/plan.rst section Size) | `make netlist-sims` | met on the final netlist: all 16 chains shift their 20,174 flops as defined, and the BIST passes on all nine macros clean and fails only the faulted macro's bit |
 | Chain balance, lockup latches and scan wiring measured on the routed database | `make layout-checks` (check-chains, check-scan-wiring) | met: 16 chains of 1,260 or 1,261, four lockups, scan wiring 3.58% |
 | GDS, final netlist, abstract, constraints per mode, scan-chain definition and a one-page test note handed over | `make handoff`, `make handoff-check`, doc/test.rst | met: all fifteen views built from the final database and read back, PASS |
@@ -66,7 +66,7 @@ Closed:
 
 Open:
 - Router memory: the route stage peaks at 45.4 GB on this netlist with jemalloc and twelve threads, over the 40 GB target. The router builds each checkerboard batch of workers over the whole die, and the memory climbs within a batch and falls between batches (4 to 44 GB in each iteration), so the threads do little to it; the guides and layers are untried (runs/route-memory.rst).
-- Turnaround: the clean rebuild took 6 hours 27 minutes to its GDS, two hours of which each for the routing and for the ECO's routing again. Sign-off refuses --record with --release, so a release then takes two full sign-off runs (3 hours 5 minutes with --record here), about 12.5 hours in all, over the 6-hour target, and the rebuild and its sign-off ran in two sessions.
+- Turnaround: the clean rebuild took 6 hours 27 minutes to its GDS, two hours of which each for the routing and for the ECO's routing again. Sign-off refuses --record with --release, so a release then takes two full sign-off runs (3 hours 5 minutes and 3 hours 0 minutes here), about 12.5 hours in all, over the 6-hour target, and the rebuild and its sign-off ran in two sessions.
 - CI meets its aim of 20 minutes only on a quiet machine: 19.6 minutes on a clean clone of commit 1a96b22 beside one timing session, 26.7 minutes on one of the release commit beside a busy sign-off run (Commands, below).
 - One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see (runs/mutants.rst).
 - A merged ring can cross itself where a region is narrower than a pixel, so the design review's claim that every contour is a simple ring holds for the traced boundary, not for the merged one.
