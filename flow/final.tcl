@@ -1,4 +1,4 @@
-# fsp filler, then the final database, DEF and netlist
+# fsp filler, then the final DEF, database and netlist
 
 source flow/setup.tcl
 read_stage_input
@@ -12,9 +12,21 @@ foreach flavour {L R SL} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-check_supplies
+# The grid is checked on the database read back from the DEF (flow/final_db.tcl).
+check_supplies 0
 
 set flow_dir [file dirname $::env(FLOW_OUTPUT)]
-write_stage_output
 write_def $flow_dir/final.def
-write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $flow_dir/final.v
+
+# Counts for the database that is read back from the DEF
+set block [ord::get_db_block]
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+set counts [open $flow_dir/final_counts.txt w]
+puts $counts "instances [llength [$block getInsts]] nets [llength [$block getNets]] wired $wired\
+  pins [llength [$block getBTerms]]"
+close $counts

@@ -117,8 +117,12 @@ eco_route: eco
 # FINAL_FROM=route takes the routed database to filler without the ECO stages, for a sign-off
 # run before the ECO's repairs; the default is the repaired and routed database.
 FINAL_FROM ?= eco_route
+# The final database is read back from the final DEF in a session of its own (flow/final_db.tcl).
 final: $(FINAL_FROM)
-	$(call late_stage,final,$(FLOW_DIR)/$(FINAL_FROM).odb,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v)
+	$(STAGE) final --inputs $(FLOW_DIR)/$(FINAL_FROM).odb flow/final.tcl flow/final_db.tcl $(LATE_COMMON) \
+	  --outputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v --keys "$(OPENROAD_VERSION)" -- \
+	  sh -c 'env FLOW_INPUT=$(FLOW_DIR)/$(FINAL_FROM).odb FLOW_OUTPUT=$(FLOW_DIR)/final.odb $(OPENROAD_RUN) flow/final.tcl && \
+	         env FLOW_OUTPUT=$(FLOW_DIR)/final.odb $(OPENROAD_RUN) flow/final_db.tcl'
 
 # GDS
 # The layer file finds its LEFs relative to the DEF's folder, so both stay in the flow folder.
