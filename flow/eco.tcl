@@ -1,12 +1,13 @@
 # fsp ECO on the routed database: repair
-# Extracted parasitics at both corners show what routing left. Any setup or hold miss is
-# repaired, the moved and new cells are legalized, and global routing gives the new and changed
+# Extracted parasitics at both corners show what routing left. A miss is first repaired in
+# place, by a change of cell flavour that keeps every wire. Whatever that leaves is repaired
+# with new and resized cells, which are legalized, and global routing gives the new and changed
 # nets their guides. The detailed router cannot route only the touched nets here: handed the
 # routed database with those nets unwired, it assigned tracks to every net again on top of the
 # wires that it had read, and counted 1.7 million markers within a third of its first iteration,
-# twice over (runs/route-fourth.rst, runs/route-fifth.rst). So this stage removes every signal and
-# clock wire and keeps the guides, and the eco_route stage routes the design again from them,
-# as the route stage did.
+# twice over (runs/route-fourth.rst, runs/route-fifth.rst). So this stage then removes every
+# signal and clock wire and keeps the guides, and the eco_route stage routes the design again
+# from them, as the route stage did.
 
 source flow/corners.tcl
 read_stage_after_tree
@@ -29,17 +30,149 @@ proc extract_routed {spef} {
 extract_routed $flow_dir/eco_routed.spef
 report_corner_slack "eco: routed"
 
-set misses 0
-foreach corner {slow fast} {
-  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
-    incr misses
+proc count_misses {} {
+  set misses 0
+  foreach corner {slow fast} {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+      incr misses
+    }
   }
+  set slew_misses [sta::max_slew_violation_count]
+  puts "eco: $slew_misses pins over their slew limit"
+  return [expr {$misses + $slew_misses}]
 }
-set slew_misses [sta::max_slew_violation_count]
-puts "eco: $slew_misses pins over their slew limit"
-incr misses $slew_misses
-if {!$misses} {
+
+if {![count_misses]} {
   puts "eco: nothing to repair"
+  write_stage_output
+  return
+}
+
+# Repair in place
+# Cells of one function and drive in the three flavours share their layout and pins, so a
+# change of flavour keeps every wire. A hold miss takes a slower flavour on its data path where
+# the cell's setup slack leaves room, and a pin over its slew limit a faster driver.
+proc flavour_step {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch {SL L R} $flavour] + $step}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  return $stem[lindex {SL L R} $index]
+}
+
+proc endpoint_hold {pin} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -to $pin -group_path_count 1] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc instance_setup {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc swap_master {inst name} {
+  $inst swapMaster [[ord::get_db] findMaster $name]
+}
+
+# Slower flavours on hold paths, from the endpoint back, to 2 ps while setup keeps 20 ps
+proc repair_hold_in_place {} {
+  set swapped 0
+  set endpoints {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[dict exists $endpoints $name]} continue
+      set cells {}
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $point_pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set cells [linsert $cells 0 [list $inst $cell]]
+      }
+      # The capturing register last: its flavour moves its hold time
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        lappend cells [list $inst $cell]
+      }
+      dict set endpoints $name [list $pin $cells]
+    }
+  }
+  dict for {name entry} $endpoints {
+    lassign $entry pin cells
+    foreach candidate $cells {
+      lassign $candidate inst cell
+      while {[endpoint_hold $pin] < 2} {
+        set master [[$inst getMaster] getName]
+        set slower [flavour_step $master 1]
+        if {$slower eq ""} break
+        set before [endpoint_hold $pin]
+        swap_master $inst $slower
+        if {[endpoint_hold $pin] <= $before || [instance_setup $cell] < 20} {
+          swap_master $inst $master
+          break
+        }
+        incr swapped
+      }
+    }
+    puts [format "eco: in place, %s hold %.1f ps" $name [endpoint_hold $pin]]
+  }
+  return $swapped
+}
+
+# Faster flavours on the drivers of pins over their slew limit
+proc repair_slew_in_place {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} continue
+    set pin [get_pins $name]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  set swapped 0
+  dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    while {1} {
+      set master [[$inst getMaster] getName]
+      set faster [flavour_step $master -1]
+      if {$faster eq ""} break
+      swap_master $inst $faster
+      incr swapped
+    }
+    puts "eco: in place, $name is now [[$inst getMaster] getName]"
+  }
+  return $swapped
+}
+
+set swapped [repair_hold_in_place]
+incr swapped [repair_slew_in_place]
+report_corner_slack "eco: in place, $swapped flavour changes"
+if {![count_misses]} {
+  puts "eco: repaired in place, every wire kept"
   write_stage_output
   return
 }
