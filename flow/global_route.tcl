@@ -15,13 +15,20 @@ estimate_parasitics -global_routing
 report_corner_slack "global_route: routed"
 
 # Repair on the routed estimate, then route the changed nets again
-# Hold was repaired with a margin after the tree, so it is repaired here only where the routed
-# estimate still shows a miss.
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
-if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 5
-}
+
+# Hold with room for detailed routing
+# From this estimate to the extracted database of the sixth run, hold slack fell by up to 13.7 ps
+# at endpoints near their limit, half of them by more than 1.3 ps. The ECO stage changes cell
+# flavours in place for up to about 8 ps, and only a larger miss routes the design again, so hold
+# is repaired here to 8 ps. A scan-in port's budget counts from the core's mean clock arrival,
+# and its chain head can sit on a leaf 60 ps later, which routing moved by up to 30 ps against
+# the mean: those ports are repaired against an arrival 40 ps earlier.
+set scan_reference [at_mean_arrival core_clk]
+set_input_delay {*}$scan_reference -min -40 [get_ports {scan_in[*]}]
+repair_timing -hold -hold_margin 8
+set_input_delay {*}$scan_reference -min 0 [get_ports {scan_in[*]}]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
