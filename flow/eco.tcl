@@ -45,7 +45,7 @@ proc count_misses {} {
 if {![count_misses]} {
   puts "eco: nothing to repair"
   write_stage_output
-  return
+  exit
 }
 
 # Repair in place
@@ -174,7 +174,7 @@ report_corner_slack "eco: in place, $swapped flavour changes"
 if {![count_misses]} {
   puts "eco: repaired in place, every wire kept"
   write_stage_output
-  return
+  exit
 }
 
 # Unchanged cells stay where they are, so that only new and resized cells move.
