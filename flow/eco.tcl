@@ -30,10 +30,14 @@ proc extract_routed {spef} {
 extract_routed $flow_dir/eco_routed.spef
 report_corner_slack "eco: routed"
 
+# Hold under 1 ps counts as a miss: a flavour change in place gains about 8 ps, and a routed
+# database that meets hold only to within a rounding of sign-off's figure is no hand-off.
+set hold_floor 1.0
+
 proc count_misses {} {
   set misses 0
   foreach corner {slow fast} {
-    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < $::hold_floor} {
       incr misses
     }
   }
@@ -94,7 +98,7 @@ proc repair_hold_in_place {} {
   set swapped 0
   set endpoints {}
   foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_floor \
                     -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]

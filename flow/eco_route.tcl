@@ -1,7 +1,8 @@
 # fsp ECO on the routed database: detailed route from the kept guides, then extraction
-# The eco stage repaired the routed database and removed its wires (flow/eco.tcl), or found
-# nothing to repair and kept them. The router runs as in the route stage, alone and with twelve
-# threads, and extraction at both corners then shows the slack that the repair left.
+# The eco stage repaired the routed database and removed its wires (flow/eco.tcl), or repaired
+# it in place or found nothing to repair, and kept them. The router runs as in the route stage,
+# alone and with twelve threads, and extraction at both corners then shows the slack that the
+# repair left.
 
 source flow/corners.tcl
 read_stage_after_tree
@@ -11,9 +12,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set flow_dir [file dirname $::env(FLOW_OUTPUT)]
 
-# When the routed database met every check, the eco stage wrote it as it was, wires and all, and
-# it is kept: routing it again would take as long as the route stage. Otherwise the eco stage
-# removed every wire, and none may be left half done.
+# When the eco stage kept the wires, the database is kept: routing it again would take as long
+# as the route stage. Otherwise the eco stage removed every wire, and none may be left half done.
 set wired 0
 set bare 0
 foreach net [[ord::get_db_block] getNets] {
@@ -22,7 +22,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco_route: $wired nets with wires, $bare without"
 if {$bare == 0} {
-  puts "eco_route: the eco stage repaired nothing, so the routed database is kept"
+  puts "eco_route: the eco stage kept every wire, so the routed database is kept"
 } elseif {$wired == 0} {
   detailed_route -output_drc $flow_dir/eco_route_drc.rpt -or_seed 1 -verbose 1
   puts "eco_route: [detailed_route_num_drvs] violations after the last iteration"
