@@ -172,13 +172,18 @@ proc repair_slew_in_place {} {
   return $swapped
 }
 
-set swapped [repair_hold_in_place]
-incr swapped [repair_slew_in_place]
-report_corner_slack "eco: in place, $swapped flavour changes"
-if {![count_misses]} {
-  puts "eco: repaired in place, every wire kept"
-  write_stage_output
-  exit
+# A faster driver speeds its fanout's hold paths, and a slower register loads its clock leaf a
+# little more, so each round repairs slew first and hold after, until nothing is left to change.
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped [repair_slew_in_place]
+  incr swapped [repair_hold_in_place]
+  report_corner_slack "eco: in place, round $round, $swapped flavour changes"
+  if {![count_misses]} {
+    puts "eco: repaired in place, every wire kept"
+    write_stage_output
+    exit
+  }
+  if {!$swapped} break
 }
 
 # Unchanged cells stay where they are, so that only new and resized cells move.
