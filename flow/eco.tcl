@@ -46,9 +46,33 @@ proc count_misses {} {
   return [expr {$misses + $slew_misses}]
 }
 
+# Extraction rewrites the routed wires in this session and drops the router's patches (264,820
+# in the seventh run, whose DEF then broke V1 enclosure 37,953 times), so a database that keeps
+# its wires is written from a fresh copy of the routed one, with the flavour changes applied.
+set flavour_changes {}
+
+proc write_routed_copy {} {
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $::env(FLOW_INPUT)
+  set routed_block [[$routed getChip] getBlock]
+  set changed 0
+  dict for {name masters} $::flavour_changes {
+    lassign $masters first last
+    if {$first eq $last} continue
+    set inst [$routed_block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $first} {
+      error "eco: $name is not a $first in the routed database"
+    }
+    $inst swapMaster [$routed findMaster $last]
+    incr changed
+  }
+  odb::write_db $routed $::env(FLOW_OUTPUT)
+  puts "eco: $changed flavour changes written onto the routed database"
+}
+
 if {![count_misses]} {
   puts "eco: nothing to repair"
-  write_stage_output
+  write_routed_copy
   exit
 }
 
@@ -90,7 +114,13 @@ proc instance_setup {cell} {
 }
 
 proc swap_master {inst name} {
+  set inst_name [$inst getName]
+  set first [[$inst getMaster] getName]
+  if {[dict exists $::flavour_changes $inst_name]} {
+    set first [lindex [dict get $::flavour_changes $inst_name] 0]
+  }
   $inst swapMaster [[ord::get_db] findMaster $name]
+  dict set ::flavour_changes $inst_name [list $first $name]
 }
 
 # Slower flavours on hold paths, from the endpoint back, to 2 ps while setup keeps 20 ps
@@ -180,7 +210,7 @@ for {set round 1} {$round <= 3} {incr round} {
   report_corner_slack "eco: in place, round $round, $swapped flavour changes"
   if {![count_misses]} {
     puts "eco: repaired in place, every wire kept"
-    write_stage_output
+    write_routed_copy
     exit
   }
   if {!$swapped} break
