@@ -6,7 +6,11 @@ CHECK_ODB ?= build/flow/final.odb
 CHECK_START_ODB ?= build/flow/scan.odb
 CHECK_CHAINS ?= build/flow/scan_chains.json
 CHECK_DIR := build/checks
-CHECK_SPEF = $(CHECK_DIR)/$(notdir $(CHECK_ODB:.odb=.spef))
+# The timing checks read the routed database ahead of filler, whose cells, wires and names are
+# the final database's. The final database is read back from the final DEF and has no module
+# hierarchy, and our sessions leave 650 of its clock nets' parasitics unread there (STA-1650).
+CHECK_TIMING_ODB ?= $(if $(filter build/flow/final.odb,$(CHECK_ODB)),build/flow/eco_route.odb,$(CHECK_ODB))
+CHECK_SPEF = $(CHECK_DIR)/$(notdir $(CHECK_TIMING_ODB:.odb=.spef))
 
 define check_run
 mkdir -p $(CHECK_DIR); $(2) > $(CHECK_DIR)/$(1).txt; status=$$?; cat $(CHECK_DIR)/$(1).txt; exit $$status
@@ -29,12 +33,12 @@ check-scan-wiring:
 	$(call check_run,scan_wiring,python3 tests/check_scan_wiring.py $(CHECK_ODB))
 
 # Parasitics, extracted once for both timing checks (an empty file before routing)
-$(CHECK_SPEF): $(CHECK_ODB) tests/timing_session.tcl
+$(CHECK_SPEF): $(CHECK_TIMING_ODB) tests/timing_session.tcl
 	mkdir -p $(CHECK_DIR)
-	python3 tests/layout_database.py $(CHECK_ODB) $@
+	python3 tests/layout_database.py $(CHECK_TIMING_ODB) $@
 
 check-clocks: $(CHECK_SPEF)
-	$(call check_run,clocks,python3 tests/check_clocks.py $(CHECK_ODB) --spef $(CHECK_SPEF) --logs $(CHECK_DIR)/clocks)
+	$(call check_run,clocks,python3 tests/check_clocks.py $(CHECK_TIMING_ODB) --spef $(CHECK_SPEF) --logs $(CHECK_DIR)/clocks)
 
 check-macro-hold: $(CHECK_SPEF)
-	$(call check_run,macro_hold,python3 tests/check_macro_hold.py $(CHECK_ODB) --spef $(CHECK_SPEF) --logs $(CHECK_DIR)/macro_hold)
+	$(call check_run,macro_hold,python3 tests/check_macro_hold.py $(CHECK_TIMING_ODB) --spef $(CHECK_SPEF) --logs $(CHECK_DIR)/macro_hold)

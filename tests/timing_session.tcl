@@ -75,11 +75,47 @@ if {[info exists ::env(CHECK_WRITE_SPEF)]} {
   puts "session done"
   exit
 }
+# Parasitics under the file's own divider
+# A net that the reader can't find only warns, so every net with a load must be annotated.
+proc read_parasitics {spef} {
+  set handle [open $spef]
+  set header [read $handle 2000]
+  close $handle
+  if {![regexp -line {^\*DIVIDER (\S)} $header -> divider]} {
+    error "$spef has no divider line"
+  }
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set bare {}
+  foreach line [split $report \n] {
+    dict set bare [string map {\\ {}} [string trim $line]] 1
+  }
+  set missing 0
+  foreach net [[ord::get_db_block] getNets] {
+    set pins [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $pins] < 2 || [$net getSigType] in {POWER GROUND}} continue
+    foreach pin $pins {
+      if {[dict exists $bare [string map {\\ {}} [$pin getName]]]} {
+        incr missing
+        break
+      }
+    }
+  }
+  if {$missing} {
+    error "$spef leaves $missing nets with no or partial parasitics"
+  }
+}
+
 if {!$routed} {
   estimate_parasitics -placement
   puts "parasitics estimated from placement"
 } elseif {$spef ne ""} {
-  read_spef $spef
+  read_parasitics $spef
   puts "parasitics read from $spef"
 } else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
