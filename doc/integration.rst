@@ -210,7 +210,7 @@ Known limits and open items
 The delivered database is the sixth routed run's, signed off as above. Its RTL keeps a slope window in the chain-end word, so a straight edge at a half-pixel slope no longer costs a vertex a line, and its clock tree hangs each SRAM on a line of hook buffers, which puts every SRAM clock pin within its target. The limits that the fifth run's database had on both counts no longer apply. The following are still open:
 
 - The router peaks at 45.4 GB on this netlist with jemalloc, over the 40 GB that a machine without swap leaves.
-- The ECO routes the whole design again instead of only the nets that it touched, which doubles the routing time of a rebuild.
+- The release's ECO routed the whole design again to add its hold buffers, which doubled the routing time of the rebuild. The flow since the release repairs most routed misses in place by cell flavour and routes the design once (run record Seventh routed run).
 - The repository holds no ATPG patterns and no fault-coverage figure. The netlist simulations shift every chain and run the BIST through the TAP, but capture mode has not been simulated.
 - The IDCODE's manufacturer field (bits 11 to 1) is 0, which is not an assigned JEDEC code. The chip team must decide the value and how the block's TAP joins the chip's.
 - A merged ring can cross itself where a region is narrower than a pixel. Every traced boundary is a simple ring, but a contour after the merge of straight runs need not be.

@@ -43,3 +43,9 @@ again), so an ECO that routes only the nets it touches would route a few hundred
 
 Not done: the cause of the optimistic estimate on long scan wires (the layer that global routing
 assumes against the one the router takes) was not looked into.
+
+The seventh run (runs/route-seventh.rst) takes another way. Global route repairs hold to 8 ps,
+and the scan_in ports, whose chain heads gave the largest falls, to 40 ps more; 720 hold buffers
+on the sixth run's netlist. The few endpoints that routing still takes under 1 ps are then
+repaired by a slower cell flavour on their paths, which keeps every wire. On that run no
+endpoint needed a new cell, and the design was routed once.

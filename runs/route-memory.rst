@@ -174,6 +174,17 @@ cannot move, was not found. So holding the other nets as special wiring keeps th
 work to the touched nets but not its memory, and each iteration still walks the whole die. The
 script stayed in the scratch folder, and the ECO stays in two stages, eco and eco_route.
 
+**Repair in place.** The fourth attempt routes nothing. Cells of one function and drive share
+their layout and pins across the kit's three flavours, so the eco stage now first changes
+flavours: a slower cell on a hold path, a faster driver for a slew miss. On the sixth run's
+routed database this repaired 9 of its 10 hold misses and both slew misses, and left the head
+of scan chain 5 at -16.1 ps, behind a port buffer already in the slowest flavour. With global
+route's hold repaired to 8 ps and the scan_in ports to 40 ps more, the seventh run's routed
+database missed hold at 6 endpoints by up to 1.1 ps, and 21 flavour changes in two rounds
+repaired them and its 2 slew misses with every wire kept, so eco_route only extracted
+(runs/route-seventh.rst). Where the flavours cannot repair a miss, the stage still falls back
+to new cells and a second full route.
+
 Stage times
 -----------
 

@@ -42,6 +42,11 @@ sixth, extracted (o)      91d2a80  detailed route (e)   +95.3      0          -1
 sixth, ECO (o)            91d2a80  ECO, rerouted (h)    +95.1      0          +5.5      0         0         169,304 instances
 sixth, sign-off (p)       190e03b  full sign-off        +95.4      0          +5.5                0         160,888 cells (j)
 sixth, release (q)        0fce8b8  full sign-off (q)    +95.4      0          +5.5                0         160,888 cells (j)
+seventh, global (r)       f60877e  global route         +10.2      0          +8.0      0                   720 hold buffers
+seventh, detailed (r)     f60877e  detailed route                                                 0         peak 45.0 GB
+seventh, extracted (r)    f60877e  detailed route (e)   +103.1     0          -1.1
+seventh, ECO (r)          f60877e  ECO, in place (s)    +103.1     0          +1.0      0         0         169,131 instances
+seventh, sign-off (t)     f60877e  full sign-off        +103.0     0          +1.0                0         21,376 um2 of cells
 ========================= ======== ==================== ========== ========== ========= ========= ========= ==================================
 
 (b) From the clock tree on, slack is the flow's own at both corners (setup at SS, hold at FF) on its own SDC, with the tree propagated. At global route it uses the routed estimate.
@@ -78,4 +83,10 @@ sixth, release (q)        0fce8b8  full sign-off (q)    +95.4      0          +5
 
 (q) The release run (--release) on the same databases at commit 0fce8b8: SIGNOFF PASS, 29 checks passed, every recorded figure equal to the record (release-1.0.rst).
 
-Records: release-1.0.rst, route-sixth.rst, hold-tails.rst, route-fifth.rst, route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
+(r) The sixth run's netlist, placement and clock tree taken from global route on with the changed global route, ECO and final stages of commit f60877e, whose stage keys up to repair equal the sixth run's (runs/route-seventh.rst). Slack as in (b).
+
+(s) The eco stage repaired the routed database in place, with 21 changes of cell flavour and no new cell, and eco_route kept its wires and only extracted it.
+
+(t) Sign-off's figures with --record on the seventh run's final database, read back from its DEF: SIGNOFF PASS, 28 checks passed, in 1 hour 47 minutes, the figures of runs/signoff.csv since this run. Our own clock check fails on one SRAM hook, 0.8 ps short (route-seventh.rst).
+
+Records: route-seventh.rst, release-1.0.rst, route-sixth.rst, hold-tails.rst, route-fifth.rst, route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.

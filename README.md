@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Targets and measured results
 
-Figures are those of release 1.0 (below), commit 0fce8b8: the final database of the sixth routed run, the clean rebuild of commit 91d2a80, with sign-off's full runs on it and our own checks, unless the row says otherwise. Sign-off's figures are from its run with --record, which the release run repeated to the last digit (runs/release-1.0.rst).
+Figures are those of release 1.0 (below), commit 0fce8b8: the final database of the sixth routed run, the clean rebuild of commit 91d2a80, with sign-off's full runs on it and our own checks, unless the row says otherwise. Sign-off's figures are from its run with --record, which the release run repeated to the last digit (runs/release-1.0.rst); they are runs/signoff.csv of commit 0fce8b8, and runs/signoff.csv now holds those of the seventh run (Since release 1.0).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,8 +34,8 @@ Figures are those of release 1.0 (below), commit 0fce8b8: the final database of 
 | Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions | runs/release-1.0.rst |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | runs/release-1.0.rst, runs/mutants.rst |
 | Hand-off views | read back against the final database | PASS: Liberty within 2.2 ps of flat timing at every port, abstract equal to the GDS, no unconstrained endpoint in any mode | runs/release-1.0.rst |
-| Router memory | every stage under 40 GB at a pinned thread count, without swap | not met: route 45.4 GB, eco_route 40.8 GB (partly in swap), twelve threads | runs/route-sixth.rst |
-| Turnaround | a clean rebuild to sign-off within 6 hours | not met: 6 h 27 min to the GDS, then two sign-off runs of about 3 h each | runs/release-1.0.rst |
+| Router memory | every stage under 40 GB at a pinned thread count, without swap | not met: route 45.4 GB in the sixth run and 45.0 GB in the seventh (commit f60877e's flow), twelve threads; the seventh run's ECO routed nothing | runs/route-sixth.rst, runs/route-seventh.rst |
+| Turnaround | a clean rebuild to sign-off within 6 hours | about 5 h 13 min for commit f60877e's flow: 3 h 25 min to the GDS (the sixth run's stage times up to repair, the seventh run's after) and sign-off's full run in 1 h 47 min; not yet shown on one clean rebuild in one session (6 h 27 min and two sign-off runs of about 3 h for the release) | runs/route-seventh.rst |
 
 ## Release 1.0
 
@@ -62,11 +62,12 @@ Closed:
 - Mutants 30 of 30 over all modules and 19 of 20 in control logic (runs/mutants.rst).
 - Hand-off views: `make handoff` writes fifteen views, now with an early Liberty model per corner, whose clock-to-output tables come from the earliest paths, and `make handoff-check` reads them back with no miss (runs/handoff-readback.rst, section Early clock-to-output models).
 - Repeatability: the clean rebuild wrote the rehearsal's netlist and figures at every stage, and every stage's key is a hash of its inputs' content.
-- The ECO: three attempts to route only the nets that it touched failed (a new session with the other nets' guides cleared, the router's own session, and the other nets held as special wiring), so the ECO stays in two stages and routes the whole design again (runs/route-memory.rst). Routed hold misses cannot be headed off by a margin at global route without buffering 18,618 scan hops (runs/hold-tails.rst).
+- The ECO: three attempts to route only the nets that it touched failed (a new session with the other nets' guides cleared, the router's own session, and the other nets held as special wiring), so in the release's flow the ECO routed the whole design again (runs/route-memory.rst). Since commit f60877e it first repairs in place by cell flavour, which routes nothing, and only a miss that this cannot mend leads to the second full route (Since release 1.0, below).
 
 Open:
 - Router memory: the route stage peaks at 45.4 GB on this netlist with jemalloc and twelve threads, over the 40 GB target. The router builds each checkerboard batch of workers over the whole die, and the memory climbs within a batch and falls between batches (4 to 44 GB in each iteration), so the threads do little to it; the guides and layers are untried (runs/route-memory.rst).
-- Turnaround: the clean rebuild took 6 hours 27 minutes to its GDS, two hours of which each for the routing and for the ECO's routing again. Sign-off refuses --record with --release, so a release then takes two full sign-off runs (3 hours 5 minutes and 3 hours 0 minutes here), about 12.5 hours in all, over the 6-hour target, and the rebuild and its sign-off ran in two sessions.
+- Turnaround: the release's clean rebuild took 6 hours 27 minutes to its GDS and each of its two sign-off runs about 3 hours. Commit f60877e's flow routes once where the flavours repair the ECO's misses, and its sign-off runs two database sessions at a time (Since release 1.0), but no clean rebuild of it has run in one session yet.
+- The final database read back from DEF has no module hierarchy. Sign-off reads it, but our own timing sessions left the parasitics of 650 clock nets unread there (STA-1650), so the clock and SRAM-input hold checks read the routed database ahead of filler, whose cells, wires and names are the same. The hand-off views have not been written from a read-back database.
 - CI meets its aim of 20 minutes only on a quiet machine: 19.6 minutes on a clean clone of commit 1a96b22 beside one timing session, 26.7 minutes on one of the release commit beside a busy sign-off run (Commands, below).
 - One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see (runs/mutants.rst).
 - A merged ring can cross itself where a region is narrower than a pixel, so the design review's claim that every contour is a simple ring holds for the traced boundary, not for the merged one.
@@ -83,6 +84,18 @@ git commit runs/signoff.csv
 make signoff-run SIGNOFF_ARGS=--release SIGNOFF_JOBS=12 SIGNOFF_OUT=build/signoff/release
 make handoff && make handoff-check                   # views under build/handoff, and their read-back
 ```
+
+## Since release 1.0
+
+Commit f60877e changes three stages of the flow to shorten a rebuild and its sign-off. The RTL, constraints and stages up to repair are those of the release. The seventh routed run took the sixth run's netlist, placement and clock tree, whose stage keys equal f60877e's up to repair, through the changed stages (runs/route-seventh.rst):
+
+- Global route repairs hold to 8 ps instead of 5, and the scan_in ports' chain heads to 40 ps more (720 hold buffers).
+- The ECO first repairs in place. A change of cell flavour keeps every wire, so a routed hold or slew miss that a slower or faster flavour can mend needs no second route. On the seventh run, 21 changes in two rounds repaired the routed database's 6 hold misses (to -1.1 ps at FF) and 2 slew misses, and the design was routed once.
+- The final database is read back from the final DEF, 376 MB against 588 MB. Sign-off runs an OpenROAD session on the database only while its memory estimate, which follows the database's size, fits the machine, so its timing sessions now run two at a time instead of one.
+
+Sign-off's full run with --record on the seventh run's database took 1 hour 47 minutes and ended SIGNOFF PASS with 28 checks passed, with setup +103.0 ps at SS and hold +1.0 ps at FF (runs/route-seventh.rst); runs/signoff.csv holds its figures, which the release's record held before. Its timing sessions ran two at a time: twelve sessions and four audits in 1 hour 25 minutes, against 2 hours 32 minutes one at a time in the release's record run. Global route to GDS took 1 hour 50 minutes against 4 hours 48 minutes in the sixth run, so a rebuild of f60877e takes about 3 hours 25 minutes to its GDS with the sixth run's 95 minutes for the stages before global route, and about 5 hours 13 minutes with its sign-off. The release stays 1.0 at commit 0fce8b8: the seventh run is no clean rebuild, and no release run has been made on its database.
+
+On the seventh run's database our own checks pass but one. SLVT is 25.4%, utilization 53.00% at the start and 54.75% at the end, the chains and lockups as defined, scan wiring 3.57%, every SRAM input meets hold at FF in four modes with no hold buffer on it (worst +1.0 ps), core skew is 39.4 ps at SS, and the netlist simulations shift, run the BIST and reset as before. The clock check fails on one SRAM hook: lane 0's chain-end table write clock lands 19.2 ps ahead of its pin flops at SS, 0.8 ps short of the band (20.0 ps on the release database), which stands in signoff/pending.
 
 ## Layout of the repository
 
