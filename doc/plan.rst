@@ -31,7 +31,7 @@ Frames and configuration
 
 A frame is W columns by H rows, with W from 16 to 2048 in steps of 16 and H from 1 to 1024. Pixel (x, y) is drivable, d(x, y) = 1, when its label matches an enabled class ID. Pixels outside the frame are not drivable, so d(x, -1), d(x, H), d(-1, y) and d(W, y) are 0.
 
-Each lane holds its own copy of the configuration (class IDs, enables, tolerance and frame size), taken when its frame is bound at the start-of-frame. The ingress classifies each beat with the copy of the beat's lane, so a configuration write never changes a frame that has started.
+Each lane holds its own copy of the configuration (class IDs, enables, tolerance and frame size), taken in the cycle that the start-of-frame is accepted at the mask port. A start-of-frame that must wait for a lane keeps that configuration in its hold slot and binds with it. The ingress classifies each beat with the copy of the beat's lane, so a configuration write never changes a frame that has started.
 
 Regions
 -------

@@ -84,9 +84,11 @@ module fsp_ingress
 
   // hold slots
   // Two slots park a start-of-frame that waits and the beat behind it. A free slot copies the
-  // port registers on every cycle, so the wide registers never wait for the decision and only
-  // the valid bits and the read pointer do.
+  // port registers and the configuration on every cycle, so the wide registers never wait for
+  // the decision and only the valid bits and the read pointer do. A parked start-of-frame binds
+  // with the configuration of the cycle it was taken in, since its frame started at the port.
   beat_t      hold_beat [2];
+  config_t    hold_config [2];
   logic [1:0] hold_valid;
   logic       hold_read;
   logic       holding;
@@ -95,9 +97,11 @@ module fsp_ingress
   beat_t      current;
 
   beat_t      hold_head;
+  config_t    current_config;
 
   assign current_valid = holding || port_taken;
   assign hold_head = hold_beat[hold_read];
+  assign current_config = holding ? hold_config[hold_read] : config_word;
 
   always_comb begin
     if (holding) begin
@@ -184,7 +188,7 @@ module fsp_ingress
   logic sof_frame_end;
 
   assign camera_valid = (current.camera < 4'(CAMERAS));
-  assign config_single_row = (config_word.rows_minus_one == '0);
+  assign config_single_row = (current_config.rows_minus_one == '0);
   assign sof_frame_end = current.eor && config_single_row;
 
   always_comb begin
@@ -286,8 +290,10 @@ module fsp_ingress
     for (int slot = 0; slot < 2; slot++) begin
       if (rst) begin
         hold_beat[slot] <= '0;
+        hold_config[slot] <= '0;
       end else if (!hold_valid[slot]) begin
         hold_beat[slot] <= port_beat;
+        hold_config[slot] <= config_word;
       end
     end
   end
@@ -314,7 +320,7 @@ module fsp_ingress
         camera_rows_left[camera] <= '0;
       end else if (camera_bind[camera]) begin
         camera_lane[camera] <= free_lane;
-        camera_rows_left[camera] <= config_word.rows_minus_one - ROW_BITS'(current.eor);
+        camera_rows_left[camera] <= current_config.rows_minus_one - ROW_BITS'(current.eor);
       end else if (camera_pass[camera] && current.eor) begin
         camera_rows_left[camera] <= current_rows_left - ROW_BITS'(1);
       end
@@ -370,11 +376,11 @@ module fsp_ingress
   end
 
   // configuration snapshot of each lane
-  // A free lane copies the configuration and the beat's camera and frame number on every cycle
-  // and stops when it is bound, so it holds the values of its binding cycle.
+  // A free lane copies the beat's configuration, camera and frame number on every cycle and
+  // stops when it is bound, so it holds the values that its start-of-frame was taken with.
   frame_info_t binding_info;
 
-  assign binding_info = {current.camera, current_frame_number, config_word.tolerance, config_word.beats_minus_one, config_word.rows_minus_one};
+  assign binding_info = {current.camera, current_frame_number, current_config.tolerance, current_config.beats_minus_one, current_config.rows_minus_one};
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -383,8 +389,8 @@ module fsp_ingress
         lane_class_enable[lane] <= '0;
         lane_info[lane] <= '0;
       end else if (!lane_busy[lane]) begin
-        lane_class_id[lane] <= config_word.class_id;
-        lane_class_enable[lane] <= config_word.class_enable;
+        lane_class_id[lane] <= current_config.class_id;
+        lane_class_enable[lane] <= current_config.class_enable;
         lane_info[lane] <= binding_info;
       end
     end
@@ -491,8 +497,8 @@ module fsp_ingress
       // A start-of-frame that reaches the FIFO is one that binds, and it takes the configuration
       // that its lane copies in the same cycle.
       if (current.sof) begin
-        match_class_id <= config_word.class_id;
-        match_class_enable <= config_word.class_enable;
+        match_class_id <= current_config.class_id;
+        match_class_enable <= current_config.class_enable;
       end else begin
         match_class_id <= lane_class_id[current_lane];
         match_class_enable <= lane_class_enable[current_lane];
