@@ -4,12 +4,14 @@
 // cost nothing further on. The masks are then scanned one transition a cycle in
 // column order. The row-end flag rides on a row's last transition, so we hold
 // the newest non-empty mask of a row back until we know whether more follow.
+// After an overflow the beats give no edges, and only row and frame ends go on.
 module fsp_extractor
   import fsp_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  frame_start,
+  input  logic                  overflow,
   /* verilator lint_off UNUSEDSIGNAL */
   input  frame_info_t           info,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -132,7 +134,10 @@ module fsp_extractor
   logic                 live_beat;
   logic                 cut;
   logic                 row_closes;
+  logic                 last_row;
   logic                 frame_closes;
+  logic                 frame_waits;
+  logic                 frame_eor;
   logic [EDGES-1:0]     edges;
   logic                 has_edges;
   mask_t                beat_mask;
@@ -144,7 +149,15 @@ module fsp_extractor
   assign live_beat = input_pop && is_beat && !skipping && !frame_done;
   assign cut = input_pop && !is_beat && !frame_done;
   assign row_closes = head.eor || (beat == info.beats_minus_one);
-  assign frame_closes = row_closes && (row == info.rows_minus_one);
+  assign last_row = row == info.rows_minus_one;
+  assign frame_closes = row_closes && last_row;
+
+  // The frame ends with its last eor, not at the frame width. A last row that
+  // fills the width early keeps its final mask held until that eor, so that a
+  // truncate in between still reaches the linker and the lane stays busy for
+  // as long as the ingress keeps the camera on it.
+  assign frame_waits = last_row && !head.eor;
+  assign frame_eor = input_pop && is_beat && skipping && head.eor && held_valid;
 
   always_comb begin
     edges[0] = head.mask[0] ^ last_pixel;
@@ -154,7 +167,7 @@ module fsp_extractor
     edges[16] = row_closes && head.mask[15];
   end
 
-  assign has_edges = edges != '0;
+  assign has_edges = (edges != '0) && !overflow;
 
   always_comb begin
     beat_mask = '0;
@@ -167,6 +180,18 @@ module fsp_extractor
     marker.row_end = 1'b1;
     marker.frame_end = frame_closes;
     marker.empty = 1'b1;
+  end
+
+  // held mask closed as the row's last, or the empty-row marker
+  mask_t row_last;
+
+  always_comb begin
+    row_last = marker;
+    if (held_valid) begin
+      row_last = held;
+      row_last.row_end = 1'b1;
+      row_last.frame_end = frame_closes;
+    end
   end
 
   // masks pushed this cycle
@@ -184,47 +209,46 @@ module fsp_extractor
       push_count = 2'd1;
       push_first = '0;
       push_first.truncate = 1'b1;
+    end else if (frame_eor) begin
+      push_count = 2'd1;
     end else if (live_beat && has_edges) begin
-      if (held_valid && row_closes) begin
+      if (held_valid && row_closes && !frame_waits) begin
         push_count = 2'd2;
       end else if (held_valid) begin
         push_count = 2'd1;
-      end else if (row_closes) begin
+      end else if (row_closes && !frame_waits) begin
         push_count = 2'd1;
         push_first = beat_mask;
       end
-    end else if (live_beat && row_closes) begin
+    end else if (live_beat && row_closes && !frame_waits) begin
       push_count = 2'd1;
-      if (held_valid) begin
-        push_first.row_end = 1'b1;
-        push_first.frame_end = frame_closes;
-      end else begin
-        push_first = marker;
-      end
+      push_first = row_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       held_valid <= 1'b0;
-    end else if (cut) begin
+    end else if (cut || frame_eor) begin
       held_valid <= 1'b0;
     end else if (live_beat && has_edges && !row_closes) begin
       held_valid <= 1'b1;
     end else if (live_beat && row_closes) begin
-      held_valid <= 1'b0;
+      held_valid <= frame_waits;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (live_beat && has_edges && !row_closes) begin
+    if (live_beat && has_edges && (!row_closes || frame_waits)) begin
       held <= beat_mask;
+    end else if (live_beat && row_closes && frame_waits) begin
+      held <= row_last;
     end
   end
 
   // A row that reaches the frame width before its eor beat is closed at that
   // beat, and we skip the rest of it up to the eor. A truncate after the
-  // frame's last row finds nothing open and is dropped.
+  // frame's last eor finds nothing open and is dropped.
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       beat <= '0;
@@ -236,12 +260,13 @@ module fsp_extractor
       frame_done <= 1'b1;
     end else if (input_pop && skipping) begin
       skipping <= !head.eor;
+      frame_done <= frame_eor;
     end else if (live_beat && row_closes) begin
       beat <= '0;
       row <= row + 1'b1;
       last_pixel <= 1'b0;
       skipping <= !head.eor;
-      frame_done <= frame_closes;
+      frame_done <= frame_closes && head.eor;
     end else if (live_beat) begin
       beat <= beat + 1'b1;
       last_pixel <= head.mask[15];

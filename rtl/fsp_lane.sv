@@ -120,11 +120,13 @@ module fsp_lane
   logic        t_empty;
   logic        t_frame_end;
   logic        t_truncate;
+  logic        frame_overflow;
 
   fsp_extractor u_extractor (
     .clk         (lane_clk),
     .rst         (lane_rst),
     .frame_start (frame_start),
+    .overflow    (frame_overflow),
     .info        (info),
     .in_valid    (dispatch_valid_q),
     .in_kind     (dispatch_q.kind),
@@ -161,7 +163,6 @@ module fsp_lane
   logic        cb_has_parent;
   logic [5:0]  cb_parent;
   logic        frame_end;
-  logic        frame_overflow;
   logic        frame_truncated;
 
   fsp_linker u_linker (
