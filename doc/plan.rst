@@ -259,7 +259,9 @@ bist      1.25 ns   5 ns                 20 ns                test_mode 0, scan_
 BIST
 ----
 
-BIST is started from the TAP. The core then holds mask_ready low, lets the egress finish the frame that it is sending, and ends every open frame with a truncated trailer. When every lane is free, the March C- controller takes all macros at once. When it ends, by done or because a TAP reset cleared the start bit, the lanes and the camera map are cleared as a core reset clears them, and only then can mask_ready rise. The test note gives the sequence and the data register.
+BIST is started from the TAP. The core then holds mask_ready low, lets the egress finish the frame that it is sending, and ends every open frame with a truncated trailer. When every lane is free, the March C- controller takes all macros at once. When it ends, by done or because the start bit was cleared by an update or a TAP reset, the lanes and the camera map are cleared as a core reset clears them, and only then can mask_ready rise. The test note gives the sequence and the data register.
+
+A run that ends before its March can find frames that wait for the stream. The egress then starts no new frame, and the clear waits until the egress has taken the last word of the frame that it has begun, which takes as long as poly_tready keeps that frame stalled. The clear drops every other held frame whole, with its place in the output order, so the stream carries only whole frames in start-of-frame order across the run's end.
 
 Test structures
 ---------------

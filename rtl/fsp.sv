@@ -99,6 +99,8 @@ module fsp
   logic              bist_active;
   logic              bist_quiet;
   logic              bist_clear_lanes;
+  logic              bist_egress_hold;
+  logic              egress_frame_begun;
   logic              bist_done;
   logic [MACROS-1:0] bist_fail;
   logic              bist_mem_req;
@@ -131,6 +133,8 @@ module fsp
     .quiet         (bist_quiet),
     .active        (bist_active),
     .clear_lanes   (bist_clear_lanes),
+    .egress_hold   (bist_egress_hold),
+    .frame_begun   (egress_frame_begun),
     .done          (bist_done),
     .mem_req       (bist_mem_req),
     .mem_we        (bist_mem_we),
@@ -216,6 +220,9 @@ module fsp
   fsp_egress u_egress (
     .clk               (core_clk),
     .rst               (core_rst),
+    .clear             (bist_clear_lanes),
+    .hold              (bist_egress_hold),
+    .frame_begun       (egress_frame_begun),
     .bind_valid        (bind_valid),
     .bind_lane         (bind_lane),
     .order_front_valid (order_front_valid),

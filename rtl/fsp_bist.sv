@@ -4,7 +4,9 @@
 // wrappers at once, one operation a cycle. Each wrapper checks its own read
 // data, and we raise mem_compare three cycles after each read, when its data
 // reaches the wrapper outputs. A falling start aborts the run, and either
-// ending clears the lanes.
+// ending clears the lanes. An abort first holds the egress between frames and
+// waits for it to take the last word of a frame that it has begun, because a
+// frame on the stream must leave whole.
 module fsp_bist
   import fsp_pkg::*;
 (
@@ -15,6 +17,8 @@ module fsp_bist
   input  logic                       quiet,
   output logic                       active,
   output logic                       clear_lanes,
+  output logic                       egress_hold,
+  input  logic                       frame_begun,
   output logic                       done,
   output logic                       mem_req,
   output logic                       mem_we,
@@ -33,7 +37,8 @@ module fsp_bist
     CLEAR,
     MARCH,
     DRAIN,
-    FINISHED
+    FINISHED,
+    ABORT
   } state_t;
 
   state_t     state;
@@ -71,6 +76,7 @@ module fsp_bist
       request <= 1'b0;
       active_flop <= 1'b0;
       clear_lanes <= 1'b0;
+      egress_hold <= 1'b0;
       done <= 1'b0;
       mem_clear <= 1'b0;
       mem_req <= 1'b0;
@@ -152,17 +158,26 @@ module fsp_bist
           end
         end
 
+        // The request stays high until the clear, so that no frame starts in between.
+        ABORT: begin
+          if (!frame_begun) begin
+            state <= IDLE;
+            egress_hold <= 1'b0;
+            request <= 1'b0;
+            clear_lanes <= 1'b1;
+          end
+        end
+
         default: begin
           state <= IDLE;
         end
       endcase
 
       // abort
-      if (!start && state != IDLE && state != FINISHED) begin
-        state <= IDLE;
-        request <= 1'b0;
+      if (!start && state != IDLE && state != FINISHED && state != ABORT) begin
+        state <= ABORT;
+        egress_hold <= 1'b1;
         active_flop <= 1'b0;
-        clear_lanes <= 1'b1;
         mem_clear <= 1'b0;
         mem_req <= 1'b0;
       end

@@ -1,11 +1,19 @@
 // Polygon stream egress. A queue of lane numbers, written at each binding, grants the lane at its
 // head whole frames up to the word with lane_last. The stream leaves through a register slice
 // with a skid buffer, so poly_tready only selects the skid entry and enables the output flops.
+// While BIST holds the egress, only a frame that has begun is granted, and the BIST clear then
+// empties the queue together with the lanes. The slice keeps its words, since they can only
+// belong to a frame whose last word has been taken.
 module fsp_egress
   import fsp_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst,
+
+  // BIST end of run
+  input  logic                 clear,
+  input  logic                 hold,
+  output logic                 frame_begun,
 
   // order queue
   input  logic                 bind_valid,
@@ -59,7 +67,7 @@ module fsp_egress
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || clear) begin
       queue_valid <= '0;
       for (int position = 0; position < LANES; position++) begin
         queue_lane[position] <= '0;
@@ -77,20 +85,31 @@ module fsp_egress
 
   // grant to the head lane
   logic        skid_valid;
+  logic        grant;
   logic        in_valid;
   logic [63:0] in_data;
   logic        in_last;
   logic        take;
 
-  assign in_valid = queue_valid[0] && lane_valid[queue_lane[0]];
+  assign grant = queue_valid[0] && !skid_valid && (frame_begun || !(hold || clear));
+  assign in_valid = lane_valid[queue_lane[0]];
   assign in_data = lane_data[queue_lane[0]];
   assign in_last = lane_last[queue_lane[0]];
-  assign take = in_valid && !skid_valid;
+  assign take = grant && in_valid;
   assign pop = take && in_last;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_ready[lane] = queue_valid[0] && (queue_lane[0] == LANE_BITS'(lane)) && !skid_valid;
+      lane_ready[lane] = grant && (queue_lane[0] == LANE_BITS'(lane));
+    end
+  end
+
+  // head frame begun
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_begun <= 1'b0;
+    end else if (take) begin
+      frame_begun <= !in_last;
     end
   end
 

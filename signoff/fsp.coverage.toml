@@ -3,7 +3,7 @@
 [[coverage.exclude]]
 module = "fsp_bist"
 text = ["default: begin"]
-reason = "the sequencer's six states take six of the eight codes, and the default only returns an unused code to IDLE"
+reason = "the sequencer's seven states take seven of the eight codes, and the default only returns an unused code to IDLE"
 
 [[coverage.exclude]]
 module = "fsp_lane_egress"
