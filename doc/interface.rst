@@ -161,6 +161,8 @@ two lanes finish at once                              frames leave in start-of-f
 start-of-frame for a camera with an open frame        the open frame ends as truncated first
 BIST requested with frames open                       mask_ready falls, the frame on the stream finishes, open frames end as truncated
 status read while a counter changes                   the read returns the older or the newer count
+APB reset while the configuration is crossing         the core keeps the word in flight or its older one, then takes the reset values
+core reset while status is crossing                   the read returns the older count or 0
 ===================================================== ===========================================================================
 
 JTAG
@@ -188,4 +190,4 @@ Bit        Field
 4 + 3l     fail of lane l's split stack (64x28)
 ========== ============================================================================
 
-The fail bits read 0 until done is high. The test note gives the run sequence.
+The fail bits read 0 until done is high. A core reset clears done and the fail bits from the moment it is asserted. The test note gives the run sequence.

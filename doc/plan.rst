@@ -245,7 +245,7 @@ APB        apb_rst_n    4 apb_clk cycles             returns the registers to th
 TAP        trst_n       one tck cycle                resets the TAP to IDCODE and clears the BIST start, which ends a running BIST
 ========== ============ ============================ ====================================================================================
 
-Every register but the reset synchronizers and the TAP's uses a synchronous reset from its domain's synchronizer, which asserts at once and releases after two clock edges. The lengths above cover the synchronizer and two further edges at every lane. Every handshake between domains returns to idle when either side is reset.
+Every register but the reset synchronizers, the TAP's and the two held crossing words uses a synchronous reset from its domain's synchronizer, which asserts at once and releases after two clock edges. The held words have no reset because the other side may still be loading them when a reset arrives, and they are read only under the handshake. The lengths above cover the synchronizer and two further edges at every lane. Every handshake between domains returns to idle when either side is reset.
 
 ========= ========= ==================== ==================== ============================================
 Mode      core_clk  apb_clk              tck                  Held by case analysis
@@ -264,11 +264,11 @@ BIST is started from the TAP. The core then holds mask_ready low, lets the egres
 Test structures
 ---------------
 
-Every flop is a scan flop except those with an asynchronous reset, which are the two reset synchronizers and the TAP's registers other than its two synchronizers. Because the reset synchronizers are not scanned, test_mode connects each reset pin straight to its domain. scan_en drives the test enable of each lane's clock gate. The sixteen chains are stitched after global placement in placement order and balanced within two flops. Each starts and ends on a core_clk flop and never ends on the first stage of a synchronizer. Where a chain changes clock domain it passes through a lockup latch, clocked by the launching flop's clock and open while that clock is low, so the bit holds for half a cycle after the launching edge.
+Every flop is a scan flop except those with an asynchronous reset, which are the reset synchronizers and the TAP's registers other than its two synchronizers. Because the reset synchronizers are not scanned, test_mode connects each reset pin straight to its domain. scan_en drives the test enable of each lane's clock gate. The sixteen chains are stitched after global placement in placement order and balanced within two flops. Each starts and ends on a core_clk flop and never ends on the first stage of a synchronizer. Where a chain changes clock domain it passes through a lockup latch, clocked by the launching flop's clock and open while that clock is low, so the bit holds for half a cycle after the launching edge.
 
 In shift mode one tester clock drives core_clk, apb_clk and tck. The TAP's done synchronizer is made of scan flops, so tck must pulse with the other two, and the shift constraints time the three clocks as one, with full setup and hold checks on the scan hops between them. In capture mode the clocks keep their functional periods, and a path from one domain into another is timed only as a crossing (one core period, no hold check). A pattern must therefore mask any flop that captures from another domain.
 
-While the BIST select is high, every SRAM wrapper takes its address, data and controls from the March controller. The controller drives all wrappers with the same operation, address and data bit, and the bit is repeated over the word. A wrapper acts only on addresses below its depth (2048, 128 or 64), compares its own read data at its read-data register, and sets a sticky fail flag on a mismatch. The two-port chain-end table is written through its write port and read through its read port in every element. The flags are cleared when a run starts and by the core reset, but not by the lane clear that ends a run, so they hold until the TAP reads them.
+While the BIST select is high, every SRAM wrapper takes its address, data and controls from the March controller. The controller drives all wrappers with the same operation, address and data bit, and the bit is repeated over the word. A wrapper acts only on addresses below its depth (2048, 128 or 64), compares its own read data at its read-data register, and sets a sticky fail flag on a mismatch. The two-port chain-end table is written through its write port and read through its read port in every element. The flags are cleared when a run starts and by the core reset, but not by the lane clear that ends a run, so they hold until the TAP reads them. Because the core reset clears them at its first core edge, the TAP takes that reset through a synchronizer of its own on tck, which masks done from the moment the reset is asserted.
 
 Size
 ----

@@ -118,6 +118,8 @@ module fsp
     .trst_n     (trst_n),
     .core_clk   (core_clk),
     .core_rst   (core_rst),
+    .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
     .bist_start (bist_start),
     .bist_done  (bist_done),
     .bist_fail  (bist_fail)

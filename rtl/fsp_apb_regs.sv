@@ -192,14 +192,10 @@ module fsp_apb_regs
     end
   end
 
+  // The held words have no reset, because the other side may still be loading them when a
+  // reset arrives. They are read only under the handshake.
   always_ff @(posedge apb_clk) begin
-    if (apb_rst) begin
-      config_held.class_id <= '0;
-      config_held.class_enable <= '0;
-      config_held.tolerance <= TOLERANCE_RESET;
-      config_held.beats_minus_one <= BEATS_RESET;
-      config_held.rows_minus_one <= ROWS_RESET;
-    end else if (config_start) begin
+    if (config_start) begin
       config_held.class_id <= {class_id_hi, class_id_lo};
       config_held.class_enable <= class_enable;
       config_held.tolerance <= tolerance;
@@ -207,6 +203,11 @@ module fsp_apb_regs
       config_held.rows_minus_one <= rows_minus_one;
     end
   end
+
+  // The core may load the held word while the request is high and until its synchronizer has
+  // seen it fall, an APB reset included, so the word must not change then.
+  config_held_stable: assert property (@(posedge apb_clk)
+    $changed(config_held) |-> !$past(config_req || config_ack) && !$past(config_req, 2));
 
   fsp_handshake_request u_config_request (
     .clk    (apb_clk),
@@ -286,12 +287,15 @@ module fsp_apb_regs
   );
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      status_held <= '0;
-    end else if (status_load) begin
+    if (status_load) begin
       status_held <= status_word;
     end
   end
+
+  // The APB side may capture the held word while the acknowledge is high, a core reset
+  // included, so the word must not change then.
+  status_held_stable: assert property (@(posedge core_clk)
+    $changed(status_held) |-> !$past(status_ack));
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin

@@ -3,7 +3,9 @@
 // the instruction, the BIST start bit and tdo change on the falling edge as
 // the standard has them. Start crosses to the core clock as a level, and done
 // comes back through a synchronizer so that the fail bits, which are stable
-// once done is high, are captured only then.
+// once done is high, are captured only then. A core reset clears the fail
+// bits, so the TAP takes that reset through its own synchronizer on tck,
+// which masks done at once.
 module fsp_tap #(
   parameter int MACROS = 12
 ) (
@@ -14,6 +16,8 @@ module fsp_tap #(
   input  logic              trst_n,
   input  logic              core_clk,
   input  logic              core_rst,
+  input  logic              core_rst_n,
+  input  logic              test_mode,
   output logic              bist_start,
   input  logic              bist_done,
   input  logic [MACROS-1:0] bist_fail
@@ -52,6 +56,8 @@ module fsp_tap #(
   logic [BIST_BITS-1:0] bist_shift;
   logic                 start;
   logic                 done_sync;
+  logic                 done_qualified;
+  logic                 core_rst_tck;
   logic                 tap_reset;
   logic                 select_idcode;
   logic                 select_bist;
@@ -144,7 +150,7 @@ module fsp_tap #(
     end else if (state == CAPTURE_DR) begin
       bypass_shift <= 1'b0;
       idcode_shift <= IDCODE_VALUE;
-      bist_shift <= {bist_fail & {MACROS{done_sync}}, done_sync, start};
+      bist_shift <= {bist_fail & {MACROS{done_qualified}}, done_qualified, start};
     end else if (state == SHIFT_DR) begin
       bypass_shift <= tdi;
       idcode_shift <= {tdi, idcode_shift[31:1]};
@@ -194,9 +200,19 @@ module fsp_tap #(
 
   fsp_sync u_done_sync (
     .clk (tck),
-    .rst (tap_reset),
+    .rst (tap_reset || core_rst_tck),
     .d   (bist_done),
     .q   (done_sync)
   );
+
+  // core reset on tck
+  fsp_reset_sync u_core_reset_sync (
+    .clk       (tck),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst       (core_rst_tck)
+  );
+
+  assign done_qualified = done_sync && !core_rst_tck;
 
 endmodule

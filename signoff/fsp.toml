@@ -76,31 +76,31 @@ reason = "request, acknowledge and configured levels of the four-phase handshake
 scheme = "synchroniser"
 from = ["u_bist.done"]
 gated_by = ["u_tap.state"]
-reason = "BIST done into a two-flop synchronizer on tck, which the TAP's Test-Logic-Reset state clears"
+reason = "BIST done into a two-flop synchronizer on tck, which the TAP's Test-Logic-Reset state and its own synchronized core reset clear"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.config_held"]
 to = ["u_apb_regs.config_word"]
-reason = "configuration word held under the four-phase handshake, taken only after the synchronized request"
+reason = "configuration word without reset, loaded only as a transfer starts once the last acknowledge has drained, so it holds while the request is high and the core takes it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.status_held"]
 to = ["u_apb_regs.busy_field", "u_apb_regs.status_copy"]
-reason = "status word held under the four-phase handshake, taken only after the synchronized request"
+reason = "status word without reset, loaded only on a synchronized request while the acknowledge is low, so it holds while the APB side takes it after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_lane.u_chain_table.bist_fail", "g_lane[*].u_lane.u_point_memory.bist_fail", "g_lane[*].u_lane.u_split_stack.bist_fail"]
 to = ["u_tap.bist_shift"]
-reason = "sticky BIST fail flags, static once BIST is done, captured only while the synchronized done is high"
+reason = "sticky BIST fail flags, static once BIST is done until a core reset or the next run, captured only while the synchronized done is high; the TAP's own synchronizer of the core reset masks done from the reset's assertion, ahead of the flags' clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func", "bist"]
-reason = "asynchronous reset pins, asserted at once and released through each domain's reset synchronizer"
+reason = "asynchronous reset pins, asserted at once and released through a reset synchronizer on each clock that they reset, the core reset also on tck for the TAP"
 
 [[crossing]]
 scheme = "other"
