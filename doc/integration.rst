@@ -186,7 +186,9 @@ scan_chains.json            3,506,588        the chain definition written at sti
 scan_chains.def             1,770,284        the same as DEF scan chains
 =========================== ================ =====================================================================================================================================
 
-Sign-off times every mode at SS, TT and FF, and the views cover SS and FF. The read-back found the abstract matching the GDS in outline and in all 336 pins, no GDS metal outside the abstract's obstructions, no unconstrained endpoint in any mode's constraints on the netlist, no driver with a load left without parasitics, and all 20,178 cells of the chain files (20,174 flops and 4 lockup latches) in the netlist.
+The shift and bist constraints need one change to the kit's LVT, RVT and SLVT sequential Liberty files (``asap7sc7p5t_SEQ_<flavour>_<corner>_nldm_220123.lib``) at every corner. In every ICG cell, the ``when : "(ENA) + (!ENA * SE)";`` line of the combinational_fall timing arc from CLK to GCLK must be removed. With the files as they are, case analysis holds SE at 1 in shift mode and ENA at 1 in bist mode, and OpenSTA then disables the gate's rising clock arc. Every register behind the three lane clock gates and every SRAM clock pin is then unclocked (26,550 unconstrained endpoints in each of the two modes on the fifth routed run's views), and report_checks passes with those paths untimed. Our own timing checks and ``make handoff-check`` (flow/handoff_check.tcl) read the files with this change, as sign-off's timing does.
+
+Sign-off times every mode at SS, TT and FF, and the views cover SS and FF. The read-back found the abstract matching the GDS in outline and in all 336 pins, no GDS metal outside the abstract's obstructions, no unconstrained endpoint in any mode's constraints on the netlist with the sequential Liberty changed as above, no driver with a load left without parasitics, and all 20,178 cells of the chain files (20,174 flops and 4 lockup latches) in the netlist.
 
 Each corner has a late and an early model of the functional mode, both with the cell ``fsp``, by which OpenSTA pairs them. The top reads the late one with ``read_liberty -max`` and the early one with ``read_liberty -min``, and derates the block's instance, or the cell that it is linked to, like any other cell. The early derate then acts on the early model's clock-to-output tables and the late derate on the late model's. The setup and hold arcs already carry the block's 5% (10% on the SRAMs' cell delays), and no cell delay derate reaches them, so no -cell_check derate should go on the block. A derate on the early library's own cell is ignored, and an early model whose cell has another name is silently not used.
 

@@ -63,7 +63,7 @@ The ingress binds each frame to a free tracer lane at its start-of-frame. The fo
 
 A start-of-frame for a camera whose frame is still open ends that frame as truncated, and then starts the new frame as usual. A start-of-frame that finds no free lane waits, with mask_ready low, only while the frame at the head of the output order has received its last row, since that frame will then be sent and its lane freed without further input. Otherwise the new frame is dropped at full rate, counted in DROPPED_FRAMES, and its beats are counted as dropped. Every start-of-frame of a valid camera advances that camera's frame number, dropped or not, so a gap in the frame numbers shows a drop. The first frame of each camera after a core reset has number 0. Beats past W/16 in a row belong to the frame and are not counted as dropped.
 
-mask_ready is low while the core reset is asserted, from the end of the core reset until the configuration has been loaded from the APB side, while BIST is requested or running, while the beat buffer cannot take every beat that may still be in flight, and while a start-of-frame waits for a lane. A beat presented while mask_ready is low is not transferred and is not counted.
+mask_ready is low while the core reset is asserted, from the end of the core reset until the configuration has been loaded from the APB side, while BIST is requested or running (from the Update-DR that sets start until done rises or start is cleared), while the beat buffer cannot take every beat that may still be in flight, and while a start-of-frame waits for a lane. A beat presented while mask_ready is low is not transferred and is not counted.
 
 Polygon stream
 --------------
@@ -127,9 +127,9 @@ Registers
 
 Every access takes one wait state. A write to a read-only or unmapped address, or a read of an unmapped address, completes with apb_pslverr high and has no effect, and a read then returns 0. Byte strobes select the bytes written. apb_pprot is ignored.
 
-======= ================ ==== =========== =============================================================
+======= ================ ==== =========== ==========================================================================================================
 Offset  Name             Type Reset       Fields
-======= ================ ==== =========== =============================================================
+======= ================ ==== =========== ==========================================================================================================
 0x000   ID               RO   0x46535031  bits 31:8 0x465350, bits 7:4 lane count, bits 3:0 version 1
 0x004   STATUS           RO   0           bit 0 configured, bits 11:8 lane busy
 0x010   CLASS_ID_LO      RW   0           class IDs 0 to 3, one a byte, ID 0 in bits 7:0
@@ -138,14 +138,14 @@ Offset  Name             Type Reset       Fields
 0x01C   TOLERANCE        RW   0x010       bits 11:0, tolerance T in pixels, 8.4 fixed point (see below)
 0x020   FRAME_SIZE       RW   0x03FF007F  bits 6:0 BEATS, beats per row minus one, bits 25:16 ROWS, rows minus one
 0x030   OVERFLOW_FRAMES  RO   0           frames that ran out of lane capacity
-0x034   TRUNCATED_FRAMES RO   0           frames ended by a start-of-frame or by BIST
-0x038   DROPPED_FRAMES   RO   0           frames that found no lane
+0x034   TRUNCATED_FRAMES RO   0           frames ended by a start-of-frame or by BIST. A dropped frame never counts, even when its camera's next start-of-frame ends it.
+0x038   DROPPED_FRAMES   RO   0           frames that found no lane. A start-of-frame on camera 12 to 15 counts only in DROPPED_BEATS.
 0x03C   DROPPED_BEATS    RO   0           beats not traced
-======= ================ ==== =========== =============================================================
+======= ================ ==== =========== ==========================================================================================================
 
-TOLERANCE bounds the distance of the output from the traced boundary: every vertex that the tracer finds on a contour lies within T of the contour's output polygon. Part of T, one pixel or T where smaller, is spent when straight runs are merged during tracing, and the simplifier works with the rest (plan, sections Chains and vertices and Simplification). At T = 0 only vertices that lie exactly on a straight run are merged, and the output polygon passes through every traced vertex. Because merging spends up to one pixel of T, the simplifier reduces straight edges only when T is above one pixel. At T = 1 pixel (the reset value) a 1024-line road at half a pixel a line keeps a vertex every 15 lines, 142 in all, and at T = 1.5 pixels it keeps 7. T also sets how many point-store words a frame needs, and so whether it overflows.
+TOLERANCE bounds the distance of the output from the traced boundary: every vertex that the tracer finds on a contour lies within T of the contour's output polygon. Part of T, one pixel or T where smaller, is spent when straight runs are merged during tracing, and the simplifier works with the rest (plan, sections Chains and vertices and Simplification). At T = 0 only vertices that lie exactly on a straight run are merged, and the output polygon passes through every traced vertex. Because merging spends up to one pixel of T, the simplifier reduces straight edges only when T is above one pixel. Take a road in a 560 by 1024 frame whose edges lie at columns 8 + floor(y / 2) and 32 + floor((y + 1) / 2) of row y, so both start on line 0 at columns 8 and 32 and lean half a pixel a line, half a line out of step. At T = 1 pixel (the reset value) it keeps a vertex every 15 lines, 142 in all, and at T = 1.5 pixels it keeps 7. T also sets how many point-store words a frame needs, and so whether it overflows.
 
-The ID reset value shown is for three lanes. The counters are 32 bits wide, wrap, and are cleared by the core reset. STATUS and the counters are copies that the core sends to the APB side continuously, so a read returns a value at most a few microseconds old. STATUS bit 0 is high when the core holds the current configuration. It falls at a configuration write and rises again once the core has taken the word that holds that write, so software can wait on it before starting a frame that needs the new values.
+Bits outside the fields read 0, and writes to them are ignored. The ID reset value shown is for three lanes. The counters are 32 bits wide, wrap, and are cleared by the core reset. STATUS and the counters are copies that the core sends to the APB side continuously, about once every seven apb_clk cycles, and a read returns a value at most 14 apb_clk cycles (70 ns) old at its completion. STATUS bit 0 is high when the core holds the current configuration. It falls at a configuration write and rises again once the core has taken the word that holds that write, at most 12 apb_clk cycles after the write completes when no core reset intervenes, so software can wait on it before starting a frame that needs the new values. A frame whose start-of-frame arrives before the rise may take the older or the newer value.
 
 Configuration reaches the core as one word. The APB side sends it after every write to a configuration register, after its own reset, and whenever the core reports that it holds no configuration (after a core reset). Each lane takes a copy of the configuration at the start of its frame, so a write never changes a frame already started. Writes that arrive while a transfer is in flight are sent in the next transfer, and the last value written wins.
 

@@ -181,7 +181,7 @@ point-store words a frame    2048
 split-stack entries          64
 ============================ =========
 
-A frame overflows when a row has more than 64 transitions, when it opens a 65th chain, or when it needs a 2049th word. A region whose two sides bend at every row of a full-height frame needs 2 x 1025 words, so it overflows on its own. At T = 0 only exactly straight runs merge (vertical edges and slopes of a whole number of pixels a line), so a full-height region with vertical sides takes 142 words there too. A region bounded by two straight edges at any slope up to 4 pixels a line needs at most 142 words at T of one pixel or more, within one eighth of the store. Each of its sides keeps the open vertex, a vertex every 15 lines up to line 1020, the vertex of line 1023 and the close vertex, 71 in all. Below one pixel the bound shrinks with T, and the count depends on the slope: at T = 0.5 an edge at a third of a pixel a line keeps two vertices every six lines, about 690 words for a full-height road. After an overflow the lane stops recording, takes the rest of the frame's beats at full rate, and sends only the trailer with the overflow flag set. A frame that is truncated after it has overflowed sends a trailer with both flags set.
+A frame overflows when a row has more than 64 transitions, when it opens a 65th chain, or when it needs a 2049th word. A region whose two sides bend at every row of a full-height frame needs 2 x 1025 words, so it overflows on its own. At T = 0 only exactly straight runs merge (vertical edges and slopes of a whole number of pixels a line), so a full-height region with vertical sides takes 142 words there too. A region bounded by two straight edges at any slope up to 4 pixels a line needs at most 142 words at T of one pixel or more, within one eighth of the store. Each of its sides keeps the open vertex, a vertex every 15 lines up to line 1020, the vertex of line 1023 and the close vertex, 71 in all. Below one pixel the bound shrinks with T, and the count depends on the slope: at T = 0.5 an edge at a third of a pixel a line keeps two vertices every six lines, about 690 words for a full-height road. After an overflow the lane stops recording, takes the rest of the frame's beats at full rate, and sends only the trailer with the overflow flag set. The lane finds an overflow as it works through the rows behind the port, and a truncate stops that work at once. A frame that is truncated after its lane has found the overflow sends a trailer with both flags set, and a frame truncated before that carries the truncated flag alone and is not counted in OVERFLOW_FRAMES.
 
 Simplification
 --------------
@@ -204,6 +204,8 @@ otherwise                             (dx*py - dy*px)^2
 m(p) is the squared distance from p to the segment, times L2 (or times 1 when L2 = 0), so it is exact in integers. The vertex with the largest m(p), the first in ring order on a tie, is kept when m(p) * 256 > t * t * S, where S = L2, or 1 when L2 = 0. A vertex beyond an end of the segment is therefore measured to that end and not to the infinite line.
 
 Segments wait on a stack of 64 entries, and the last one pushed is taken next. A segment is pushed only when it has an interior vertex. The first split pushes vk to v0 and then v0 to vk. A kept vertex m in the segment a to b pushes m to b and then a to m. When those pushes would take the stack past 64 entries, counted after a to b has been taken off it, every interior vertex of a to b is kept instead and nothing is pushed, so the result never lies outside the tolerance.
+
+The simplifier measures one vertex every three cycles, since each read of the point store waits for the previous one's next pointer, and adds about 14 cycles a segment and 10 a pop. The worst case is a ring in which every split keeps a vertex next to an end of its segment, so that each segment is one vertex shorter than the one before. A ring of n vertices then takes about n * n / 2 measurements, and never more than 1.5 * n * n + 20 * n core cycles. At T = 0 a side that steps one column out and back at every line comes close to that bound. A frame's contours hold at most 2048 vertices, and contours that close on the last line are simplified after the frame's last row, so a lane can stay busy for up to 6.3 million cycles (7.9 ms) after the last row, and then for as long as the frame takes to send.
 
 Output
 ------
@@ -259,7 +261,7 @@ bist      1.25 ns   5 ns                 20 ns                test_mode 0, scan_
 BIST
 ----
 
-BIST is started from the TAP. The core then holds mask_ready low, lets the egress finish the frame that it is sending, and ends every open frame with a truncated trailer. When every lane is free, the March C- controller takes all macros at once. When it ends, by done or because a TAP reset cleared the start bit, the lanes and the camera map are cleared as a core reset clears them, and only then can mask_ready rise. The test note gives the sequence and the data register.
+BIST is started from the TAP. From the Update-DR that sets start, the core holds mask_ready low, lets the egress finish the frame that it is sending, and ends every open frame with a truncated trailer. When every lane is free, the March C- controller takes all macros at once. The run ends when done rises, or earlier when start is cleared by an update or a TAP reset. The lanes and the camera map are then cleared as a core reset clears them, and mask_ready can rise, although start stays set after done until the TAP clears it. Frame numbers and counters continue across a run. A run that a core reset cuts starts again after the reset while start is still set, and a core reset after done starts a new run in the same way. The test note gives the sequence and the data register.
 
 Test structures
 ---------------

@@ -14,7 +14,7 @@ capture 1         0       core_clk 1.25 ns, apb_clk 5 ns, tck 20 ns             
 bist    0         0       core_clk 1.25 ns, tck 20 ns for the TAP                                constraints/bist.sdc
 ======= ========= ======= ====================================================================== ======================
 
-While test_mode is high, core_rst_n and apb_rst_n act on their domains directly, and scan_en opens the three lane clock gates.
+While test_mode is high, core_rst_n and apb_rst_n act on their domains directly, and scan_en opens the three lane clock gates. The shift and bist constraints time the lanes and the SRAMs only when the kit's sequential Liberty is read without the ``when : "(ENA) + (!ENA * SE)";`` condition on the ICG's falling arc from CLK to GCLK. With the condition in place, OpenSTA leaves every register behind the lane clock gates and every SRAM clock pin unclocked in both modes, and report_checks still passes (integration notes, section Views and corners).
 
 To shift, hold core_rst_n and apb_rst_n high, trst_n low and TMS high, and pulse all three clocks together. tck must run because chain 12 holds the TAP's done synchronizer. From their lockup latches, the hops into and out of that tck section have +5.16 ns and +4.92 ns of hold slack at FF (sign-off's timing of the final database). A load and unload takes 1,261 cycles, 12.6 us at 100 MHz.
 
