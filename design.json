@@ -90,8 +90,8 @@
       "+test=cases +cases=random_small,shapes,random_wide,deep_splits,last_line_overflow,shapes:slow",
       "+test=cases +ready=random +seed=2 +cases=random_wide,random_small,invalid_cameras",
       "+test=apb",
-      "+test=bist +cases=random_small,config_between_frames:shift6,config_between_frames:shift8",
-      "+test=bist_fault +fault=g_lane[2].u_lane.u_chain_table +fault_bit=9",
+      "+test=bist,bist_end_stalled +cases=random_small,config_between_frames:shift6,config_between_frames:shift8",
+      "+test=bist_fault,bist_core_reset +fault=g_lane[2].u_lane.u_chain_table +fault_bit=9",
       "+test=resets +cases=shapes",
       "+test=reset_sweep",
       "+test=reset_random +cases=shapes,config_between_frames",

@@ -149,13 +149,13 @@ module fsp_tb;
   real   min_rate_pct;
   bit    random_ready;
 
-  function automatic void split_list(string text);
+  function automatic void split_list(string text, ref string items [$]);
     int start;
     start = 0;
     for (int i = 0; i <= text.len(); i++) begin
       if (i == text.len() || text.getc(i) == ",") begin
         if (i > start) begin
-          case_list.push_back(text.substr(start, i - 1));
+          items.push_back(text.substr(start, i - 1));
         end
         start = i + 1;
       end
@@ -1926,19 +1926,342 @@ module fsp_tb;
     end
   endtask
 
+  // BIST ended with frames held at a stalled stream
+
+  // Every word taken is checked for framing as it leaves, and every frame
+  // against the start-of-frame order at the mask port. All frames of these
+  // rounds carry the same mask, so each whole frame must match the first.
+  localparam int STALL_FRAME_ROWS = 8;
+  localparam int STALL_LATER_FRAMES = 7;
+
+  bit          stall_watch;
+  int          stall_sof_camera [$];
+  int          stall_sof_number [$];
+  int          stall_next_number [CAMERAS];
+  int          stall_frames_out [CAMERAS];
+  int          stall_last_index;
+  bit          stall_open;
+  int          stall_camera;
+  int          stall_number;
+  int          stall_contours;
+  int          stall_contour_count;
+  int          stall_vertices_due;
+  logic [64:0] stall_words [$];
+  logic [64:0] stall_reference [$];
+
+  function automatic void stall_clear();
+    stall_sof_camera.delete();
+    stall_sof_number.delete();
+    for (int c = 0; c < CAMERAS; c++) begin
+      stall_next_number[c] = 0;
+      stall_frames_out[c] = 0;
+    end
+    stall_last_index = -1;
+    stall_open = 0;
+    stall_words.delete();
+    stall_reference.delete();
+  endfunction
+
+  function automatic string stall_frame_text();
+    return $sformatf("camera %0d frame %0d", stall_camera, stall_number);
+  endfunction
+
+  function automatic void stall_frame_start(logic [64:0] word);
+    int index;
+    if (word[63:62] != WORD_HEADER && word[63:62] != WORD_TRAILER) begin
+      fail($sformatf("a frame starts with %s", word_text(word)));
+    end
+    stall_camera = int'(word[35:32]);
+    stall_number = int'(word[31:16]);
+    index = -1;
+    foreach (stall_sof_camera[i]) begin
+      if (stall_sof_camera[i] == stall_camera && stall_sof_number[i] == stall_number) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("%s left, but no start-of-frame of it was taken", stall_frame_text()));
+    end
+    if (index <= stall_last_index) begin
+      fail($sformatf("%s left after camera %0d frame %0d, against start-of-frame order", stall_frame_text(),
+                     stall_sof_camera[stall_last_index], stall_sof_number[stall_last_index]));
+    end
+    stall_last_index = index;
+    stall_open = 1;
+    stall_contours = 0;
+    stall_vertices_due = 0;
+    stall_words.delete();
+  endfunction
+
+  function automatic void stall_frame_end();
+    if (stall_reference.size() == 0) begin
+      stall_reference = stall_words;
+    end
+    if (stall_words.size() != stall_reference.size()) begin
+      fail($sformatf("%s has %0d words, the first whole frame had %0d", stall_frame_text(), stall_words.size(),
+                     stall_reference.size()));
+    end
+    foreach (stall_words[i]) begin
+      if (stall_words[i] != stall_reference[i]) begin
+        fail($sformatf("%s word %0d: got %s, the first whole frame had %s", stall_frame_text(), i,
+                       word_text(stall_words[i]), word_text(stall_reference[i])));
+      end
+    end
+    stall_frames_out[stall_camera]++;
+    stall_open = 0;
+  endfunction
+
+  function automatic void stall_check_word(logic [64:0] word);
+    if (!stall_open) begin
+      stall_frame_start(word);
+    end
+    if (stall_vertices_due > 0 && word[63:62] != WORD_VERTEX) begin
+      fail($sformatf("%s left incomplete: %0d of the %0d vertices of contour %0d still due, then came %s",
+                     stall_frame_text(), stall_vertices_due, stall_contour_count, stall_contours - 1,
+                     word_text(word)));
+    end
+    if (word[63:62] != WORD_VERTEX && (int'(word[35:32]) != stall_camera || int'(word[31:16]) != stall_number)) begin
+      fail($sformatf("%s left without its trailer, then came %s", stall_frame_text(), word_text(word)));
+    end
+    if (word[64] && word[63:62] != WORD_TRAILER) begin
+      fail($sformatf("%s: tlast on %s", stall_frame_text(), word_text(word)));
+    end
+    stall_words.push_back(with_frame(word, 0, 0));
+
+    case (word[63:62])
+      WORD_VERTEX: begin
+        if (stall_vertices_due == 0) begin
+          fail($sformatf("%s: %s past the vertex count of contour %0d", stall_frame_text(), word_text(word),
+                         stall_contours - 1));
+        end
+        stall_vertices_due--;
+      end
+      WORD_HEADER: begin
+        if (int'(word[59:54]) != stall_contours || word[47:36] == 0) begin
+          fail($sformatf("%s: %s as contour %0d", stall_frame_text(), word_text(word), stall_contours));
+        end
+        stall_contour_count = int'(word[47:36]);
+        stall_vertices_due = stall_contour_count;
+        stall_contours++;
+      end
+      WORD_TRAILER: begin
+        if (!word[64] || word[61] || word[60] || int'(word[59:53]) != stall_contours || stall_contours == 0) begin
+          fail($sformatf("%s ends with %s after %0d contours, expected a whole frame's trailer with tlast",
+                         stall_frame_text(), word_text(word), stall_contours));
+        end
+        stall_frame_end();
+      end
+      default: fail($sformatf("%s: %s", stall_frame_text(), word_text(word)));
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (stall_watch && core_rst_n && poly_tvalid && poly_tready) begin
+      stall_check_word({poly_tlast, poly_tdata});
+    end
+  end
+
+  // A 32 by 8 frame with one slanted region
+  task automatic stall_send_frame(int camera);
+    logic [127:0] labels;
+    bit           taken;
+    int           x;
+    beats_abort = 0;
+    for (int row = 0; row < STALL_FRAME_ROWS; row++) begin
+      for (int beat = 0; beat < 2; beat++) begin
+        for (int i = 0; i < 16; i++) begin
+          x = 16 * beat + i;
+          labels[8 * i +: 8] = (row >= 1 && row <= 6 && x >= 3 && x < 10 + 2 * row) ? PROBE_LABEL_A : PROBE_FILLER;
+        end
+        send_beat(0, row == 0 && beat == 0, beat == 1, 4'(camera), labels, taken);
+        if (!taken) begin
+          fail($sformatf("a beat of camera %0d was not taken", camera));
+        end
+        if (row == 0 && beat == 0) begin
+          stall_sof_camera.push_back(camera);
+          stall_sof_number.push_back(stall_next_number[camera]);
+          stall_next_number[camera]++;
+        end
+      end
+    end
+    end_beats();
+  endtask
+
+  // Cameras 0 to 2 fill the lanes while poly_tready is low, so the egress
+  // waits on camera 0's frame. BIST is requested and ended before its March,
+  // and cameras 6 to 8 send frames once the stream runs again.
+  task automatic stall_round(string kind);
+    logic [63:0] captured;
+    int          later_cameras [STALL_LATER_FRAMES];
+    int          later_out;
+    int          quiet;
+    longint      last_words;
+    later_cameras = '{6, 6, 7, 8, 6, 7, 8};
+    phase = {"BIST ended by ", kind, " with frames held"};
+    stall_clear();
+    check_mode = CHECK_DISCARD;
+    stall_watch = 1;
+    ready_mode = READY_LOW;
+    @(negedge core_clk);
+    for (int camera = 0; camera < 3; camera++) begin
+      stall_send_frame(camera);
+    end
+    repeat (200) @(posedge core_clk);
+
+    // BIST request
+    u_jtag.reset_by_tms();
+    load_ir(IR_BIST);
+    bist_started = 1;
+    u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+    repeat (3000) @(posedge core_clk);
+    if (mask_ready) begin
+      fail("mask_ready is high while BIST waits for the stalled stream");
+    end
+
+    case (kind)
+      "clearing start": u_jtag.scan_dr(64'h0, BIST_BITS, captured);
+      "a TAP reset by TMS": u_jtag.reset_by_tms();
+      "trst_n": tap_reset_pulse();
+      default: fail($sformatf("unknown end of a BIST run: %s", kind));
+    endcase
+    bist_started = 0;
+    repeat (200) @(posedge core_clk);
+    ready_mode = READY_HIGH;
+
+    foreach (later_cameras[i]) begin
+      if (i > 0) begin
+        repeat (2000) @(posedge core_clk);
+      end
+      stall_send_frame(later_cameras[i]);
+    end
+
+    later_out = 0;
+    quiet = 0;
+    last_words = stream_words;
+    while (later_out < STALL_LATER_FRAMES || stall_open) begin
+      @(posedge core_clk);
+      later_out = stall_frames_out[6] + stall_frames_out[7] + stall_frames_out[8];
+      quiet = stream_words == last_words ? quiet + 1 : 0;
+      last_words = stream_words;
+      if (quiet > 20000) begin
+        fail($sformatf("%0d of the %0d frames of cameras 6 to 8 left whole, then the stream stopped%s", later_out,
+                       STALL_LATER_FRAMES, stall_open ? {" inside ", stall_frame_text()} : ""));
+      end
+    end
+    stall_watch = 0;
+    check_mode = CHECK_NONE;
+  endtask
+
+  task automatic test_bist_end_stalled();
+    string kinds [3];
+    kinds = '{"clearing start", "a TAP reset by TMS", "trst_n"};
+    apb_write(REG_CLASS_ID_LO, PROBE_CLASSES);
+    apb_write(REG_CLASS_ENABLE, 32'h1);
+    apb_write(REG_TOLERANCE, TOLERANCE_RESET);
+    apb_write(REG_FRAME_SIZE, 32'h0007_0001);
+    wait_configured("bist_end_stalled");
+    foreach (kinds[k]) begin
+      if (k > 0) begin
+        core_reset_pulse();
+        wait_configured({"before the round ended by ", kinds[k]});
+      end
+      stall_round(kinds[k]);
+    end
+  endtask
+
+  // BIST result across a core reset
+
+  // A failing run reaches done, then the core reset comes half a TCK period
+  // before Capture-DR, or one or two periods more. The reset clears the
+  // result, and a read may still return the older one, but never done with
+  // the faulted macro passing.
+  task automatic test_bist_core_reset();
+    logic [63:0]          captured;
+    logic [BIST_BITS-1:0] expected;
+    int                   polls;
+    if (fault_text == "") begin
+      fail("test bist_core_reset needs +fault= and +fault_bit=");
+    end
+    expected = '0;
+    expected[fault_bit] = 1;
+    u_jtag.idle(1);
+    for (int lead = 0; lead < 3; lead++) begin
+      phase = $sformatf("core reset %0d.5 TCK periods before Capture-DR of a failing result", lead);
+      fsp_fault_pkg::fault_macro = fault_text;
+      load_ir(IR_BIST);
+      bist_started = 1;
+      u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+      polls = 0;
+      do begin
+        u_jtag.idle(40);
+        u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+        polls++;
+        if (polls > 400) begin
+          fail("BIST never reported done");
+        end
+      end while (!captured[1]);
+      if (captured[BIST_BITS-1:2] != expected[BIST_BITS-1:2]) begin
+        fail($sformatf("BIST with a fault in %s reads fail bits 0x%0h, expected bit %0d alone", fault_text,
+                       captured[BIST_BITS-1:2], fault_bit));
+      end
+
+      // Capture-DR falls on the third rising edge of tck from here.
+      fork
+        begin
+          repeat (2 - lead) @(posedge tck);
+          #(TCK_PERIOD / 2);
+          core_reset_pulse();
+        end
+      join_none
+      for (int read = 0; read < 3; read++) begin
+        u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+        if (captured[1] ? captured[BIST_BITS-1:2] != expected[BIST_BITS-1:2] : captured[BIST_BITS-1:2] != 0) begin
+          fail($sformatf("read %0d after the core reset: done %0d with fail bits 0x%0h, expected done 0 with none, or done 1 with bit %0d alone",
+                         read + 1, captured[1], captured[BIST_BITS-1:2], fault_bit));
+        end
+      end
+
+      u_jtag.scan_dr(64'h0, BIST_BITS, captured);
+      bist_started = 0;
+      fsp_fault_pkg::fault_macro = "";
+      wait_configured("after the core reset");
+      wait_ready("after the core reset");
+    end
+  endtask
+
+  // Each later test of a run starts from a core and TAP reset.
+  task automatic reset_between_tests();
+    if (next_frame != frame_total || in_frame) begin
+      fail("frames still due at the end of a test");
+    end
+    fsp_fault_pkg::fault_macro = "";
+    ready_mode = READY_HIGH;
+    phase = {"start of test ", test_name};
+    fork
+      core_reset_pulse();
+      tap_reset_pulse();
+    join
+    check_mode = CHECK_NONE;
+    repeat (4) @(posedge tck);
+    wait_configured({"before test ", test_name});
+  endtask
+
   // main
 
   initial begin
     string cases;
     string ready;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    string tests;
+    string test_list [$];
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
     end
+    split_list(tests, test_list);
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     if ($value$plusargs("cases=%s", cases)) begin
-      split_list(cases);
+      split_list(cases, case_list);
     end
     if (!$value$plusargs("fault=%s", fault_text)) begin
       fault_text = "";
@@ -1980,17 +2303,26 @@ module fsp_tb;
     repeat (4) @(posedge tck);
     wait_configured("after power-on");
 
-    case (test_name)
-      "workload":     test_workload();
-      "cases":        test_cases();
-      "apb":          test_apb();
-      "bist":         test_bist();
-      "bist_fault":   test_bist_fault();
-      "resets":       test_resets();
-      "reset_sweep":  test_reset_sweep();
-      "reset_random": test_reset_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tests in the order listed
+    foreach (test_list[t]) begin
+      test_name = test_list[t];
+      if (t > 0) begin
+        reset_between_tests();
+      end
+      case (test_name)
+        "workload":         test_workload();
+        "cases":            test_cases();
+        "apb":              test_apb();
+        "bist":             test_bist();
+        "bist_fault":       test_bist_fault();
+        "resets":           test_resets();
+        "reset_sweep":      test_reset_sweep();
+        "reset_random":     test_reset_random();
+        "bist_end_stalled": test_bist_end_stalled();
+        "bist_core_reset":  test_bist_core_reset();
+        default:            fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     if (next_frame != frame_total || in_frame) begin
       fail("frames still due at the end");
