@@ -95,7 +95,7 @@
       "+test=resets +cases=shapes",
       "+test=reset_sweep",
       "+test=reset_random +cases=shapes,config_between_frames",
-      "+test=cases +cases=trapezoid,lanes_plus_one,restart,invalid_cameras",
+      "+test=cases,config_while_parked,last_row_tail,last_row_restart,overflow_rate +cases=trapezoid,lanes_plus_one,restart,invalid_cameras",
       "+test=cases +cases=shapes,config_between_frames,empty_after_dense:hold,complex_lanes,class_neighbours,curved_edge,slope_turns,tolerance_zero",
       "+test=cases +cases=road_1_2,road_1_3,road_2_5,road_3_2,road_4_1"
     ]

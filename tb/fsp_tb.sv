@@ -141,6 +141,7 @@ module fsp_tb;
   // run options
 
   string test_name;
+  string test_list [$];
   string case_list [$];
   int    seed;
   int    watchdog_us;
@@ -149,17 +150,25 @@ module fsp_tb;
   real   min_rate_pct;
   bit    random_ready;
 
-  function automatic void split_list(string text);
-    int start;
+  typedef string name_list_t [$];
+
+  function automatic name_list_t split_names(string text);
+    name_list_t names;
+    int         start;
     start = 0;
     for (int i = 0; i <= text.len(); i++) begin
       if (i == text.len() || text.getc(i) == ",") begin
         if (i > start) begin
-          case_list.push_back(text.substr(start, i - 1));
+          names.push_back(text.substr(start, i - 1));
         end
         start = i + 1;
       end
     end
+    return names;
+  endfunction
+
+  function automatic void split_list(string text);
+    case_list = split_names(text);
   endfunction
 
   function automatic string case_at(int index);
@@ -1926,6 +1935,262 @@ module fsp_tb;
     end
   endtask
 
+  // regression tests
+
+  // Rectangle frames at a tolerance of 0. Columns left to right - 1 of rows
+  // top to bottom - 1 carry the drivable label, and the ring keeps its four
+  // corners from (left, bottom). The filler matches class 4, so a frame
+  // classified with the wrong enables shows it.
+  localparam logic [7:0]  REGRESSION_LABEL      = PROBE_LABEL_A;
+  localparam logic [7:0]  REGRESSION_FILLER     = PROBE_FILLER;
+  localparam logic [31:0] REGRESSION_CLASSES_HI = 32'h9A8B_7DE1;
+
+  task automatic program_regression(logic [31:0] size, logic [7:0] enable, logic [11:0] tolerance_value);
+    apb_write(REG_CLASS_ID_LO, PROBE_CLASSES);
+    apb_write(REG_CLASS_ID_HI, REGRESSION_CLASSES_HI);
+    apb_write(REG_CLASS_ENABLE, 32'(enable));
+    apb_write(REG_TOLERANCE, 32'(tolerance_value));
+    apb_write(REG_FRAME_SIZE, size);
+    wait_configured(phase);
+  endtask
+
+  // An empty rectangle gives a trailer alone, and so does a frame expected to
+  // end as truncated.
+  function automatic void expect_rectangle(int camera, int frame, int left, int right, int top, int bottom,
+                                           bit truncated = 0);
+    int start;
+    bit contour;
+    contour = right > left && bottom > top && !truncated;
+    if (next_frame == frame_total && !in_frame) begin
+      clear_frames();
+    end
+    require_known_camera(camera);
+    start = word_store.size();
+    if (contour) begin
+      word_store.push_back({1'b0, header_word(0, 0, 0, 0, 4, camera, frame)});
+      word_store.push_back({1'b0, vertex_word(left, bottom)});
+      word_store.push_back({1'b0, vertex_word(left, top)});
+      word_store.push_back({1'b0, vertex_word(right, top)});
+      word_store.push_back({1'b0, vertex_word(right, bottom)});
+    end
+    word_store.push_back({1'b1, trailer_word(0, truncated, contour ? 1 : 0, camera, frame)});
+    add_frame(start, camera, frame);
+    check_mode = CHECK_FRAMES;
+  endfunction
+
+  function automatic logic [127:0] rectangle_labels(int beat, int row, int left, int right, int top, int bottom);
+    logic [127:0] labels;
+    int           column;
+    for (int i = 0; i < 16; i++) begin
+      column = 16 * beat + i;
+      labels[8 * i +: 8] = (row >= top && row < bottom && column >= left && column < right)
+                           ? REGRESSION_LABEL : REGRESSION_FILLER;
+    end
+    return labels;
+  endfunction
+
+  task automatic send_rectangle_beat(int idle, int camera, int beat, int row, bit sof, bit eor, int left, int right,
+                                     int top, int bottom);
+    bit taken;
+    beats_abort = 0;
+    send_beat(idle, sof, eor, 4'(camera), rectangle_labels(beat, row, left, right, top, bottom), taken);
+    if (!taken) begin
+      fail($sformatf("beat %0d of row %0d of camera %0d was not taken", beat, row, camera));
+    end
+  endtask
+
+  task automatic send_rectangle_frame(int camera, int beats, int rows, int left, int right, int top, int bottom);
+    for (int row = 0; row < rows; row++) begin
+      for (int beat = 0; beat < beats; beat++) begin
+        send_rectangle_beat(0, camera, beat, row, row == 0 && beat == 0, beat == beats - 1, left, right, top,
+                            bottom);
+      end
+    end
+  endtask
+
+  // No frame may leave while every frame is still open.
+  bit stream_quiet_watch;
+
+  always @(negedge core_clk) begin
+    if (stream_quiet_watch && core_rst_n && poly_tvalid) begin
+      fail($sformatf("%s: %s is on the stream while every frame is still open", phase,
+                     word_text({poly_tlast, poly_tdata})));
+    end
+  end
+
+  // A start-of-frame taken while every lane holds a finished frame waits for a
+  // lane, and a configuration written while it waits must not reach its frame.
+  localparam int PARKED_CAMERA = 9;
+
+  task automatic test_config_while_parked();
+    int parked_frame;
+    phase = "config_while_parked";
+    program_regression(32'h0003_0001, 8'h0F, 12'h0);
+
+    // one finished frame in every lane, held by poly_tready
+    ready_mode = READY_LOW;
+    for (int camera = 0; camera < LANES; camera++) begin
+      expect_rectangle(camera, camera_next_number[camera], 4 + camera, 12 + 2 * camera, 0, 4);
+      send_rectangle_frame(camera, 2, 4, 4 + camera, 12 + 2 * camera, 0, 4);
+    end
+
+    // The parked frame is drivable in columns 3 to 19 of rows 1 and 2 under
+    // the first enables. Under the second the filler is drivable as well.
+    parked_frame = camera_next_number[PARKED_CAMERA];
+    expect_rectangle(PARKED_CAMERA, parked_frame, 3, 20, 1, 3);
+    send_rectangle_beat(0, PARKED_CAMERA, 0, 0, 1, 0, 3, 20, 1, 3);
+    fork
+      begin
+        for (int row = 0; row < 4; row++) begin
+          for (int beat = row == 0 ? 1 : 0; beat < 2; beat++) begin
+            send_rectangle_beat(0, PARKED_CAMERA, beat, row, 0, beat == 1, 3, 20, 1, 3);
+          end
+        end
+        end_beats();
+      end
+      begin
+        repeat (3000) @(posedge core_clk);
+        apb_write(REG_CLASS_ENABLE, 32'hF0);
+        apb_write(REG_FRAME_SIZE, 32'h0001_0001);
+        wait_configured(phase);
+      end
+      begin
+        repeat (6000) @(posedge core_clk);
+        ready_mode = READY_HIGH;
+      end
+    join
+    finish_cases(phase);
+  endtask
+
+  // The last row of a frame runs past W/16 beats, and its H-th mask_eor comes
+  // only after another camera has started. With restart set, the first
+  // camera's next start-of-frame takes the place of that beat.
+  localparam int TAIL_CAMERA  = 6;
+  localparam int OTHER_CAMERA = 7;
+
+  task automatic test_last_row_tail(bit restart);
+    int tail_frame;
+    phase = restart ? "last_row_restart" : "last_row_tail";
+    program_regression(32'h0001_0001, 8'h0F, 12'h0);
+    ready_mode = READY_HIGH;
+    tail_frame = camera_next_number[TAIL_CAMERA];
+    expect_rectangle(TAIL_CAMERA, tail_frame, 4, 12, 0, 2, restart);
+
+    // both beats of each row, the eor only on row 0
+    send_rectangle_beat(0, TAIL_CAMERA, 0, 0, 1, 0, 4, 12, 0, 2);
+    send_rectangle_beat(0, TAIL_CAMERA, 1, 0, 0, 1, 4, 12, 0, 2);
+    send_rectangle_beat(0, TAIL_CAMERA, 0, 1, 0, 0, 4, 12, 0, 2);
+    send_rectangle_beat(0, TAIL_CAMERA, 1, 1, 0, 0, 4, 12, 0, 2);
+    stream_quiet_watch = !restart;
+
+    // the other camera's start-of-frame after a long gap
+    expect_rectangle(OTHER_CAMERA, camera_next_number[OTHER_CAMERA], 2, 30, 0, 2);
+    send_rectangle_beat(3000, OTHER_CAMERA, 0, 0, 1, 0, 2, 30, 0, 2);
+
+    // A third beat, drivable throughout, must be ignored.
+    if (restart) begin
+      expect_rectangle(TAIL_CAMERA, camera_next_number[TAIL_CAMERA], 8, 24, 1, 2);
+      send_rectangle_beat(50, TAIL_CAMERA, 0, 0, 1, 0, 8, 24, 1, 2);
+    end else begin
+      stream_quiet_watch = 0;
+      send_rectangle_beat(50, TAIL_CAMERA, 2, 1, 0, 1, 0, 48, 0, 2);
+    end
+
+    send_rectangle_beat(50, OTHER_CAMERA, 1, 0, 0, 1, 2, 30, 0, 2);
+    send_rectangle_beat(0, OTHER_CAMERA, 0, 1, 0, 0, 2, 30, 0, 2);
+    send_rectangle_beat(0, OTHER_CAMERA, 1, 1, 0, 1, 2, 30, 0, 2);
+    if (restart) begin
+      send_rectangle_beat(0, TAIL_CAMERA, 1, 0, 0, 1, 8, 24, 1, 2);
+      send_rectangle_beat(0, TAIL_CAMERA, 0, 1, 0, 0, 8, 24, 1, 2);
+      send_rectangle_beat(0, TAIL_CAMERA, 1, 1, 0, 1, 8, 24, 1, 2);
+    end
+    end_beats();
+    finish_cases(phase);
+  endtask
+
+  // Rate after an overflow. Row 0 alternates at every column, 512 transitions
+  // where a row may hold 64, and the later rows are random. Scanned at one
+  // transition a cycle, row 0 alone needs 512 cycles for its 32 beats, and the
+  // beat buffers let part of that backlog show as stalls after its last beat.
+  // So at most 512 stall cycles may follow row 0, and none may come in the
+  // second half of the frame, 1,600 beats later. A lane that still scanned
+  // the random rows (about 256 transitions each) would pass 512 within three.
+  localparam int OVERFLOW_CAMERA      = 3;
+  localparam int OVERFLOW_BEATS       = 32;
+  localparam int OVERFLOW_ROWS        = 100;
+  localparam int OVERFLOW_STALL_LIMIT = 512;
+
+  longint port_stall_cycles;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && mask_valid && !mask_ready) begin
+      port_stall_cycles++;
+    end
+  end
+
+  task automatic test_overflow_rate();
+    logic [127:0] labels;
+    bit           taken;
+    int           frame;
+    int           start;
+    longint       after_first_row;
+    longint       second_half;
+    longint       stalls_after;
+    longint       stalls_late;
+    phase = "overflow_rate";
+    program_regression({6'h0, 10'(OVERFLOW_ROWS - 1), 9'h0, 7'(OVERFLOW_BEATS - 1)}, 8'h01, 12'h010);
+    ready_mode = READY_HIGH;
+
+    if (next_frame == frame_total && !in_frame) begin
+      clear_frames();
+    end
+    require_known_camera(OVERFLOW_CAMERA);
+    frame = camera_next_number[OVERFLOW_CAMERA];
+    start = word_store.size();
+    word_store.push_back({1'b1, trailer_word(1, 0, 0, OVERFLOW_CAMERA, frame)});
+    add_frame(start, OVERFLOW_CAMERA, frame);
+    check_mode = CHECK_FRAMES;
+
+    beats_abort = 0;
+    after_first_row = 0;
+    second_half = 0;
+    for (int row = 0; row < OVERFLOW_ROWS; row++) begin
+      if (row == OVERFLOW_ROWS / 2) begin
+        second_half = port_stall_cycles;
+      end
+      for (int beat = 0; beat < OVERFLOW_BEATS; beat++) begin
+        for (int i = 0; i < 16; i++) begin
+          if (row == 0) begin
+            labels[8 * i +: 8] = i % 2 == 0 ? REGRESSION_LABEL : REGRESSION_FILLER;
+          end else begin
+            labels[8 * i +: 8] = $urandom_range(1) == 0 ? REGRESSION_LABEL : REGRESSION_FILLER;
+          end
+        end
+        send_beat(0, row == 0 && beat == 0, beat == OVERFLOW_BEATS - 1, 4'(OVERFLOW_CAMERA), labels, taken);
+        if (!taken) begin
+          fail($sformatf("beat %0d of row %0d was not taken", beat, row));
+        end
+      end
+      if (row == 0) begin
+        after_first_row = port_stall_cycles;
+      end
+    end
+    end_beats();
+    stalls_after = port_stall_cycles - after_first_row;
+    stalls_late = port_stall_cycles - second_half;
+    $display("overflow_rate: %0d stall cycles after row 0 for %0d beats, %0d in rows %0d to %0d", stalls_after,
+             (OVERFLOW_ROWS - 1) * OVERFLOW_BEATS, stalls_late, OVERFLOW_ROWS / 2, OVERFLOW_ROWS - 1);
+    if (stalls_after > OVERFLOW_STALL_LIMIT) begin
+      fail($sformatf("after the overflowing row, %0d beats took %0d stall cycles with mask_valid high and mask_ready low, expected at most %0d",
+                     (OVERFLOW_ROWS - 1) * OVERFLOW_BEATS, stalls_after, OVERFLOW_STALL_LIMIT));
+    end
+    if (stalls_late != 0) begin
+      fail($sformatf("rows %0d to %0d of an overflowed frame took %0d stall cycles, expected one beat a cycle",
+                     OVERFLOW_ROWS / 2, OVERFLOW_ROWS - 1, stalls_late));
+    end
+    finish_cases(phase);
+  endtask
+
   // main
 
   initial begin
@@ -1980,17 +2245,26 @@ module fsp_tb;
     repeat (4) @(posedge tck);
     wait_configured("after power-on");
 
-    case (test_name)
-      "workload":     test_workload();
-      "cases":        test_cases();
-      "apb":          test_apb();
-      "bist":         test_bist();
-      "bist_fault":   test_bist_fault();
-      "resets":       test_resets();
-      "reset_sweep":  test_reset_sweep();
-      "reset_random": test_reset_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +test= may list several tests, run one after another
+    test_list = split_names(test_name);
+    foreach (test_list[t]) begin
+      test_name = test_list[t];
+      case (test_name)
+        "workload":            test_workload();
+        "cases":               test_cases();
+        "apb":                 test_apb();
+        "bist":                test_bist();
+        "bist_fault":          test_bist_fault();
+        "resets":              test_resets();
+        "reset_sweep":         test_reset_sweep();
+        "reset_random":        test_reset_random();
+        "config_while_parked": test_config_while_parked();
+        "last_row_tail":       test_last_row_tail(0);
+        "last_row_restart":    test_last_row_tail(1);
+        "overflow_rate":       test_overflow_rate();
+        default:               fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     if (next_frame != frame_total || in_frame) begin
       fail("frames still due at the end");
