@@ -8,7 +8,7 @@ create_clock -name tck -period 20000 [get_ports tck]
 
 # Test mode bypasses the reset synchronizers, so the resets come from the tester.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is low for the capture pulses, so the flops take their functional data.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable is left free: it falls after the last shift pulse and must have settled at every SE
+# pin and lane clock gate by the first capture pulse, so its paths are timed here at the core period.
 
 source constraints/common.sdc

@@ -6,12 +6,14 @@ create_clock -name core_clk -period 1250 [get_ports core_clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 create_clock -name tck -period 20000 [get_ports tck]
 
-# Scan enable, test mode and the BIST select are left free here, unlike in the four sign-off
-# modes, so that repair sees the shift, capture and BIST paths beside the functional ones and
-# gives the scan chains their hold buffers.
+# Scan enable and the BIST select are left free here, unlike in the functional and BIST modes,
+# so that repair sees the shift, capture and BIST paths beside the functional ones, gives the
+# scan chains their hold buffers and times scan enable at the core period, as capture mode does.
+
+# Test mode is held low here. Its paths run through the two reset multiplexers into the reset
+# trees and are timed in shift mode at the 10 ns shift clock, since the pin is set before the first
+# shift and stays high through capture; at the core period repair would size those trees for a
+# budget that the pin never has.
+set_case_analysis 0 [get_ports test_mode]
 
 source constraints/common.sdc
-
-# Scan enable and test mode are held by case analysis in every sign-off mode, so their own paths
-# are never timed there. Their nets reach every flop, and repair would otherwise chase them.
-set_false_path -from [get_ports {scan_en test_mode}]

@@ -8,10 +8,7 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 create_clock -name tck -period 10000 [get_ports tck]
 
-# Test mode bypasses the reset synchronizers and opens the lane clock gates.
-set_case_analysis 1 [get_ports test_mode]
-# Scan enable is high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode and scan enable are left free, so that their paths are timed at the shift clock.
 
 source constraints/common.sdc
 

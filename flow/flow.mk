@@ -58,10 +58,9 @@ stitch: global_place
 
 FLOW_MODES := func shift capture bist
 
-# Placement repairs on the flow's own SDC, which leaves the test pins free, so that scan enable
-# and test mode are buffered here and not after the clock tree.
+# Placement repairs on the flow's own SDC, after the scan enable tree is built from the placement.
 place: stitch
-	$(STAGE) place --inputs $(FLOW_DIR)/stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/flow.sdc \
+	$(STAGE) place --inputs $(FLOW_DIR)/stitch.odb flow/place.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) constraints/flow.sdc \
 	  --outputs $(FLOW_DIR)/place.odb --keys "$(OPENROAD_VERSION)" -- \
 	  env FLOW_INPUT=$(FLOW_DIR)/stitch.odb FLOW_OUTPUT=$(FLOW_DIR)/place.odb $(OPENROAD_RUN) flow/place.tcl
 

@@ -22,6 +22,8 @@ foreach {pattern port} {TIELOx1_ASAP7_75t_* L TIEHIx1_ASAP7_75t_* H} {
   }
 }
 
+source flow/scan_enable_tree.tcl
+
 estimate_parasitics -placement
 repair_design
 global_connect
