@@ -73,12 +73,12 @@ The three clocks are asynchronous to each other in mission mode. Every crossing 
 Mode     core_clk   apb_clk                           tck             test_mode scan_en BIST select
 ======== ========== ================================= =============== ========= ======= ===========
 func     1.25 ns    5 ns                              20 ns           0         0       0
-shift    10 ns      10 ns, the same tester clock      10 ns, the same 1         1       free
-capture  1.25 ns    5 ns                              20 ns           1         0       free
+shift    10 ns      10 ns, the same tester clock      10 ns, the same free      free    free
+capture  1.25 ns    5 ns                              20 ns           1         free    free
 bist     1.25 ns    5 ns                              20 ns, running  0         0       1
 ======== ========== ================================= =============== ========= ======= ===========
 
-In shift mode the tester drives core_clk, apb_clk and tck from one 100 MHz clock, so the constraints time them together, with full setup and hold checks on the scan hops between them. tck must pulse with that clock, because chain 12 holds the two tck flops of the TAP's done synchronizer (Test access, below). The BIST select is the output of the buffer ``u_bist/u_active_buf``, which each mode's constraints hold by case analysis where the table gives a value.
+In shift mode the tester drives core_clk, apb_clk and tck from one 100 MHz clock, so the constraints time them together, with full setup and hold checks on the scan hops between them. tck must pulse with that clock, because chain 12 holds the two tck flops of the TAP's done synchronizer (Test access, below). The table gives the values that each mode's constraints hold by case analysis, and free where a pin is left free so that its paths are timed. In operation test_mode is high in shift and capture, and scan_en is high in shift and low in capture. The BIST select is the output of the buffer ``u_bist/u_active_buf``.
 
 The core domain's clock arrives at its 19,791 registers with a mean insertion delay of 359.6 ps at SS and 206.9 ps at FF, with 39.7 ps and 34.3 ps of skew, and the 136 mask-port flops lie within 13.1 ps and 3.5 ps of that mean, in every mode (own clock check on the final database with the flow's extraction). The limits are 80 ps of skew and 30 ps for the port flops. Every SRAM clock pin arrives 20.0 to 44.1 ps ahead of the mean of its own pin flops at SS, against the plan's 40 ps within 20 ps.
 
@@ -114,7 +114,9 @@ poly_tready (in)                                                        core_clk
 poly_tvalid, poly_tdata, poly_tlast (out)                               core_clk 560 ps
 APB inputs (apb_psel to apb_pprot)                                      apb_clk  2,000 ps (40%)
 APB outputs (apb_prdata, apb_pready, apb_pslverr)                       apb_clk  2,000 ps (40%)         one wait state on every access
-scan_en, test_mode, scan_in (in), scan_out (out)                        core_clk 500 ps (40%)           4,000 ps on the 10 ns shift clock
+scan_en (in)                                                            core_clk 500 ps (40%)           timed in capture, and 4,000 ps on the 10 ns shift clock in shift
+test_mode (in)                                                          core_clk 4,000 ps (40%)         on the 10 ns shift clock in shift, steady from the first shift to the last capture
+scan_in (in), scan_out (out)                                            core_clk 500 ps (40%)           4,000 ps on the 10 ns shift clock
 tms, tdi (in), tdo (out)                                                tck      8,000 ps (40%)         tdo changes on the falling edge of tck
 core_rst_n, apb_rst_n, trst_n (in)                                      own      0 ps                   at most 1,250 ps from pin to synchronizer
 ======================================================================= ======== ====================== ============================================================

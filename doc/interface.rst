@@ -160,6 +160,7 @@ start-of-frame in the cycle a lane is freed           the frame may take that la
 two lanes finish at once                              frames leave in start-of-frame order
 start-of-frame for a camera with an open frame        the open frame ends as truncated first
 BIST requested with frames open                       mask_ready falls, the frame on the stream finishes, open frames end as truncated
+BIST ended early with frames held                     the frame on the stream finishes, every other held frame is dropped whole
 status read while a counter changes                   the read returns the older or the newer count
 APB reset while the configuration is crossing         the core keeps the word in flight or its older one, then takes the reset values
 core reset while status is crossing                   the read returns the older count or 0
