@@ -2245,6 +2245,7 @@ module fsp_tb;
     check_mode = CHECK_NONE;
     repeat (4) @(posedge tck);
     wait_configured({"before test ", test_name});
+  endtask
 
   // regression tests
 
