@@ -149,6 +149,21 @@ foreach entry [lsort -integer -index 1 $region_order] {
   if {[lindex $ordered 0 1] ne "core_clk"} {
     error "chain [llength $chains] does not start on a core flop"
   }
+
+  # A first stage that ends a domain's section would drive the lockup latch beside its own
+  # second stage, so it changes places with the nearest flop of its section that is no first stage.
+  for {set index 0} {$index < [llength $ordered] - 1} {incr index} {
+    set flop [lindex $ordered $index]
+    if {![is_first_stage $flop] || [lindex $ordered $index+1 1] eq [lindex $flop 1]} continue
+    set other [expr {$index - 1}]
+    while {$other >= 0 && [lindex $ordered $other 1] eq [lindex $flop 1] && [is_first_stage [lindex $ordered $other]]} {
+      incr other -1
+    }
+    if {$other < 0 || [lindex $ordered $other 1] ne [lindex $flop 1]} {
+      error "chain [llength $chains]: [[lindex $flop 0] getName] ends its section and has no flop to change places with"
+    }
+    set ordered [lreplace $ordered $other $index $flop {*}[lrange $ordered $other+1 $index-1] [lindex $ordered $other]]
+  }
   lappend chains $ordered
 }
 

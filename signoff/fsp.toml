@@ -68,6 +68,12 @@ reason = "registers are word aligned, so the byte address bits are not decoded, 
 # Clock-domain crossings
 
 [[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["shift"]
+reason = "test_mode is raised before the first shift pulse and held high to the last capture, so it never changes while a register of any domain samples it; shift mode leaves it free only so that its settling is timed against the shift clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.config_valid", "u_apb_regs.u_config_acknowledge.ack", "u_apb_regs.u_config_request.req", "u_apb_regs.u_status_acknowledge.ack", "u_apb_regs.u_status_request.req", "u_tap.start"]
 reason = "request, acknowledge and configured levels of the four-phase handshakes, and the BIST start, each into a two-flop synchronizer"
