@@ -2228,6 +2228,55 @@ module fsp_tb;
       wait_configured("after the core reset");
       wait_ready("after the core reset");
     end
+
+    // In test mode the core reset reaches the TAP without its synchronizer,
+    // so it is held over Capture-DR, where it alone keeps done masked.
+    phase = "core reset in test mode before Capture-DR of a failing result";
+    fsp_fault_pkg::fault_macro = fault_text;
+    load_ir(IR_BIST);
+    bist_started = 1;
+    u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+    polls = 0;
+    do begin
+      u_jtag.idle(40);
+      u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+      polls++;
+      if (polls > 400) begin
+        fail("BIST never reported done");
+      end
+    end while (!captured[1]);
+    test_mode = 1;
+    u_jtag.idle(1);
+
+    fork
+      begin
+        repeat (2) @(posedge tck);
+        #(TCK_PERIOD / 2);
+        @(negedge core_clk);
+        beats_abort = 1;
+        check_mode = CHECK_DISCARD;
+        core_rst_n = 0;
+        @(posedge tck);
+        #(TCK_PERIOD / 4);
+        @(negedge core_clk);
+        core_rst_n = 1;
+        clear_core_state();
+        writes_since_core_reset = 0;
+      end
+    join_none
+    u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+    if (captured[1] ? captured[BIST_BITS-1:2] != expected[BIST_BITS-1:2] : captured[BIST_BITS-1:2] != 0) begin
+      fail($sformatf("read during a core reset in test mode: done %0d with fail bits 0x%0h, expected done 0 with none, or done 1 with bit %0d alone",
+                     captured[1], captured[BIST_BITS-1:2], fault_bit));
+    end
+
+    repeat (4) @(posedge core_clk);
+    test_mode = 0;
+    u_jtag.scan_dr(64'h0, BIST_BITS, captured);
+    bist_started = 0;
+    fsp_fault_pkg::fault_macro = "";
+    wait_configured("after the core reset in test mode");
+    wait_ready("after the core reset in test mode");
   endtask
 
   // Each later test of a run starts from a core and TAP reset.
