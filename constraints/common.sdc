@@ -95,4 +95,9 @@ if {$fsp_mode ne "shift"} {
   set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
   # Status and the acknowledge have no hold relation to core_clk.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+  # Scan enable, a core_clk input, also reaches the scan flops of apb_clk and tck. There it keeps
+  # one core period with the clock latency of both ends, as at the core flops, instead of the
+  # crossing bound, which leaves out the capturing clock's latency but not that of the mean
+  # arrival from which scan_en's budget counts.
+  set_max_delay $core_period -from [get_ports scan_en] -to [get_clocks {apb_clk tck}]
 }

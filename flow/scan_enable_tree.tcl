@@ -1,9 +1,11 @@
 # Scan enable distribution tree
-# scan_en reaches every scan flop and the lane clock gates, about 20,600 pins, and must settle within
+# scan_en reaches every scan flop and the lane clock gates, about 20,400 pins, and must settle within
 # the 750 ps left of a core period after its 40% input budget. repair_design buffers such a net for
 # slew alone, as a chain about 1.4 ns deep, so we build the tree here from the placement: the pins
 # are split into compact groups by recursive bisection, each group gets a buffer at its centre, and
-# the buffers are grouped again the same way up to the port's buffer.
+# the buffers are grouped again the same way up to the port. The clock gates and the flops of
+# apb_clk and tck get trees of their own, straight from the port, because their clocks arrive
+# 150 to 250 ps ahead of the core flops' mean, from which the budget counts.
 
 # Group sizes and buffers by level, from the pins up
 set scan_enable_sizes {32 10 8 8}
@@ -66,45 +68,64 @@ if {[llength $port_loads] == 1} {
   }
 }
 
-set points {}
+# Pins by group: lane clock gates, core_clk flops, and flops of the other clocks
+set groups {}
 foreach iterm [$enable_net getITerms] {
   if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-  set box [[$iterm getInst] getBBox]
-  lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-}
-puts "scan enable tree: [llength $points] pins on [$enable_net getName]"
-
-# Build the levels from the pins up
-set level 0
-while {[llength $points] > 1} {
-  set last [expr {min($level, [llength $scan_enable_sizes] - 1)}]
-  set size [lindex $scan_enable_sizes $last]
-  set master [[ord::get_db] findMaster [lindex $scan_enable_cells $last]]
-  set parents {}
-  set index 0
-  foreach group [bisect_points $points $size] {
-    set name scan_enable_tree_${level}_$index
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $master ${name}_buf]
-    set x 0
-    set y 0
-    foreach point $group {
-      lassign $point px py iterm
-      incr x $px
-      incr y $py
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lassign [clear_of_macros [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
-    lappend parents [list $x $y [$buffer findITerm A]]
-    incr index
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set group gates
+  } elseif {[clock_domain [[$inst findITerm CLK] getNet]] eq "core_clk"} {
+    set group core
+  } else {
+    set group other
   }
-  puts "scan enable tree: level $level, [llength $parents] [$master getName]"
-  set points $parents
-  incr level
+  set box [$inst getBBox]
+  dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
-[lindex $points 0 2] disconnect
-[lindex $points 0 2] connect $enable_net
+dict for {group points} $groups {
+  puts "scan enable tree: [llength $points] $group pins on [$enable_net getName]"
+}
+
+# Buffer levels over a group of pins, from the pins up, to one top input
+proc build_levels {points name} {
+  global scan_enable_sizes scan_enable_cells block
+  set level 0
+  while {[llength $points] > 1} {
+    set last [expr {min($level, [llength $scan_enable_sizes] - 1)}]
+    set size [lindex $scan_enable_sizes $last]
+    set master [[ord::get_db] findMaster [lindex $scan_enable_cells $last]]
+    set parents {}
+    set index 0
+    foreach group [bisect_points $points $size] {
+      set net [odb::dbNet_create $block ${name}_${level}_$index]
+      set buffer [odb::dbInst_create $block $master ${name}_${level}_${index}_buf]
+      set x 0
+      set y 0
+      foreach point $group {
+        lassign $point px py iterm
+        incr x $px
+        incr y $py
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [clear_of_macros [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $net
+      lappend parents [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    puts "scan enable tree $name: level $level, [llength $parents] [$master getName]"
+    set points $parents
+    incr level
+  }
+  return [lindex $points 0 2]
+}
+
+foreach {group name} {core scan_enable_tree gates scan_enable_gates other scan_enable_domains} {
+  if {![dict exists $groups $group]} continue
+  set top [build_levels [dict get $groups $group] $name]
+  $top disconnect
+  $top connect $enable_net
+}

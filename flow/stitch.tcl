@@ -13,44 +13,6 @@ set chain_count 16
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
-# Clock domain of each scan flop
-# We follow the clock pin's net back through buffers and clock gates to a clock port. An odd
-# number of inversions on the way makes a domain of its own, which must not share a chain
-# position with the rising-edge flops.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc clock_domain {net} {
-  set inverted 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [expr {$inverted ? "[$bterm getName]_inverted" : [$bterm getName]}]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      error "clock net [$net getName] has no driver"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    switch -regexp -- $master {
-      {^ICG} {set input CLK}
-      {^(BUF|HB)} {set input A}
-      {^(INV|CKINV)} {set input A; set inverted [expr {!$inverted}]}
-      default {error "clock net [$net getName] is driven by $master"}
-    }
-    set net [[$inst findITerm $input] getNet]
-  }
-  error "clock path too deep"
-}
-
 set flops {}
 set domain_counts {}
 foreach inst [$block getInsts] {
