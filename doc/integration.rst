@@ -6,33 +6,34 @@ Suhail-FSP is the flat ASAP7 block ``fsp``. It takes segmentation labels on a 12
 Outline
 -------
 
-The outline is a rectangle with its origin at (0, 0). The core sits 1.080 um inside the die on every side.
+The outline is a rectangle with its origin at (0, 0). The core sits 1.080 um inside the die on every side. The outline, the starting utilization and the macro placement below are those of the eighth routed run's floorplan, a clean rebuild of the current RTL, which has 210 more scan flops. The other rows are still the sixth run's.
 
-================================ ==========================================
-Item                             Sixth routed run
-================================ ==========================================
-die                              270.540 x 225.990 um (61,139.3 um2)
-core                             268.380 x 223.830 um (60,071.5 um2)
-aspect                           1.197
-utilization                      53.00% at the start, 54.77% at the end
-signal layers                    M1 to M7 (no signal wire above M7)
-power only                       M8 and M9
-================================ ==========================================
+================================ ========================================== ============
+Item                             Value                                      Routed run
+================================ ========================================== ============
+die                              270.810 x 226.530 um (61,346.6 um2)        eighth
+core                             268.650 x 224.370 um (60,277.0 um2)        eighth
+aspect                           1.195                                      eighth
+utilization at the start         53.00%                                     eighth
+utilization at the end           54.77%                                     sixth
+signal layers                    M1 to M7 (no signal wire above M7)         sixth
+power only                       M8 and M9                                  sixth
+================================ ========================================== ============
 
-The macros stand in three lane columns, west to east. Their origins and orientations, as the final DEF gives them, are:
+The macros stand in three lane columns, west to east. Their origins and orientations in the eighth run's floorplan, in DEF terms, are:
 
 ====== =================== ==================== ==================== ===========
 Lane   Macro               Master               Origin (um)          Orientation
 ====== =================== ==================== ==================== ===========
-0      chain-end table     fakeregfile_128x64   (17.088, 191.280)    FN
-0      split stack         fakeram7_64x28       (17.088, 93.888)     FN
-0      point store         fakeram7_2048x39     (76.848, 58.272)     N
-1      chain-end table     fakeregfile_128x64   (97.248, 191.280)    FN
-1      split stack         fakeram7_64x28       (97.248, 93.888)     FN
-1      point store         fakeram7_2048x39     (156.960, 58.272)    N
-2      chain-end table     fakeregfile_128x64   (177.360, 191.280)   FN
-2      split stack         fakeram7_64x28       (177.360, 93.888)    FN
-2      point store         fakeram7_2048x39     (237.120, 58.272)    N
+0      chain-end table     fakeregfile_128x64   (17.088, 191.808)    FN
+0      split stack         fakeram7_64x28       (17.088, 94.416)     FN
+0      point store         fakeram7_2048x39     (76.944, 58.848)     N
+1      chain-end table     fakeregfile_128x64   (97.344, 191.808)    FN
+1      split stack         fakeram7_64x28       (97.344, 94.416)     FN
+1      point store         fakeram7_2048x39     (157.152, 58.848)    N
+2      chain-end table     fakeregfile_128x64   (177.552, 191.808)   FN
+2      split stack         fakeram7_64x28       (177.552, 94.416)    FN
+2      point store         fakeram7_2048x39     (237.360, 58.848)    N
 ====== =================== ==================== ==================== ===========
 
 FN is the master mirrored about its vertical axis (MY in OpenDB), so the chain-end tables and split stacks face east into their lane, and the point stores, at the east side of each column, face west into it.
@@ -40,17 +41,17 @@ FN is the master mirrored about its vertical axis (MY in OpenDB), so the chain-e
 Signal pins
 -----------
 
-flow/floorplan.tcl spreads the pins of each group evenly over a span of its edge, in bit order, and puts each one on the nearest routing track, so neighbouring pitches differ by up to one track. Every pin is a 0.192 by 0.024 um rectangle at the die edge, on M4 at the west and east edges and on M5 at the south edge. The north edge has no pins. Positions below are the pin centres along the edge, measured from the south-west corner, as read from the final DEF. The pitch is the mean over the span, with the smallest and largest step in parentheses.
+flow/floorplan.tcl spreads the pins of each group evenly over a span of its edge, in bit order, and puts each one on the nearest routing track, so neighbouring pitches differ by up to one track. Every pin is a 0.192 by 0.024 um rectangle at the die edge, on M4 at the west and east edges and on M5 at the south edge. The north edge has no pins. Positions below are the pin centres along the edge, measured from the south-west corner, as placed in the eighth routed run's floorplan. The pitch is the mean over the span, with the smallest and largest step in parentheses.
 
 ===================== ====== ===== ==== ================== ========================== ==================================================================
 Group                 Edge   Layer Pins Span (um)          Pitch (um)                 Order along the edge
 ===================== ====== ===== ==== ================== ========================== ==================================================================
-mask port             west   M4    136  2.844 to 223.164   1.632 (1.584 to 1.680)     mask_ready, mask_valid, mask_sof, mask_eor, mask_camera[0..3], mask_labels[0..127], south to north
-polygon stream        east   M4    67   3.660 to 222.300   3.313 (3.264 to 3.360)     poly_tready, poly_tvalid, poly_tlast, poly_tdata[0..63], south to north
-scan and test         south  M5    34   12.252 to 106.812  2.866 (2.784 to 2.880)     scan_in[0..15], scan_en, test_mode, scan_out[0..15], west to east
-core clock and reset  south  M5    2    132.540, 137.964   5.424                      core_clk, core_rst_n
-APB                   south  M5    90   157.404 to 243.036 0.962 (0.960 to 1.056)     apb_clk, apb_rst_n, then the APB signals sorted by bit number
-JTAG                  south  M5    5    250.524 to 263.532 3.252 (3.216 to 3.312)     tck, trst_n, tms, tdi, tdo
+mask port             west   M4    136  2.844 to 223.692   1.636 (1.584 to 1.680)     mask_ready, mask_valid, mask_sof, mask_eor, mask_camera[0..3], mask_labels[0..127], south to north
+polygon stream        east   M4    67   3.660 to 222.876   3.321 (3.264 to 3.360)     poly_tready, poly_tvalid, poly_tlast, poly_tdata[0..63], south to north
+scan and test         south  M5    34   12.252 to 106.860  2.867 (2.784 to 2.880)     scan_in[0..15], scan_en, test_mode, scan_out[0..15], west to east
+core clock and reset  south  M5    2    132.684, 138.156   5.472                      core_clk, core_rst_n
+APB                   south  M5    90   157.596 to 243.276 0.963 (0.960 to 1.056)     apb_clk, apb_rst_n, then the APB signals sorted by bit number
+JTAG                  south  M5    5    250.764 to 263.772 3.252 (3.216 to 3.312)     tck, trst_n, tms, tdi, tdo
 ===================== ====== ===== ==== ================== ========================== ==================================================================
 
 The APB signals are sorted by bit number alone, so the buses interleave. Every bit 0 comes first (apb_paddr[0], apb_penable, apb_pprot[0], apb_prdata[0], apb_pready, apb_psel, apb_pslverr, apb_pstrb[0], apb_pwdata[0], apb_pwrite), then every bit 1, and the last pins are the upper bits of apb_prdata and apb_pwdata.
@@ -58,11 +59,11 @@ The APB signals are sorted by bit number alone, so the buses interleave. Every b
 Power pins and bumps
 --------------------
 
-VDD and VSS are pins on M9. Each is a set of 1.6 um straps that run north to south over the core (223.848 um long, from y = 1.071 to 224.919 um), one strap of each net every 6.25 um, with VSS 3.125 um west of VDD. VDD has 43 straps with centres from x = 5.205 to 267.705 um, and VSS 43 from x = 2.080 to 264.580 um. M8 carries the same mesh at right angles (36 straps of each net), and M5 to M7 straps and the M1 and M2 rails take the current down to the cells.
+VDD and VSS are pins on M9. In the eighth routed run's grid each is a set of 1.6 um straps that run north to south over the core (224.388 um long, from y = 1.071 to 225.459 um), one strap of each net every 6.25 um, with VSS 3.125 um west of VDD. VDD has 43 straps with centres from x = 5.205 to 267.705 um, and VSS 43 from x = 2.080 to 264.580 um. M8 carries the same mesh at right angles (36 straps of each net), and M5 to M7 straps and the M1 and M2 rails take the current down to the cells.
 
-The drop analysis assumes bumps at a 50 um pitch over the block, VDD and VSS in a checkerboard, each with a 16 um pad that lands on the M9 straps of its own net beneath it. That grid has six columns at x = 9.893, 59.892, 109.892, 159.893, 209.893 and 259.892 um and five rows at y = 12.995, 62.995, 112.995, 162.995 and 212.995 um, 15 bumps of each net, with VDD at (9.893, 12.995). Each column lies midway between a VDD and a VSS strap, so a pad of either net finds straps of its own net beneath it in every row, and every pad lies inside the die. flow/power_sources.py derives this grid from the power grid, and its check finds the sign-off configuration's bump points current for the sixth run's grid. The chip's bump grid must keep this phase over the block, or the drop must be computed again with the real positions.
+The drop analysis assumes bumps at a 50 um pitch over the block, VDD and VSS in a checkerboard, each with a 16 um pad that lands on the M9 straps of its own net beneath it. That grid has six columns at x = 9.893, 59.892, 109.892, 159.893, 209.893 and 259.892 um and five rows at y = 13.265, 63.265, 113.265, 163.265 and 213.265 um, 15 bumps of each net, with VDD at (9.893, 13.265). Each column lies midway between a VDD and a VSS strap, so a pad of either net finds straps of its own net beneath it in every row, and every pad lies inside the die. flow/power_sources.py derives this grid from the power grid, and its check finds the sign-off configuration's bump points current for the eighth run's grid. The chip's bump grid must keep this phase over the block, or the drop must be computed again with the real positions.
 
-From these bumps sign-off's drop check gave a worst static drop of 3.73 mV on VDD (0.53% of the 0.70 V in its analysis) and 4.55 mV on VSS (0.65%), both at a chain-end table near the north edge, at 51.40 mW, its power on the workload run at TT. The limit is 2.4% at peak power, which is 3% at 1.25 times peak. These figures count the block's grid from the M9 straps down. The drop in the bumps, the package and any chip-level metal above M9 adds to them and must come out of the same 3% at chip level.
+On the sixth run's grid and bumps, sign-off's drop check gave a worst static drop of 3.73 mV on VDD (0.53% of the 0.70 V in its analysis) and 4.55 mV on VSS (0.65%), both at a chain-end table near the north edge, at 51.40 mW, its power on the workload run at TT. The limit is 2.4% at peak power, which is 3% at 1.25 times peak. These figures count the block's grid from the M9 straps down. The drop in the bumps, the package and any chip-level metal above M9 adds to them and must come out of the same 3% at chip level.
 
 Clocks
 ------
@@ -78,7 +79,7 @@ capture  1.25 ns    5 ns                              20 ns           1         
 bist     1.25 ns    5 ns                              20 ns, running  0         0       1
 ======== ========== ================================= =============== ========= ======= ===========
 
-In shift mode the tester drives core_clk, apb_clk and tck from one 100 MHz clock, so the constraints time them together, with full setup and hold checks on the scan hops between them. tck must pulse with that clock, because chain 12 holds the two tck flops of the TAP's done synchronizer (Test access, below). The table gives the values that each mode's constraints hold by case analysis, and free where a pin is left free so that its paths are timed. In operation test_mode is high in shift and capture, and scan_en is high in shift and low in capture. The BIST select is the output of the buffer ``u_bist/u_active_buf``.
+In shift mode the tester drives core_clk, apb_clk and tck from one 100 MHz clock, so the constraints time them together, with full setup and hold checks on the scan hops between them. tck must pulse with that clock, because chain 13 holds the two tck flops of the TAP's done synchronizer (Test access, below). The table gives the values that each mode's constraints hold by case analysis, and free where a pin is left free so that its paths are timed. In operation test_mode is high in shift and capture, and scan_en is high in shift and low in capture. The BIST select is the output of the buffer ``u_bist/u_active_buf``.
 
 The core domain's clock arrives at its 19,791 registers with a mean insertion delay of 359.6 ps at SS and 206.9 ps at FF, with 39.7 ps and 34.3 ps of skew, and the 136 mask-port flops lie within 13.1 ps and 3.5 ps of that mean, in every mode (own clock check on the final database with the flow's extraction). The limits are 80 ps of skew and 30 ps for the port flops. Every SRAM clock pin arrives 20.0 to 44.1 ps ahead of the mean of its own pin flops at SS, against the plan's 40 ps within 20 ps.
 
@@ -141,15 +142,14 @@ tdo          out   JTAG data, changes on the falling edge of tck
 trst_n       in    JTAG reset, asynchronous
 ============ ===== ============================================================================
 
-The sixteen chains hold 20,174 scan flops, 1,260 or 1,261 to a chain, and four lockup latches (DLLx1) where a chain changes clock domain (chain definition of the sixth routed run). The 61 flops with an asynchronous reset (the reset synchronizers and the TAP's registers outside its two synchronizers) are not scanned.
+The sixteen chains hold 20,384 scan flops, 1,274 in each chain, and four lockup latches (DLLx1) where a chain changes clock domain (chain definition of the eighth routed run). The 63 flops with an asynchronous reset (the reset synchronizers and the TAP's registers outside its two synchronizers) are not scanned.
 
 ========================================= ============ ======= =============================================
 Chains                                    Flops        Lockups Clock sections, scan_in to scan_out
 ========================================= ============ ======= =============================================
-0 to 3, 5 to 8, 10, 11, 13, 14            1,261 each   0       core_clk
-4, 15                                     1,260 each   0       core_clk
-9                                         1,261        2       core_clk 877, apb_clk 383, core_clk 1
-12                                        1,261        2       core_clk 1,258, tck 2, core_clk 1
+0 to 7, 9 to 12, 14, 15                   1,274 each   0       core_clk
+8                                         1,274        2       core_clk 890, apb_clk 383, core_clk 1
+13                                        1,274        2       core_clk 1,271, tck 2, core_clk 1
 ========================================= ============ ======= =============================================
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001.

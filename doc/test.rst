@@ -1,7 +1,7 @@
 Test note
 =========
 
-The block is tested by full scan over sixteen chains and by a March C- memory BIST on all nine SRAM macros, which is started and read through an IEEE 1149.1 TAP. Figures are those of the final database and netlist of the sixth routed run, the clean rebuild of commit 91d2a80, whose flow inputs are those of the release commit. The rules behind the chains and the memory wrappers are in the plan, section Test structures.
+The block is tested by full scan over sixteen chains and by a March C- memory BIST on all nine SRAM macros, which is started and read through an IEEE 1149.1 TAP. The chains and flop counts, and so the load and unload time, are those of the eighth routed run's stitching, a clean rebuild of the current RTL. The other figures are those of the final database and netlist of the sixth routed run, the clean rebuild of commit 91d2a80, whose flow inputs are those of the release commit. The rules behind the chains and the memory wrappers are in the plan, section Test structures.
 
 Modes
 -----
@@ -16,22 +16,21 @@ bist    0         0       core_clk 1.25 ns, tck 20 ns for the TAP               
 
 While test_mode is high, core_rst_n and apb_rst_n act on their domains directly, and scan_en opens the three lane clock gates. The shift and bist constraints time the lanes and the SRAMs only when the kit's sequential Liberty is read without the ``when : "(ENA) + (!ENA * SE)";`` condition on the ICG's falling arc from CLK to GCLK. With the condition in place, OpenSTA leaves every register behind the lane clock gates and every SRAM clock pin unclocked in both modes, and report_checks still passes (integration notes, section Views and corners).
 
-To shift, hold core_rst_n and apb_rst_n high, trst_n low and TMS high, and pulse all three clocks together. tck must run because chain 12 holds the TAP's done synchronizer. From their lockup latches, the hops into and out of that tck section have +5.16 ns and +4.92 ns of hold slack at FF (sign-off's timing of the final database). A load and unload takes 1,261 cycles, 12.6 us at 100 MHz.
+To shift, hold core_rst_n and apb_rst_n high, trst_n low and TMS high, and pulse all three clocks together. tck must run because chain 13 holds the TAP's done synchronizer. From their lockup latches, the hops into and out of that tck section have +5.16 ns and +4.92 ns of hold slack at FF (sign-off's timing of the sixth run's final database). A load and unload takes 1,274 cycles, 12.7 us at 100 MHz.
 
 To capture, drop scan_en and give the capture pulses at the functional periods. A pattern must not rely on a capture from one clock domain into another, since those paths are timed only as crossings.
 
 Scan chains
 -----------
 
-The chains hold 20,174 flops, and the 61 flops with an asynchronous reset are not scanned. Every chain starts and ends on a core_clk flop, and a lockup latch (DLLx1) sits wherever it changes clock domain.
+The chains hold 20,384 flops, and the 63 flops with an asynchronous reset are not scanned. Every chain starts and ends on a core_clk flop, and a lockup latch (DLLx1) sits wherever it changes clock domain.
 
 ========================================= ========== ======= ================================================
 Chains                                    Flops      Lockups Clock sections, scan_in to scan_out
 ========================================= ========== ======= ================================================
-0 to 3, 5 to 8, 10, 11, 13, 14            1,261 each 0       core_clk
-4, 15                                     1,260 each 0       core_clk
-9                                         1,261      2       core_clk 877, apb_clk 383, core_clk 1
-12                                        1,261      2       core_clk 1,258, tck 2, core_clk 1
+0 to 7, 9 to 12, 14, 15                   1,274 each 0       core_clk
+8                                         1,274      2       core_clk 890, apb_clk 383, core_clk 1
+13                                        1,274      2       core_clk 1,271, tck 2, core_clk 1
 ========================================= ========== ======= ================================================
 
 Memory BIST
