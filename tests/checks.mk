@@ -42,3 +42,14 @@ check-clocks: $(CHECK_SPEF)
 
 check-macro-hold: $(CHECK_SPEF)
 	$(call check_run,macro_hold,python3 tests/check_macro_hold.py $(CHECK_TIMING_ODB) --spef $(CHECK_SPEF) --logs $(CHECK_DIR)/macro_hold)
+
+# scan_en's insertion delay at SS in capture mode, a measurement for the test note
+.PHONY: scan-enable-delay
+scan-enable-delay: $(CHECK_SPEF)
+	mkdir -p $(CHECK_DIR)
+	env CHECK_ODB=$(CHECK_TIMING_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=SS CHECK_MODE=capture \
+	  openroad -no_init -no_splash -threads 4 -exit tests/scan_enable_delay.tcl > $(CHECK_DIR)/scan_enable.log
+	awk '/^insertion/ {k = $$2; if (!(k in low) || $$3 < low[k]) low[k] = $$3; if (!(k in high) || $$4 > high[k]) high[k] = $$4; n[k]++} \
+	  END {if (!length(n)) exit 1; for (k in n) printf "scan_en to %d %s pins: %.1f to %.1f ps after the pin at SS\n", n[k], k, low[k], high[k]}' \
+	  $(CHECK_DIR)/scan_enable.log > $(CHECK_DIR)/scan_enable.txt
+	cat $(CHECK_DIR)/scan_enable.txt
