@@ -2176,10 +2176,27 @@ module fsp_tb;
   // before Capture-DR, or one or two periods more. The reset clears the
   // result, and a read may still return the older one, but never done with
   // the faulted macro passing.
+  // BIST with the forced fault, polled until done
+  task automatic run_faulted_bist(output logic [63:0] captured);
+    int polls;
+    fsp_fault_pkg::fault_macro = fault_text;
+    load_ir(IR_BIST);
+    bist_started = 1;
+    u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+    polls = 0;
+    do begin
+      u_jtag.idle(40);
+      u_jtag.scan_dr(64'h1, BIST_BITS, captured);
+      polls++;
+      if (polls > 400) begin
+        fail("BIST never reported done");
+      end
+    end while (!captured[1]);
+  endtask
+
   task automatic test_bist_core_reset();
     logic [63:0]          captured;
     logic [BIST_BITS-1:0] expected;
-    int                   polls;
     if (fault_text == "") begin
       fail("test bist_core_reset needs +fault= and +fault_bit=");
     end
@@ -2188,19 +2205,7 @@ module fsp_tb;
     u_jtag.idle(1);
     for (int lead = 0; lead < 3; lead++) begin
       phase = $sformatf("core reset %0d.5 TCK periods before Capture-DR of a failing result", lead);
-      fsp_fault_pkg::fault_macro = fault_text;
-      load_ir(IR_BIST);
-      bist_started = 1;
-      u_jtag.scan_dr(64'h1, BIST_BITS, captured);
-      polls = 0;
-      do begin
-        u_jtag.idle(40);
-        u_jtag.scan_dr(64'h1, BIST_BITS, captured);
-        polls++;
-        if (polls > 400) begin
-          fail("BIST never reported done");
-        end
-      end while (!captured[1]);
+      run_faulted_bist(captured);
       if (captured[BIST_BITS-1:2] != expected[BIST_BITS-1:2]) begin
         fail($sformatf("BIST with a fault in %s reads fail bits 0x%0h, expected bit %0d alone", fault_text,
                        captured[BIST_BITS-1:2], fault_bit));
@@ -2232,19 +2237,7 @@ module fsp_tb;
     // In test mode the core reset reaches the TAP without its synchronizer,
     // so it is held over Capture-DR, where it alone keeps done masked.
     phase = "core reset in test mode before Capture-DR of a failing result";
-    fsp_fault_pkg::fault_macro = fault_text;
-    load_ir(IR_BIST);
-    bist_started = 1;
-    u_jtag.scan_dr(64'h1, BIST_BITS, captured);
-    polls = 0;
-    do begin
-      u_jtag.idle(40);
-      u_jtag.scan_dr(64'h1, BIST_BITS, captured);
-      polls++;
-      if (polls > 400) begin
-        fail("BIST never reported done");
-      end
-    end while (!captured[1]);
+    run_faulted_bist(captured);
     test_mode = 1;
     u_jtag.idle(1);
 
