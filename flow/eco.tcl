@@ -204,9 +204,15 @@ proc repair_slew_in_place {} {
 
 # A faster driver speeds its fanout's hold paths, and a slower register loads its clock leaf a
 # little more, so each round repairs slew first and hold after, until nothing is left to change.
+# A swap drops the parasitics of the nets on the cell, which the timer then takes from wire
+# load models: on the eighth run's routed database five mask-port flops read -1,337.6 ps of
+# setup at SS after their swap. The wires stay as they were, so the SPEF is read again.
 for {set round 1} {$round <= 3} {incr round} {
   set swapped [repair_slew_in_place]
   incr swapped [repair_hold_in_place]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/eco_routed.spef
+  }
   report_corner_slack "eco: in place, round $round, $swapped flavour changes"
   if {![count_misses]} {
     puts "eco: repaired in place, every wire kept"
