@@ -14,11 +14,11 @@ capture 1         0       core_clk 1.25 ns, apb_clk 5 ns, tck 20 ns             
 bist    0         0       core_clk 1.25 ns, tck 20 ns for the TAP                                constraints/bist.sdc
 ======= ========= ======= ====================================================================== ======================
 
-While test_mode is high, core_rst_n and apb_rst_n act on their domains directly, and scan_en opens the three lane clock gates. The shift and bist constraints time the lanes and the SRAMs only when the kit's sequential Liberty is read without the ``when : "(ENA) + (!ENA * SE)";`` condition on the ICG's falling arc from CLK to GCLK. With the condition in place, OpenSTA leaves every register behind the lane clock gates and every SRAM clock pin unclocked in both modes, and report_checks still passes (integration notes, section Views and corners).
+While test_mode is high, core_rst_n and apb_rst_n act on their domains directly, and scan_en opens the three lane clock gates. The constraints hold both pins at the values in the table, except that shift leaves both free and capture leaves scan_en free, so that their own paths are timed: scan_en to every SE pin and lane clock gate at the core period in capture and at the shift clock in shift, and test_mode through the reset multiplexers at the shift clock. The shift and bist constraints time the lanes and the SRAMs only when the kit's sequential Liberty is read without the ``when : "(ENA) + (!ENA * SE)";`` condition on the ICG's falling arc from CLK to GCLK. With the condition in place, OpenSTA leaves every register behind the lane clock gates and every SRAM clock pin unclocked in both modes, and report_checks still passes (integration notes, section Views and corners).
 
 To shift, hold core_rst_n and apb_rst_n high, trst_n low and TMS high, and pulse all three clocks together. tck must run because chain 13 holds the TAP's done synchronizer. From their lockup latches, the hops into and out of that tck section have +5.16 ns and +4.92 ns of hold slack at FF (sign-off's timing of the sixth run's final database). A load and unload takes 1,274 cycles, 12.7 us at 100 MHz.
 
-To capture, drop scan_en and give the capture pulses at the functional periods. A pattern must not rely on a capture from one clock domain into another, since those paths are timed only as crossings.
+Raise test_mode before the first shift pulse and keep it high until the last capture, because it is timed only against the 10 ns shift clock. To capture, drop scan_en at least 750 ps before the first capture pulse, which is one core period less its 500 ps budget, then give the capture pulses at the functional periods. scan_en reaches the 20,384 scan flops 139.1 to 500.2 ps and the three lane clock gates 164.1 to 197.3 ps after the pin at SS, on the eighth routed run's extracted database (make scan-enable-delay), through a tree of four buffer levels to the core flops and shorter trees of their own to the gates and to the flops of apb_clk and tck. A pattern must not rely on a capture from one clock domain into another, since those paths are timed only as crossings.
 
 Scan chains
 -----------

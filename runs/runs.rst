@@ -38,6 +38,11 @@ sixth, synthesis (o)      91d2a80  synthesis                                    
 sixth, repair (o)         91d2a80  clock tree, repair   +10.7      0          +3.8                          2,109 hold buffers
 sixth, global (o)         91d2a80  global route         +10.2      0          +5.0      0                   113 hold buffers
 sixth, detailed (o)       91d2a80  detailed route                                                 0         peak 45.4 GB
+eighth, synthesis (u)     f3dae10  synthesis                                                                153,509 cells, 30,060 um2
+eighth, repair (u)        2764cb6  clock tree, repair   +20.3      0          +5.0                          1,988 hold buffers
+eighth, global (u)        2764cb6  global route         +13.3      0          +8.0      0                   735 hold buffers
+eighth, detailed (u)      2764cb6  detailed route                                                 0         peak 46.2 GB
+eighth, ECO (v)           2764cb6  ECO, in place        +11.0      0          +1.0      0         0         167,892 instances
 sixth, extracted (o)      91d2a80  detailed route (e)   +95.3      0          -12.7
 sixth, ECO (o)            91d2a80  ECO, rerouted (h)    +95.1      0          +5.5      0         0         169,304 instances
 sixth, sign-off (p)       190e03b  full sign-off        +95.4      0          +5.5                0         160,888 cells (j)
@@ -89,4 +94,8 @@ seventh, sign-off (t)     f60877e  full sign-off        +103.0     0          +1
 
 (t) Sign-off's figures with --record on the seventh run's final database, read back from its DEF: SIGNOFF PASS, 28 checks passed, in 1 hour 47 minutes, the figures of runs/signoff.csv since this run. Our own clock check fails on one SRAM hook, 0.8 ps short (route-seventh.rst).
 
-Records: route-seventh.rst, release-1.0.rst, route-sixth.rst, hold-tails.rst, route-fifth.rst, route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
+(u) The mended RTL, rebuilt from an empty build folder on a new machine, with scan_en timed and its tree built at placement (route-eighth.rst). Slack as in (b). The flow inputs up to the ECO are those of commit 2764cb6, whose ECO stage reads the routed SPEF again after its flavour changes.
+
+(v) 16 flavour changes in place, every wire kept; sign-off's full run on the final database had not ended when this row was written.
+
+Records: route-eighth.rst, route-seventh.rst, release-1.0.rst, route-sixth.rst, hold-tails.rst, route-fifth.rst, route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.

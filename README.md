@@ -2,40 +2,41 @@
 
 Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision SoC. It takes per-pixel segmentation labels from up to twelve cameras on a 128-bit stream, marks each pixel drivable when its label matches one of eight programmed classes, traces the outlines and holes of the drivable regions row by row, simplifies each contour with Douglas-Peucker against a programmed tolerance, and sends the polygons on a 64-bit AXI4-Stream. It is one flat block, `fsp`, implemented in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C), with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final database of release 1.0, the sixth routed run, after the ECO, with every net routed and no router marker, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red (its mask-port flops in the column at the west edge), egress orange, control cyan, macros dark grey](runs/place.png)
+![Routed database of the eighth run, the clean rebuild of the mended RTL, after the ECO and ahead of filler, with every net routed and no router marker, cells by unit: lanes 0, 1 and 2 in blue, green and purple, ingress red (its mask-port flops in the column at the west edge), egress orange, control cyan, macros dark grey](runs/place.png)
 
 ## Targets and measured results
 
-Figures are those of release 1.0 (below), commit 0fce8b8: the final database of the sixth routed run, the clean rebuild of commit 91d2a80, with sign-off's full runs on it and our own checks, unless the row says otherwise. Sign-off's figures are from its run with --record, which the release run repeated to the last digit (runs/release-1.0.rst); they are runs/signoff.csv of commit 0fce8b8, and runs/signoff.csv now holds those of the seventh run (Since release 1.0).
+The release column gives release 1.0 (below), commit 0fce8b8: the sixth routed run's final database, the clean rebuild of commit 91d2a80 with the RTL before the mends, and sign-off's full runs on it (runs/release-1.0.rst). The eighth-run column gives the clean rebuild of the mended RTL, whose flow inputs are those of commit 2764cb6, from the flow's logs and our own checks (runs/route-eighth.rst). Sign-off's full run with --record on its final database had not ended at this commit, so no figure of it is given and nothing of this run is signed off yet.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0, commit 0fce8b8 | Eighth run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | sign-off's slack check passes in every mode at SS, TT and FF: setup +95.4 ps at SS (shift and capture, a reset input; +110.3 ps in func and bist), hold +5.5 ps at FF | runs/release-1.0.rst |
-| Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | constraints/ |
-| Mask inputs | 815 ps input delay | setup +161.1 ps at SS, hold +8.4 ps at FF (worst pins, func, capture and bist) | runs/release-1.0.rst |
-| mask_ready | 815 ps output delay, from a flop | setup +239.9 ps at SS, hold +69.8 ps at FF | runs/release-1.0.rst |
-| Polygon outputs | 560 ps output delay | setup +395.5 ps at SS, hold +45.3 ps at FF | runs/release-1.0.rst |
-| poly_tready | 500 ps input delay | setup +398.3 ps at SS, hold +28.0 ps at FF | runs/release-1.0.rst |
-| APB | 40% of apb_clk | inputs +2,581.3 ps setup, +17.5 ps hold; outputs +2,750.0 ps setup, +43.0 ps hold | runs/release-1.0.rst |
-| Scan and JTAG pins | 40% of their clock | scan_in +426.9 / +8.4 ps, scan_out +389.2 / +39.6 ps, tms and tdi +11,753.7 / +8.2 ps, tdo +1,737.7 / +10,084.4 ps (setup at SS / hold at FF, func) | runs/release-1.0.rst |
-| Core skew | 80 ps | 39.7 ps at SS, 34.3 ps at FF, extracted (own check) | runs/route-sixth.rst |
-| Port flops | within 30 ps of the mean | -13.1 ps at SS, -3.5 ps at FF (own check) | runs/route-sixth.rst |
-| SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 20.0 to 44.1 ps ahead, all twelve clock pins, routed and extracted (own check) | runs/route-sixth.rst |
-| SLVT share | at most 35% of cells | 25.4% of standard cells | runs/route-sixth.rst |
-| Outline | rectangle, aspect within 1.4, 53% starting utilization | 270.5 x 226.0 um (61,139 um2, aspect 1.197), 53.00% at the start, 54.77% at the end | runs/route-sixth.rst |
-| Layers | signals M1 to M7, power on M8 and M9 | 675 um of signal wire on M7 and none above it (sign-off's routing check) | runs/release-1.0.rst |
-| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 3.73 mV on VDD (0.53% of the 0.70 V in sign-off's analysis) and 4.55 mV on VSS (0.65%), from the bump points, at 51.40 mW | runs/release-1.0.rst |
-| Scan chains | sixteen, within two flops, lockups | 1,260 to 1,261 flops, four lockup latches (DLLx1) | runs/route-sixth.rst |
-| Scan wiring | under 8% of routed wirelength | 3.58% | runs/route-sixth.rst |
-| Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% (sign-off's bench, workload run) | runs/release-1.0.rst |
-| Size | about 50,000 placed instances, 12 macros (requirement's estimate); about 170,000 with taps and three lanes (plan, section Size) | 169,304 instances with taps (160,888 cells in sign-off's count, 153,657 synthesized), 9 macros | runs/route-sixth.rst |
-| Point store on straight edges | a 1024-line road bounded by straight edges within one eighth of the store from a tolerance of one pixel | at most 142 words in the model at every slope up to 4 pixels a line; the RTL's output matches the model's on every road case | model tests, bench |
-| BIST | March C- on every macro, through the TAP | passes on the final netlist, done 26.9 us after start, a forced fault sets its macro's bit alone | runs/release-1.0.rst |
-| Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions | runs/release-1.0.rst |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | runs/release-1.0.rst, runs/mutants.rst |
-| Hand-off views | read back against the final database | PASS: Liberty within 2.2 ps of flat timing at every port, abstract equal to the GDS, no unconstrained endpoint in any mode | runs/release-1.0.rst |
-| Router memory | every stage under 40 GB at a pinned thread count, without swap | not met: route 45.4 GB in the sixth run and 45.0 GB in the seventh (commit f60877e's flow), twelve threads; the seventh run's ECO routed nothing | runs/route-sixth.rst, runs/route-seventh.rst |
-| Turnaround | a clean rebuild to sign-off within 6 hours | about 5 h 13 min for commit f60877e's flow: 3 h 25 min to the GDS (the sixth run's stage times up to repair, the seventh run's after) and sign-off's full run in 1 h 47 min; not yet shown on one clean rebuild in one session (6 h 27 min and two sign-off runs of about 3 h for the release) | runs/route-seventh.rst |
+| Clock at SS | 800 MHz (1.25 ns) | sign-off's slack check passes in every mode at SS, TT and FF: setup +95.4 ps at SS (shift and capture, a reset input; +110.3 ps in func and bist), hold +5.5 ps at FF (runs/release-1.0.rst) | the flow's own timing after the ECO, on its SDC: setup +11.0 ps at SS, hold +1.0 ps at FF; sign-off's slack check in sign-off's full run, not ended at this commit |
+| Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | unchanged |
+| Mask inputs | 815 ps input delay | setup +161.1 ps at SS, hold +8.4 ps at FF (worst pins, func, capture and bist) (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| mask_ready | 815 ps output delay, from a flop | setup +239.9 ps at SS, hold +69.8 ps at FF (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| Polygon outputs | 560 ps output delay | setup +395.5 ps at SS, hold +45.3 ps at FF (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| poly_tready | 500 ps input delay | setup +398.3 ps at SS, hold +28.0 ps at FF (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| APB | 40% of apb_clk | inputs +2,581.3 ps setup, +17.5 ps hold; outputs +2,750.0 ps setup, +43.0 ps hold (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| Scan and JTAG pins | 40% of their clock | scan_in +426.9 / +8.4 ps, scan_out +389.2 / +39.6 ps, tms and tdi +11,753.7 / +8.2 ps, tdo +1,737.7 / +10,084.4 ps (setup at SS / hold at FF, func) (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| Scan enable and test mode | 40% of their clock | not timed: held by case analysis in every mode | scan_en in capture at SS: +71.0 ps to the core flops, +121.2 ps to the apb_clk flops, +207.9 ps to the tck flops, 139.1 to 500.2 ps after the pin (make scan-enable-delay, routed and extracted); test_mode timed in shift at the 10 ns shift clock only |
+| Core skew | 80 ps | 39.7 ps at SS, 34.3 ps at FF, extracted (own check) (runs/route-sixth.rst) | 75.0 ps at SS in func, extracted (own clock check; the other modes and FF were still running at this commit) |
+| Port flops | within 30 ps of the mean | -13.1 ps at SS, -3.5 ps at FF (own check) (runs/route-sixth.rst) | -10.8 ps at SS in func (own clock check, as above) |
+| SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 20.0 to 44.1 ps ahead, all twelve clock pins, routed and extracted (own check) (runs/route-sixth.rst) | 21.3 to 43.4 ps ahead, all twelve clock pins, at SS in func (own clock check, as above) |
+| SLVT share | at most 35% of cells | 25.4% of standard cells (runs/route-sixth.rst) | 26.3% of standard cells (own check) |
+| Outline | rectangle, aspect within 1.4, 53% starting utilization | 270.5 x 226.0 um (61,139 um2, aspect 1.197), 53.00% at the start, 54.77% at the end (runs/route-sixth.rst) | 270.8 x 226.5 um (61,347 um2, aspect 1.195), 53.00% at the start |
+| Layers | signals M1 to M7, power on M8 and M9 | 675 um of signal wire on M7 and none above it (sign-off's routing check) (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 3.73 mV on VDD (0.53% of the 0.70 V in sign-off's analysis) and 4.55 mV on VSS (0.65%), from the bump points, at 51.40 mW (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| Scan chains | sixteen, within two flops, lockups | 1,260 to 1,261 flops, four lockup latches (DLLx1) (runs/route-sixth.rst) | sixteen of 1,274 flops, four lockup latches (stitching) |
+| Scan wiring | under 8% of routed wirelength | 3.58% (runs/route-sixth.rst) | own check running at this commit |
+| Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% (sign-off's bench, workload run) (runs/release-1.0.rst) | 99.9% (sign-off's bench on the mended RTL) |
+| Size | about 50,000 placed instances, 12 macros (requirement's estimate); about 170,000 with taps and three lanes (plan, section Size) | 169,304 instances with taps (160,888 cells in sign-off's count, 153,657 synthesized), 9 macros (runs/route-sixth.rst) | 167,892 instances with taps (159,460 standard cells, 153,509 synthesized), 9 macros |
+| Point store on straight edges | a 1024-line road bounded by straight edges within one eighth of the store from a tolerance of one pixel | at most 142 words in the model at every slope up to 4 pixels a line; the RTL's output matches the model's on every road case (model tests, bench) | the linker and point store are unchanged, and the RTL matches the model on every road case |
+| BIST | March C- on every macro, through the TAP | passes on the final netlist, done 26.9 us after start, a forced fault sets its macro's bit alone (runs/release-1.0.rst) | netlist simulations own check running at this commit |
+| Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions (runs/release-1.0.rst) | 100% of 1,886 lines and 100% of 813 branches, with nine exclusions (CI on commit 9575c05) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (runs/release-1.0.rst, runs/mutants.rst) | 30 of 30, 19 of 20 (CI on commit 9575c05) |
+| Hand-off views | read back against the final database | PASS: Liberty within 2.2 ps of flat timing at every port, abstract equal to the GDS, no unconstrained endpoint in any mode (runs/release-1.0.rst) | not written from this run |
+| Router memory | every stage under 40 GB at a pinned thread count, without swap | not met: route 45.4 GB in the sixth run and 45.0 GB in the seventh (commit f60877e's flow), twelve threads; the seventh run's ECO routed nothing (runs/route-sixth.rst, runs/route-seventh.rst) | not met: 46.2 GB in the route stage (the router's own figure 47.3 GB), twelve threads |
+| Turnaround | a clean rebuild to sign-off within 6 hours | about 5 h 13 min for commit f60877e's flow: 3 h 25 min to the GDS (the sixth run's stage times up to repair, the seventh run's after) and sign-off's full run in 1 h 47 min; not yet shown on one clean rebuild in one session (6 h 27 min and two sign-off runs of about 3 h for the release) (runs/route-seventh.rst) | 3 hours 44 minutes from synthesis to the GDS (21:13 to 00:57 on one machine), with one ECO attempt stopped after 10 minutes; sign-off's full run started at once and had not ended at this commit |
 
 ## Release 1.0
 
@@ -45,7 +46,7 @@ The sixth routed run is the first clean rebuild of one commit: commit 91d2a80, c
 
 The run records are runs/release-1.0.rst (the release), runs/route-sixth.rst (the rebuild) and runs/handoff-readback.rst (the views). signoff/pending is empty. runs/route-fifth.rst keeps the fifth run, signed off at commit 04dcc0b before the slope window.
 
-**RTL freeze.** The RTL is frozen at commit c94b3b4. It was frozen at 4fe5f7e before and changed at 3bead14 for the slope window, whose reason is the second review round's case 4 and the plan's revision (doc/design_review.rst), and at c94b3b4 for the window test's timing miss at placement (runs/runs.rst). Later RTL changes need a reason from a report, a review finding or a failing test.
+**RTL freeze.** The release's RTL was frozen at commit c94b3b4 (it was frozen at 4fe5f7e before, and changed at 3bead14 for the slope window and at c94b3b4 for the window test's timing miss at placement). It changed again for the stream and reset-domain faults of the section below, each with a failing test, and is now frozen at commit f3dae10.
 
 | Exit criterion | Where it is shown | State on the clean rebuild |
 |---|---|---|
@@ -55,6 +56,9 @@ The run records are runs/release-1.0.rst (the release), runs/route-sixth.rst (th
 | GDS, final netlist, abstract, constraints per mode, scan-chain definition and a one-page test note handed over | `make handoff`, `make handoff-check`, doc/test.rst | met: all fifteen views built from the final database and read back, PASS |
 
 Closed:
+- The four stream faults and three reset-domain hazards of the mended RTL, each with a bench test or an assertion that failed before its mend and passes after it (The mended RTL and the eighth run, below).
+- scan_en and test_mode are timed: scan_en in capture at the core period against its 500 ps budget and in shift at the 10 ns shift clock, test_mode in shift, on a scan-enable tree built from the placement. On the eighth run's routed database scan_en meets its budget at SS with +71.0 ps (own session, make scan-enable-delay).
+- The documents state when mask_ready opens around BIST, the simplifier's worst case (1.5 n x n + 20 n cycles for n vertices), how old STATUS and the counters may be (14 apb_clk cycles) and how late a write may miss a frame (12), the counters' corner cases, the road behind the T = 1.5 figure, and the clock gate's Liberty change that the shift and bist constraints need.
 - The specification (doc/plan.rst) with the slope window, the interface (doc/interface.rst), the review table with the revision's and the window's reviews (doc/design_review.rst), the integration notes (doc/integration.rst) and the one-page test note (doc/test.rst), all on the release database.
 - Straight edges at any slope: the reference model (91 tests) and the RTL keep a slope window in the chain-end word. A 1024-line road bounded by two half-pixel edges takes 142 point-store words from a tolerance of one pixel.
 - The planned size, derived by unit from the synthesis counts (doc/plan.rst, section Size), met by the release database.
@@ -62,14 +66,16 @@ Closed:
 - Mutants 30 of 30 over all modules and 19 of 20 in control logic (runs/mutants.rst).
 - Hand-off views: `make handoff` writes fifteen views, now with an early Liberty model per corner, whose clock-to-output tables come from the earliest paths, and `make handoff-check` reads them back with no miss (runs/handoff-readback.rst, section Early clock-to-output models).
 - Repeatability: the clean rebuild wrote the rehearsal's netlist and figures at every stage, and every stage's key is a hash of its inputs' content.
-- The ECO: three attempts to route only the nets that it touched failed (a new session with the other nets' guides cleared, the router's own session, and the other nets held as special wiring), so in the release's flow the ECO routed the whole design again (runs/route-memory.rst). Since commit f60877e it first repairs in place by cell flavour, which routes nothing, and only a miss that this cannot mend leads to the second full route (Since release 1.0, below).
+- The ECO: three attempts to route only the nets that it touched failed (a new session with the other nets' guides cleared, the router's own session, and the other nets held as special wiring), so in the release's flow the ECO routed the whole design again (runs/route-memory.rst). Since commit f60877e it first repairs in place by cell flavour, which routes nothing, and only a miss that this cannot mend leads to the second full route (The mended RTL and the eighth run, below).
 
 Open:
-- Router memory: the route stage peaks at 45.4 GB on this netlist with jemalloc and twelve threads, over the 40 GB target. The router builds each checkerboard batch of workers over the whole die, and the memory climbs within a batch and falls between batches (4 to 44 GB in each iteration), so the threads do little to it; the guides and layers are untried (runs/route-memory.rst).
-- Turnaround: the release's clean rebuild took 6 hours 27 minutes to its GDS and each of its two sign-off runs about 3 hours. Commit f60877e's flow routes once where the flavours repair the ECO's misses, and its sign-off runs two database sessions at a time (Since release 1.0), but no clean rebuild of it has run in one session yet.
-- The final database read back from DEF has no module hierarchy. Sign-off reads it, but our own timing sessions left the parasitics of 650 clock nets unread there (STA-1650), so the clock and SRAM-input hold checks read the routed database ahead of filler, whose cells, wires and names are the same. The hand-off views have not been written from a read-back database.
-- CI meets its aim of 20 minutes only on a quiet machine: 19.6 minutes on a clean clone of commit 1a96b22 beside one timing session, 26.7 minutes on one of the release commit beside a busy sign-off run (Commands, below).
+- Sign-off of the eighth run: its full run with --record had not ended at this commit, so the mended RTL's layout is not signed off. The release stays 1.0 at commit 0fce8b8, with the RTL before the mends.
+- Router memory: the route stage peaked at 46.2 GB in the eighth run (45.4 GB in the sixth) with jemalloc and twelve threads, over the 40 GB target. The router builds each checkerboard batch of workers over the whole die, and the memory climbs within a batch and falls between batches, so the threads do little to it; the guides and layers are untried (runs/route-memory.rst).
+- Turnaround: the eighth run took 3 hours 44 minutes from synthesis to its GDS, and its sign-off, about 1 hour 50 minutes on the seventh run's database, had not ended at this commit, so a clean rebuild to sign-off within 6 hours is not yet shown.
+- The final database read back from DEF has no module hierarchy, so our own timing checks read the routed database ahead of filler, and the hand-off views have not been written from a read-back database, nor from the eighth run.
+- CI took 26.7 minutes on a clean clone of commit 9575c05 beside the eighth run's layout, over its aim of 20.
 - One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see (runs/mutants.rst).
+- Weaknesses of the mends, found while they were written and not tested: a frame whose camera never sends its H-th mask_eor and never restarts now holds its lane, as the interface's frame end implies; a BIST run ended early waits for as long as poly_tready stalls the frame on the stream, and the case of held frames with none begun and poly_tready high rests on reasoning alone; status read across a core reset relies on the reset's minimum length; and in test mode a Capture-DR just after a core reset ends can show done with the fail bits cleared, outside the documented use of test mode.
 - A merged ring can cross itself where a region is narrower than a pixel, so the design review's claim that every contour is a simple ring holds for the traced boundary, not for the merged one.
 - No ATPG patterns or fault coverage, and capture mode has not been simulated. The IDCODE's manufacturer field is 0.
 - The SRAM figures are estimates on the kit's typical-only views with a 10% derate, and the SRAM power is the specification's estimate (doc/integration.rst, section Estimates).
@@ -85,17 +91,35 @@ make signoff-run SIGNOFF_ARGS=--release SIGNOFF_JOBS=12 SIGNOFF_OUT=build/signof
 make handoff && make handoff-check                   # views under build/handoff, and their read-back
 ```
 
-## Since release 1.0
+## The mended RTL and the eighth run
 
-Commit f60877e changes three stages of the flow to shorten a rebuild and its sign-off. The RTL, constraints and stages up to repair are those of the release. The seventh routed run took the sixth run's netlist, placement and clock tree, whose stage keys equal f60877e's up to repair, through the changed stages (runs/route-seventh.rst):
+Since release 1.0 the RTL has four stream mends and three reset-domain mends, and the constraints time scan_en and test_mode for the first time. The RTL is frozen at commit f3dae10. runs/route-eighth.rst gives each fault, its mend and the bench test that failed before the mend and passes after it:
 
-- Global route repairs hold to 8 ps instead of 5, and the scan_in ports' chain heads to 40 ps more (720 hold buffers).
-- The ECO first repairs in place. A change of cell flavour keeps every wire, so a routed hold or slew miss that a slower or faster flavour can mend needs no second route. On the seventh run, 21 changes in two rounds repaired the routed database's 6 hold misses (to -1.1 ps at FF) and 2 slew misses, and the design was routed once.
-- The final database is read back from the final DEF, 376 MB against 588 MB. Sign-off runs an OpenROAD session on the database only while its memory estimate, which follows the database's size, fits the machine, so its timing sessions now run two at a time instead of one.
+| Fault | Test in the bench |
+|---|---|
+| a configuration written while a start-of-frame waited for a lane reached that frame | config_while_parked |
+| a BIST run ended before its March left part of a frame on the stream, and later frames left out of order | bist_end_stalled |
+| a lane ended a frame at its last row's W/16-th beat while the ingress kept the camera bound to it until the H-th mask_eor | last_row_tail, last_row_restart |
+| after an overflow the lane still scanned every transition, so the mask port ran at 12.6% of full rate | overflow_rate |
+| the held configuration and status words were cleared by their own domain's reset while the other side could load them | assertions config_held_stable and status_held_stable in rtl/fsp_apb_regs.sv |
+| a core reset cleared the BIST fail flags while the TAP still captured them under the synchronized done | bist_core_reset, also in test mode |
 
-Sign-off's full run with --record on the seventh run's database took 1 hour 47 minutes and ended SIGNOFF PASS with 28 checks passed, with setup +103.0 ps at SS and hold +1.0 ps at FF (runs/route-seventh.rst); runs/signoff.csv holds its figures, which the release's record held before. Its timing sessions ran two at a time: twelve sessions and four audits in 1 hour 25 minutes, against 2 hours 32 minutes one at a time in the release's record run. Global route to GDS took 1 hour 50 minutes against 4 hours 48 minutes in the sixth run, so a rebuild of f60877e takes about 3 hours 25 minutes to its GDS with the sixth run's 95 minutes for the stages before global route, and about 5 hours 13 minutes with its sign-off. The release stays 1.0 at commit 0fce8b8: the seventh run is no clean rebuild, and no release run has been made on its database.
+Capture mode leaves scan_en free and times it at the core period against its 500 ps budget, and shift mode leaves scan_en and test_mode free and times them at the 10 ns shift clock (4,000 ps). test_mode is set before the first shift and held to the last capture, so it is timed at the shift clock alone and listed as a static crossing in shift. The place stage builds scan_en's tree from the placement (flow/scan_enable_tree.tcl), with separate trees to the lane clock gates and to the flops of apb_clk and tck, whose clocks arrive ahead of the core mean from which the budget counts. Into apb_clk and tck, scan_en keeps one core period with the clock latency of both ends instead of the crossing bound.
 
-On the seventh run's database our own checks pass but one. SLVT is 25.4%, utilization 53.00% at the start and 54.75% at the end, the chains and lockups as defined, scan wiring 3.57%, every SRAM input meets hold at FF in four modes with no hold buffer on it (worst +1.0 ps), core skew is 39.4 ps at SS, and the netlist simulations shift, run the BIST and reset as before. The clock check fails on one SRAM hook: lane 0's chain-end table write clock lands 19.2 ps ahead of its pin flops at SS, 0.8 ps short of the band (20.0 ps on the release database), which stands in signoff/pending.
+The eighth routed run (runs/route-eighth.rst) is a clean rebuild of the mended RTL on a new machine, whose build folder was empty at the start of the session. Two attempts stopped on findings before it: stitching had ordered the TAP's done synchronizer second stage first, and after the clock tree scan_en missed at the lane clock gates and at the apb_clk and tck flops. The fixes changed the constraints, so every stage ran again from synthesis, at 21:13. The GDS was written at 00:57, 3 hours 44 minutes later.
+
+| Stage | Minutes | Setup SS | Hold FF | Repair |
+|---|---|---|---|---|
+| synthesis to placement | 35.3 | | | scan enable tree of 714 buffers |
+| clock tree, repair | 25.0 | +20.3 ps | +5.0 ps | 1,988 hold buffers |
+| global route | 18.1 | +13.3 ps | +8.0 ps | 735 hold buffers, no overflow |
+| detailed route | 111.1 | | | 0 markers, 854,138 um, peak 46.2 GB |
+| routed, extracted | | +11.0 ps | -7.9 ps | 13 slew pins |
+| ECO in place, final, GDS | 25.0 | +11.0 ps | +1.0 ps | 16 flavour changes, every wire kept |
+
+The first ECO attempt read -1,337.6 ps of setup after its flavour changes, because a swap drops the parasitics of its cell's nets and five of them were mask-port flops. The ECO now reads the routed SPEF again after each round (commit 2764cb6). Sign-off's full run with --record on the final database started at 00:59 and had not ended at this commit; its verdict is open.
+
+The seventh routed run (runs/route-seventh.rst) took the release's netlist, placement and clock tree through commit f60877e's global route, ECO and final stages, which repair hold to 8 ps at global route, repair routed hold and slew misses in place by cell flavour without a second route, and read the final database back from its DEF (376 MB against 588 MB, so sign-off runs its timing sessions two at a time). Sign-off's full run with --record on it ended SIGNOFF PASS with 28 checks passed in 1 hour 47 minutes.
 
 ## Layout of the repository
 
