@@ -6,7 +6,7 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Targets and measured results
 
-The release column gives release 1.0 (below), commit 0fce8b8: the sixth routed run's final database, the clean rebuild of commit 91d2a80 with the RTL before the mends, and sign-off's full runs on it (runs/release-1.0.rst). The eighth-run column gives the clean rebuild of the mended RTL, whose flow inputs are those of commit 2764cb6, from the flow's logs and our own checks (runs/route-eighth.rst). Sign-off's full run with --record on its final database had not ended at this commit, so no figure of it is given and nothing of this run is signed off yet.
+The release column gives release 1.0 (below), commit 0fce8b8: the sixth routed run's final database, the clean rebuild of commit 91d2a80 with the RTL before the mends, and sign-off's full runs on it (runs/release-1.0.rst). The eighth-run column gives the clean rebuild of the mended RTL, whose flow inputs are those of commit 2764cb6, from the flow's logs and our own checks on its routed database (runs/route-eighth.rst), all of which pass. Sign-off's full run with --record on its final database had not ended at this commit, so no figure of it is given and nothing of this run is signed off yet.
 
 | Target | Specification | Release 1.0, commit 0fce8b8 | Eighth run |
 |---|---|---|---|
@@ -19,19 +19,19 @@ The release column gives release 1.0 (below), commit 0fce8b8: the sixth routed r
 | APB | 40% of apb_clk | inputs +2,581.3 ps setup, +17.5 ps hold; outputs +2,750.0 ps setup, +43.0 ps hold (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
 | Scan and JTAG pins | 40% of their clock | scan_in +426.9 / +8.4 ps, scan_out +389.2 / +39.6 ps, tms and tdi +11,753.7 / +8.2 ps, tdo +1,737.7 / +10,084.4 ps (setup at SS / hold at FF, func) (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
 | Scan enable and test mode | 40% of their clock | not timed: held by case analysis in every mode | scan_en in capture at SS: +71.0 ps to the core flops, +121.2 ps to the apb_clk flops, +207.9 ps to the tck flops, 139.1 to 500.2 ps after the pin (make scan-enable-delay, routed and extracted); test_mode timed in shift at the 10 ns shift clock only |
-| Core skew | 80 ps | 39.7 ps at SS, 34.3 ps at FF, extracted (own check) (runs/route-sixth.rst) | 75.0 ps at SS in func, extracted (own clock check; the other modes and FF were still running at this commit) |
-| Port flops | within 30 ps of the mean | -13.1 ps at SS, -3.5 ps at FF (own check) (runs/route-sixth.rst) | -10.8 ps at SS in func (own clock check, as above) |
-| SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 20.0 to 44.1 ps ahead, all twelve clock pins, routed and extracted (own check) (runs/route-sixth.rst) | 21.3 to 43.4 ps ahead, all twelve clock pins, at SS in func (own clock check, as above) |
+| Core skew | 80 ps | 39.7 ps at SS, 34.3 ps at FF, extracted (own check) (runs/route-sixth.rst) | 75.0 ps at SS, 55.6 ps at FF, extracted, in all four modes (own clock check) |
+| Port flops | within 30 ps of the mean | -13.1 ps at SS, -3.5 ps at FF (own check) (runs/route-sixth.rst) | -10.8 ps at SS, -7.0 ps at FF (own check) |
+| SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 20.0 to 44.1 ps ahead, all twelve clock pins, routed and extracted (own check) (runs/route-sixth.rst) | 21.3 to 43.4 ps ahead, all twelve clock pins, routed and extracted (own check); every SRAM input meets hold at FF in four modes with no hold buffer on it |
 | SLVT share | at most 35% of cells | 25.4% of standard cells (runs/route-sixth.rst) | 26.3% of standard cells (own check) |
-| Outline | rectangle, aspect within 1.4, 53% starting utilization | 270.5 x 226.0 um (61,139 um2, aspect 1.197), 53.00% at the start, 54.77% at the end (runs/route-sixth.rst) | 270.8 x 226.5 um (61,347 um2, aspect 1.195), 53.00% at the start |
+| Outline | rectangle, aspect within 1.4, 53% starting utilization | 270.5 x 226.0 um (61,139 um2, aspect 1.197), 53.00% at the start, 54.77% at the end (runs/route-sixth.rst) | 270.8 x 226.5 um (61,347 um2, aspect 1.195), 53.00% at the start, 54.22% at the end (own check) |
 | Layers | signals M1 to M7, power on M8 and M9 | 675 um of signal wire on M7 and none above it (sign-off's routing check) (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
 | Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 3.73 mV on VDD (0.53% of the 0.70 V in sign-off's analysis) and 4.55 mV on VSS (0.65%), from the bump points, at 51.40 mW (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
-| Scan chains | sixteen, within two flops, lockups | 1,260 to 1,261 flops, four lockup latches (DLLx1) (runs/route-sixth.rst) | sixteen of 1,274 flops, four lockup latches (stitching) |
-| Scan wiring | under 8% of routed wirelength | 3.58% (runs/route-sixth.rst) | own check running at this commit |
+| Scan chains | sixteen, within two flops, lockups | 1,260 to 1,261 flops, four lockup latches (DLLx1) (runs/route-sixth.rst) | sixteen of 1,274 flops, four lockup latches (own check on the routed database) |
+| Scan wiring | under 8% of routed wirelength | 3.58% (runs/route-sixth.rst) | 3.54% (own check) |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% (sign-off's bench, workload run) (runs/release-1.0.rst) | 99.9% (sign-off's bench on the mended RTL) |
 | Size | about 50,000 placed instances, 12 macros (requirement's estimate); about 170,000 with taps and three lanes (plan, section Size) | 169,304 instances with taps (160,888 cells in sign-off's count, 153,657 synthesized), 9 macros (runs/route-sixth.rst) | 167,892 instances with taps (159,460 standard cells, 153,509 synthesized), 9 macros |
 | Point store on straight edges | a 1024-line road bounded by straight edges within one eighth of the store from a tolerance of one pixel | at most 142 words in the model at every slope up to 4 pixels a line; the RTL's output matches the model's on every road case (model tests, bench) | the linker and point store are unchanged, and the RTL matches the model on every road case |
-| BIST | March C- on every macro, through the TAP | passes on the final netlist, done 26.9 us after start, a forced fault sets its macro's bit alone (runs/release-1.0.rst) | netlist simulations own check running at this commit |
+| BIST | March C- on every macro, through the TAP | passes on the final netlist, done 26.9 us after start, a forced fault sets its macro's bit alone (runs/release-1.0.rst) | passes on the final netlist through the TAP, all nine macros clean and only the faulted macro's bit with a fault; all 16 chains shift their 20,384 flops as defined (make netlist-sims) |
 | Coverage | 90% of lines and branches | 100% and 100%, with nine exclusions (runs/release-1.0.rst) | 100% of 1,886 lines and 100% of 813 branches, with nine exclusions (CI on commit 9575c05) |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (runs/release-1.0.rst, runs/mutants.rst) | 30 of 30, 19 of 20 (CI on commit 9575c05) |
 | Hand-off views | read back against the final database | PASS: Liberty within 2.2 ps of flat timing at every port, abstract equal to the GDS, no unconstrained endpoint in any mode (runs/release-1.0.rst) | not written from this run |
