@@ -134,5 +134,21 @@ Sign-off
 --------
 
 Sign-off's full run with --record on the final database started at 00:59, with our own checks
-beside it. It had not ended when this record was written, so nothing of this run is signed off
-here.
+beside it, which all pass (SLVT 26.3%, skew 75.0 ps at SS and 55.6 ps at FF, SRAM hooks 21.3 to
+43.4 ps ahead, utilization 54.22% at the end, chains of 1,274, scan wiring 3.54%, macro hold with
+no buffers, and the netlist simulations). Sign-off failed on these items:
+
+.. code-block:: text
+
+   fail setup/shift/SS: -0.23558 ns (at least 0), core_rst_n to g_lane[0].u_lane/u_linker/u_records/chain_alias[11][0]$_SDFFCE_PN1P_/D; 1303 of 61738 endpoints miss, by 193.5 ns in all
+   fail hold/shift/FF: -0.000663 ns (at least 0), test_mode to u_tap/u_start_sync/q$_SDFF_PP0_/D; 1 of 61726 endpoints miss, by 0.000663 ns in all
+   fail setup/capture/SS: -0.23536 ns (at least 0), core_rst_n to g_lane[0].u_lane/u_linker/u_records/chain_alias[11][0]$_SDFFCE_PN1P_/D; 1303 of 61738 endpoints miss, by 193.2 ns in all
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: test_mode
+
+While test_mode is high, core_rst_n reaches the core registers' synchronous resets through the
+test-mode side of the reset multiplexer, under the 1,250 ps bound on the reset inputs. In the
+release's flow test_mode was free and that path was repaired; it was the worst setup path in
+shift and capture there (+95.4 ps). This run's flow SDC held test_mode low, so the stages never
+saw it, and the same holds for the hold path from test_mode in shift. The next run's flow SDC
+must leave test_mode's multiplexers live and bound the port's own paths, and that is not done.
+The four items stand in signoff/pending. Nothing of this run is signed off.

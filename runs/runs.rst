@@ -96,6 +96,6 @@ seventh, sign-off (t)     f60877e  full sign-off        +103.0     0          +1
 
 (u) The mended RTL, rebuilt from an empty build folder on a new machine, with scan_en timed and its tree built at placement (route-eighth.rst). Slack as in (b). The flow inputs up to the ECO are those of commit 2764cb6, whose ECO stage reads the routed SPEF again after its flavour changes.
 
-(v) 16 flavour changes in place, every wire kept; sign-off's full run on the final database had not ended when this row was written.
+(v) 16 flavour changes in place, every wire kept. Sign-off's full run on the final database failed setup in shift and capture at SS (-235.6 ps, core_rst_n through the test-mode reset path), hold in shift at FF (-0.7 ps) and the buffer check on test_mode, all from the flow SDC's case analysis on test_mode (route-eighth.rst).
 
 Records: route-eighth.rst, route-seventh.rst, release-1.0.rst, route-sixth.rst, hold-tails.rst, route-fifth.rst, route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.

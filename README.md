@@ -6,26 +6,26 @@ Suhail-FSP is the free-space boundary polygonizer of an automotive camera vision
 
 ## Targets and measured results
 
-The release column gives release 1.0 (below), commit 0fce8b8: the sixth routed run's final database, the clean rebuild of commit 91d2a80 with the RTL before the mends, and sign-off's full runs on it (runs/release-1.0.rst). The eighth-run column gives the clean rebuild of the mended RTL, whose flow inputs are those of commit 2764cb6, from the flow's logs and our own checks on its routed database (runs/route-eighth.rst), all of which pass. Sign-off's full run with --record on its final database had not ended at this commit, so no figure of it is given and nothing of this run is signed off yet.
+The release column gives release 1.0 (below), commit 0fce8b8: the sixth routed run's final database, the clean rebuild of commit 91d2a80 with the RTL before the mends, and sign-off's full runs on it (runs/release-1.0.rst). The eighth-run column gives the clean rebuild of the mended RTL, whose flow inputs are those of commit 2764cb6, from the flow's logs and our own checks on its routed database (runs/route-eighth.rst), all of which pass. Sign-off's full run with --record on its final database failed four items (the clock row and the open list), so nothing of this run is signed off.
 
 | Target | Specification | Release 1.0, commit 0fce8b8 | Eighth run |
 |---|---|---|---|
-| Clock at SS | 800 MHz (1.25 ns) | sign-off's slack check passes in every mode at SS, TT and FF: setup +95.4 ps at SS (shift and capture, a reset input; +110.3 ps in func and bist), hold +5.5 ps at FF (runs/release-1.0.rst) | the flow's own timing after the ECO, on its SDC: setup +11.0 ps at SS, hold +1.0 ps at FF; sign-off's slack check in sign-off's full run, not ended at this commit |
+| Clock at SS | 800 MHz (1.25 ns) | sign-off's slack check passes in every mode at SS, TT and FF: setup +95.4 ps at SS (shift and capture, a reset input; +110.3 ps in func and bist), hold +5.5 ps at FF (runs/release-1.0.rst) | sign-off's slack check passes in func and bist at SS, TT and FF, and fails in shift and capture: setup -235.6 ps at SS on core_rst_n through the test-mode reset path (1,303 endpoints), hold -0.7 ps at FF in shift on test_mode into the TAP's start synchronizer; the flow's own timing after the ECO, on its SDC, read +11.0 ps and +1.0 ps |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's SDC | unchanged |
-| Mask inputs | 815 ps input delay | setup +161.1 ps at SS, hold +8.4 ps at FF (worst pins, func, capture and bist) (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
-| mask_ready | 815 ps output delay, from a flop | setup +239.9 ps at SS, hold +69.8 ps at FF (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
-| Polygon outputs | 560 ps output delay | setup +395.5 ps at SS, hold +45.3 ps at FF (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
-| poly_tready | 500 ps input delay | setup +398.3 ps at SS, hold +28.0 ps at FF (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
-| APB | 40% of apb_clk | inputs +2,581.3 ps setup, +17.5 ps hold; outputs +2,750.0 ps setup, +43.0 ps hold (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
-| Scan and JTAG pins | 40% of their clock | scan_in +426.9 / +8.4 ps, scan_out +389.2 / +39.6 ps, tms and tdi +11,753.7 / +8.2 ps, tdo +1,737.7 / +10,084.4 ps (setup at SS / hold at FF, func) (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| Mask inputs | 815 ps input delay | setup +161.1 ps at SS, hold +8.4 ps at FF (worst pins, func, capture and bist) (runs/release-1.0.rst) | sign-off's slack check passes on these paths in every mode except for the misses in the clock row; per-port figures were not measured on this run |
+| mask_ready | 815 ps output delay, from a flop | setup +239.9 ps at SS, hold +69.8 ps at FF (runs/release-1.0.rst) | sign-off's slack check passes on these paths in every mode except for the misses in the clock row; per-port figures were not measured on this run |
+| Polygon outputs | 560 ps output delay | setup +395.5 ps at SS, hold +45.3 ps at FF (runs/release-1.0.rst) | sign-off's slack check passes on these paths in every mode except for the misses in the clock row; per-port figures were not measured on this run |
+| poly_tready | 500 ps input delay | setup +398.3 ps at SS, hold +28.0 ps at FF (runs/release-1.0.rst) | sign-off's slack check passes on these paths in every mode except for the misses in the clock row; per-port figures were not measured on this run |
+| APB | 40% of apb_clk | inputs +2,581.3 ps setup, +17.5 ps hold; outputs +2,750.0 ps setup, +43.0 ps hold (runs/release-1.0.rst) | sign-off's slack check passes on these paths in every mode except for the misses in the clock row; per-port figures were not measured on this run |
+| Scan and JTAG pins | 40% of their clock | scan_in +426.9 / +8.4 ps, scan_out +389.2 / +39.6 ps, tms and tdi +11,753.7 / +8.2 ps, tdo +1,737.7 / +10,084.4 ps (setup at SS / hold at FF, func) (runs/release-1.0.rst) | sign-off's slack check passes on these paths in every mode except for the misses in the clock row; per-port figures were not measured on this run |
 | Scan enable and test mode | 40% of their clock | not timed: held by case analysis in every mode | scan_en in capture at SS: +71.0 ps to the core flops, +121.2 ps to the apb_clk flops, +207.9 ps to the tck flops, 139.1 to 500.2 ps after the pin (make scan-enable-delay, routed and extracted); test_mode timed in shift at the 10 ns shift clock only |
 | Core skew | 80 ps | 39.7 ps at SS, 34.3 ps at FF, extracted (own check) (runs/route-sixth.rst) | 75.0 ps at SS, 55.6 ps at FF, extracted, in all four modes (own clock check) |
 | Port flops | within 30 ps of the mean | -13.1 ps at SS, -3.5 ps at FF (own check) (runs/route-sixth.rst) | -10.8 ps at SS, -7.0 ps at FF (own check) |
 | SRAM clock hooks | 40 ps ahead of their pin flops, +-20 ps, at SS | 20.0 to 44.1 ps ahead, all twelve clock pins, routed and extracted (own check) (runs/route-sixth.rst) | 21.3 to 43.4 ps ahead, all twelve clock pins, routed and extracted (own check); every SRAM input meets hold at FF in four modes with no hold buffer on it |
 | SLVT share | at most 35% of cells | 25.4% of standard cells (runs/route-sixth.rst) | 26.3% of standard cells (own check) |
 | Outline | rectangle, aspect within 1.4, 53% starting utilization | 270.5 x 226.0 um (61,139 um2, aspect 1.197), 53.00% at the start, 54.77% at the end (runs/route-sixth.rst) | 270.8 x 226.5 um (61,347 um2, aspect 1.195), 53.00% at the start, 54.22% at the end (own check) |
-| Layers | signals M1 to M7, power on M8 and M9 | 675 um of signal wire on M7 and none above it (sign-off's routing check) (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
-| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 3.73 mV on VDD (0.53% of the 0.70 V in sign-off's analysis) and 4.55 mV on VSS (0.65%), from the bump points, at 51.40 mW (runs/release-1.0.rst) | in sign-off's full run, not ended at this commit |
+| Layers | signals M1 to M7, power on M8 and M9 | 675 um of signal wire on M7 and none above it (sign-off's routing check) (runs/release-1.0.rst) | sign-off's routing check had not reported at this commit |
+| Static IR drop | 3% at 1.25 x peak (2.4% at peak) | worst 3.73 mV on VDD (0.53% of the 0.70 V in sign-off's analysis) and 4.55 mV on VSS (0.65%), from the bump points, at 51.40 mW (runs/release-1.0.rst) | sign-off's drop check passes (ir, 2 of 2 items) |
 | Scan chains | sixteen, within two flops, lockups | 1,260 to 1,261 flops, four lockup latches (DLLx1) (runs/route-sixth.rst) | sixteen of 1,274 flops, four lockup latches (own check on the routed database) |
 | Scan wiring | under 8% of routed wirelength | 3.58% (runs/route-sixth.rst) | 3.54% (own check) |
 | Sustained rate | one beat a cycle (goal at least 99.5%) | 99.9% (sign-off's bench, workload run) (runs/release-1.0.rst) | 99.9% (sign-off's bench on the mended RTL) |
@@ -36,7 +36,7 @@ The release column gives release 1.0 (below), commit 0fce8b8: the sixth routed r
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (runs/release-1.0.rst, runs/mutants.rst) | 30 of 30, 19 of 20 (CI on commit 9575c05) |
 | Hand-off views | read back against the final database | PASS: Liberty within 2.2 ps of flat timing at every port, abstract equal to the GDS, no unconstrained endpoint in any mode (runs/release-1.0.rst) | not written from this run |
 | Router memory | every stage under 40 GB at a pinned thread count, without swap | not met: route 45.4 GB in the sixth run and 45.0 GB in the seventh (commit f60877e's flow), twelve threads; the seventh run's ECO routed nothing (runs/route-sixth.rst, runs/route-seventh.rst) | not met: 46.2 GB in the route stage (the router's own figure 47.3 GB), twelve threads |
-| Turnaround | a clean rebuild to sign-off within 6 hours | about 5 h 13 min for commit f60877e's flow: 3 h 25 min to the GDS (the sixth run's stage times up to repair, the seventh run's after) and sign-off's full run in 1 h 47 min; not yet shown on one clean rebuild in one session (6 h 27 min and two sign-off runs of about 3 h for the release) (runs/route-seventh.rst) | 3 hours 44 minutes from synthesis to the GDS (21:13 to 00:57 on one machine), with one ECO attempt stopped after 10 minutes; sign-off's full run started at once and had not ended at this commit |
+| Turnaround | a clean rebuild to sign-off within 6 hours | about 5 h 13 min for commit f60877e's flow: 3 h 25 min to the GDS (the sixth run's stage times up to repair, the seventh run's after) and sign-off's full run in 1 h 47 min; not yet shown on one clean rebuild in one session (6 h 27 min and two sign-off runs of about 3 h for the release) (runs/route-seventh.rst) | 3 hours 44 minutes from synthesis to the GDS (21:13 to 00:57 on one machine), with one ECO attempt stopped after 10 minutes; sign-off's full run took about 1 hour 35 minutes more |
 
 ## Release 1.0
 
@@ -69,9 +69,9 @@ Closed:
 - The ECO: three attempts to route only the nets that it touched failed (a new session with the other nets' guides cleared, the router's own session, and the other nets held as special wiring), so in the release's flow the ECO routed the whole design again (runs/route-memory.rst). Since commit f60877e it first repairs in place by cell flavour, which routes nothing, and only a miss that this cannot mend leads to the second full route (The mended RTL and the eighth run, below).
 
 Open:
-- Sign-off of the eighth run: its full run with --record had not ended at this commit, so the mended RTL's layout is not signed off. The release stays 1.0 at commit 0fce8b8, with the RTL before the mends.
+- Sign-off of the eighth run fails: setup in shift and capture at SS (-235.6 ps, core_rst_n through the test-mode reset path), hold in shift at FF (-0.7 ps, test_mode into the TAP's start synchronizer) and an unbuffered test_mode port, all from the flow SDC's case analysis on test_mode (signoff/pending). The mended RTL's layout is not signed off, and the release stays 1.0 at commit 0fce8b8, with the RTL before the mends.
 - Router memory: the route stage peaked at 46.2 GB in the eighth run (45.4 GB in the sixth) with jemalloc and twelve threads, over the 40 GB target. The router builds each checkerboard batch of workers over the whole die, and the memory climbs within a batch and falls between batches, so the threads do little to it; the guides and layers are untried (runs/route-memory.rst).
-- Turnaround: the eighth run took 3 hours 44 minutes from synthesis to its GDS, and its sign-off, about 1 hour 50 minutes on the seventh run's database, had not ended at this commit, so a clean rebuild to sign-off within 6 hours is not yet shown.
+- Turnaround: the eighth run took 3 hours 44 minutes from synthesis to its GDS and its sign-off about 1 hour 35 minutes more, about 5 hours 20 minutes in all, but it did not pass, so a clean rebuild to sign-off within 6 hours is not yet shown.
 - The final database read back from DEF has no module hierarchy, so our own timing checks read the routed database ahead of filler, and the hand-off views have not been written from a read-back database, nor from the eighth run.
 - CI took 26.7 minutes on a clean clone of commit 9575c05 beside the eighth run's layout, over its aim of 20.
 - One mutant survives in control logic: the reset of the linker's join register, which differs only for one edge after a one-edge reset and which no port or macro pin can see (runs/mutants.rst).
@@ -117,7 +117,7 @@ The eighth routed run (runs/route-eighth.rst) is a clean rebuild of the mended R
 | routed, extracted | | +11.0 ps | -7.9 ps | 13 slew pins |
 | ECO in place, final, GDS | 25.0 | +11.0 ps | +1.0 ps | 16 flavour changes, every wire kept |
 
-The first ECO attempt read -1,337.6 ps of setup after its flavour changes, because a swap drops the parasitics of its cell's nets and five of them were mask-port flops. The ECO now reads the routed SPEF again after each round (commit 2764cb6). Sign-off's full run with --record on the final database started at 00:59 and had not ended at this commit; its verdict is open.
+The first ECO attempt read -1,337.6 ps of setup after its flavour changes, because a swap drops the parasitics of its cell's nets and five of them were mask-port flops. The ECO now reads the routed SPEF again after each round (commit 2764cb6). Sign-off's full run with --record on the final database, started at 00:59, passed every check but two: its slack check misses setup by up to 235.6 ps at SS in shift and capture on core_rst_n through the test-mode side of the core reset multiplexer into the registers' synchronous resets, and hold by 0.7 ps at FF in shift on test_mode into the TAP's start synchronizer, and its electrical check finds test_mode meeting logic with no buffer. All three come from this run's flow SDC, which held test_mode low: repair never saw the test-mode reset paths, which in the release's flow it sized. The four items stand in signoff/pending, and the next run's flow SDC must leave test_mode's multiplexers live.
 
 The seventh routed run (runs/route-seventh.rst) took the release's netlist, placement and clock tree through commit f60877e's global route, ECO and final stages, which repair hold to 8 ps at global route, repair routed hold and slew misses in place by cell flavour without a second route, and read the final database back from its DEF (376 MB against 588 MB, so sign-off runs its timing sessions two at a time). Sign-off's full run with --record on it ended SIGNOFF PASS with 28 checks passed in 1 hour 47 minutes.
 
