@@ -22,6 +22,15 @@ foreach {pattern port} {TIELOx1_ASAP7_75t_* L TIEHIx1_ASAP7_75t_* H} {
   }
 }
 
+# Test mode's input buffer
+# buffer_ports, at global placement, reads the functional SDC and leaves out the input ports that
+# it holds constant. scan_en gets its tree below; test_mode gets a buffer here at its pin, where
+# buffer_ports puts the others, in front of its six loads in the three reset multiplexers.
+set test_mode_pin [lindex [[[ord::get_db_block] findBTerm test_mode] getBPins] 0]
+set test_mode_box [$test_mode_pin getBBox]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mode_input \
+  -location [list [ord::dbu_to_microns [$test_mode_box xCenter]] [ord::dbu_to_microns [$test_mode_box yCenter]]]
+
 source flow/scan_enable_tree.tcl
 
 estimate_parasitics -placement
