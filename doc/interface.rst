@@ -152,19 +152,19 @@ Configuration reaches the core as one word. The APB side sends it after every wr
 Where requests meet
 -------------------
 
-===================================================== ===========================================================================
+===================================================== =======================================================================================================================================================================
 Case                                                  Outcome
-===================================================== ===========================================================================
+===================================================== =======================================================================================================================================================================
 APB write while the configuration is crossing         the newer value is sent next, frames started before it keep the older one
 start-of-frame in the cycle a lane is freed           the frame may take that lane in that cycle or a later one, the order is free
 two lanes finish at once                              frames leave in start-of-frame order
 start-of-frame for a camera with an open frame        the open frame ends as truncated first
 BIST requested with frames open                       mask_ready falls, the frame on the stream finishes, open frames end as truncated
-BIST ended early with frames held                     the frame on the stream finishes, every other held frame is dropped whole
+BIST ended early with frames held                     the frame on the stream finishes, and so does the next one when its first word already waits behind the last word of the first; every other held frame is dropped whole
 status read while a counter changes                   the read returns the older or the newer count
 APB reset while the configuration is crossing         the core keeps the word in flight or its older one, then takes the reset values
 core reset while status is crossing                   the read returns the older count or 0
-===================================================== ===========================================================================
+===================================================== =======================================================================================================================================================================
 
 JTAG
 ----

@@ -263,7 +263,7 @@ BIST
 
 BIST is started from the TAP. From the Update-DR that sets start, the core holds mask_ready low, lets the egress finish the frame that it is sending, and ends every open frame with a truncated trailer. When every lane is free, the March C- controller takes all macros at once. The run ends when done rises, or earlier when start is cleared by an update or a TAP reset. The lanes and the camera map are then cleared as a core reset clears them, and mask_ready can rise, although start stays set after done until the TAP clears it. Frame numbers and counters continue across a run. A run that a core reset cuts starts again after the reset while start is still set, and a core reset after done starts a new run in the same way. The test note gives the sequence and the data register.
 
-A run that ends before its March can find frames that wait for the stream. The egress then starts no new frame, and the clear waits until the egress has taken the last word of the frame that it has begun, which takes as long as poly_tready keeps that frame stalled. The clear drops every other held frame whole, with its place in the output order, so the stream carries only whole frames in start-of-frame order across the run's end.
+A run that ends before its March can find frames that wait for the stream. The egress then starts no new frame, and the clear waits until the egress has taken the last word of the frame that it has begun. That is the frame on the stream, or the one after it when that frame's first word already waits behind the last word of the frame on the stream, and the wait lasts as long as poly_tready keeps the stream stalled. The clear drops every other held frame whole, with its place in the output order, so the stream carries only whole frames in start-of-frame order across the run's end.
 
 Test structures
 ---------------
