@@ -10,6 +10,44 @@
 # from them, as the route stage did.
 
 source flow/corners.tcl
+
+# Clock-pin slew at the typical corner
+# Sign-off holds every register clock pin to 60 ps of slew at the typical corner, the kit's
+# limit for clock pins, and no stage before this one times that corner. So this stage reads the
+# typical views as a third corner. On the ninth run's final database the far pins of two lane
+# leaf buffers reached 65.2 ps: the tree builder had put every leaf buffer of the lane's gated
+# clock on one column, 17 um inside the lane's west edge, and these two lay 12 to 13 um from
+# the median of their 30 flops. The fastest flavour of the buffer still left 63.2 ps there,
+# since the wire sets that slew. A buffer with a pin within the margin of the limit moves to
+# the median of its pins instead.
+set typical_clock_slew_limit 60.0
+set typical_clock_slew_margin 5.0
+rename define_corners define_kit_corners
+proc define_corners {args} {
+  define_kit_corners {*}$args typical
+}
+proc read_typical_views {} {
+  global platform_dir macro_names
+  foreach flavour {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set files [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_${release}.lib*]
+      if {[llength $files] != 1} {
+        error "expected one $group $flavour library at TT, found [llength $files]"
+      }
+      read_liberty -corner typical [lindex $files 0]
+    }
+  }
+  foreach macro $macro_names {
+    read_liberty -corner typical $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+proc read_stage_input_corners {} {
+  read_kit_corners
+  read_typical_views
+  read_db $::env(FLOW_INPUT)
+}
+set eco_corners {slow fast typical}
+
 read_stage_after_tree
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -22,9 +60,47 @@ proc extract_routed {spef} {
   global platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  foreach corner {slow fast} {
+  foreach corner $::eco_corners {
     read_spef -corner $corner $spef
   }
+}
+
+# Drivers (database instances) of the nets whose register clock pins come within the margin of
+# the limit at the typical corner, each with the worst slew on its net
+proc typical_clock_slew_drivers {} {
+  set scenes [sta::find_scenes typical]
+  set bound [expr {$::typical_clock_slew_limit - $::typical_clock_slew_margin}]
+  set drivers {}
+  set worst 0
+  set worst_pin ""
+  set over 0
+  set pins [all_registers -clock_pins]
+  foreach pin $pins {
+    set slew 0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+      }
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew <= $bound} continue
+    incr over
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![dict exists $drivers $inst] || [dict get $drivers $inst] < $slew} {
+        dict set drivers $inst $slew
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "eco: no register clock pin found"
+  }
+  puts [format "eco: typical clock-pin slew at most %.1f ps (%s), %d of %d pins over %.1f ps, on %d nets" \
+    $worst $worst_pin $over [llength $pins] $bound [dict size $drivers]]
+  return $drivers
 }
 
 extract_routed $flow_dir/eco_routed.spef
@@ -43,7 +119,8 @@ proc count_misses {} {
   }
   set slew_misses [sta::max_slew_violation_count]
   puts "eco: $slew_misses pins over their slew limit"
-  return [expr {$misses + $slew_misses}]
+  set clock_misses [dict size [typical_clock_slew_drivers]]
+  return [expr {$misses + $slew_misses + $clock_misses}]
 }
 
 # Extraction rewrites the routed wires in this session and drops the router's patches (264,820
@@ -210,7 +287,9 @@ proc repair_slew_in_place {} {
 for {set round 1} {$round <= 3} {incr round} {
   set swapped [repair_slew_in_place]
   incr swapped [repair_hold_in_place]
-  foreach corner {slow fast} {
+  # A round that changes nothing leaves the timing as it was.
+  if {!$swapped} break
+  foreach corner $eco_corners {
     read_spef -corner $corner $flow_dir/eco_routed.spef
   }
   report_corner_slack "eco: in place, round $round, $swapped flavour changes"
@@ -219,16 +298,51 @@ for {set round 1} {$round <= 3} {incr round} {
     write_routed_copy
     exit
   }
-  if {!$swapped} break
 }
 
-# Unchanged cells stay where they are, so that only new and resized cells move.
+# Unchanged cells stay where they are, so that only new, moved and resized cells are legalized.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# Clock buffers whose register pins reach the margin of the typical slew limit move to the
+# median of their pins, and the legalizer below finds them a site there. The SPEF is read again
+# for the timer, so that the moved nets keep their routed parasitics until they are routed anew.
+set moved_buffers 0
+dict for {inst slew} [typical_clock_slew_drivers] {
+  set name [$inst getName]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    error "eco: $name drives clock pins of [format %.1f $slew] ps at the typical corner and is no buffer"
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "eco: no position for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+  puts [format "eco: %s (%.1f ps at the typical corner) moved %.1f um to the median of its %d pins" \
+    $name $slew [um $distance] [llength $xs]]
+  incr moved_buffers
+}
+puts "eco: $moved_buffers clock buffers moved for the typical clock-pin slew"
+foreach corner $eco_corners {
+  read_spef -corner $corner $flow_dir/eco_routed.spef
+}
+
 repair_design -slew_margin 5
 # Routing again from the guides moves wires near the changes, so both repairs keep a margin.
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -266,7 +380,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$index} break
 }
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -286,6 +402,10 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 puts "eco: $touched new, moved or resized instances"
+
+# Typical clock-pin slew on the global routes' estimate, for the log
+estimate_parasitics -global_routing
+typical_clock_slew_drivers
 
 # Every signal and clock wire goes; the guides stay for the eco_route stage.
 set removed 0
