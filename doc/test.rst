@@ -1,7 +1,7 @@
 Test note
 =========
 
-The block is tested by full scan over sixteen chains and by a March C- memory BIST on all nine SRAM macros, which is started and read through an IEEE 1149.1 TAP. The chains and flop counts, and so the load and unload time, are those of the eighth routed run's stitching, a clean rebuild of the current RTL. The other figures are those of the final database and netlist of the sixth routed run, the clean rebuild of commit 91d2a80, whose flow inputs are those of the release commit. The rules behind the chains and the memory wrappers are in the plan, section Test structures.
+The block is tested by full scan over sixteen chains and by a March C- memory BIST on all nine SRAM macros, which is started and read through an IEEE 1149.1 TAP. The chains and flop counts, and so the load and unload time, are those of the eighth routed run's stitching, a clean rebuild of the current RTL, which the ninth routed run keeps. The other figures are those of the final database and netlist of the sixth routed run, the clean rebuild of commit 91d2a80, whose flow inputs are those of the release commit. The rules behind the chains and the memory wrappers are in the plan, section Test structures.
 
 Modes
 -----
@@ -18,7 +18,7 @@ While test_mode is high, core_rst_n and apb_rst_n act on their domains directly,
 
 To shift, hold core_rst_n and apb_rst_n high, trst_n low and TMS high, and pulse all three clocks together. tck must run because chain 13 holds the TAP's done synchronizer. From their lockup latches, the hops into and out of that tck section have +5.16 ns and +4.92 ns of hold slack at FF (sign-off's timing of the sixth run's final database). A load and unload takes 1,274 cycles, 12.7 us at 100 MHz.
 
-Raise test_mode before the first shift pulse and keep it high until the last capture, because it is timed only against the 10 ns shift clock. To capture, drop scan_en at least 750 ps before the first capture pulse, which is one core period less its 500 ps budget, then give the capture pulses at the functional periods. scan_en reaches the 20,384 scan flops 139.1 to 500.2 ps and the three lane clock gates 164.1 to 197.3 ps after the pin at SS, on the eighth routed run's extracted database (make scan-enable-delay), through a tree of four buffer levels to the core flops and shorter trees of their own to the gates and to the flops of apb_clk and tck. A pattern must not rely on a capture from one clock domain into another, since those paths are timed only as crossings.
+Raise test_mode before the first shift pulse and keep it high until the last capture, because it is timed only against the 10 ns shift clock. To capture, drop scan_en at least 750 ps before the first capture pulse, which is one core period less its 500 ps budget, then give the capture pulses at the functional periods. scan_en reaches the 20,384 scan flops 131.7 to 492.5 ps and the three lane clock gates 156.6 to 190.0 ps after the pin at SS, on the ninth routed run's extracted database after its ECO's second route (make scan-enable-delay), through a tree of four buffer levels to the core flops and shorter trees of their own to the gates and to the flops of apb_clk and tck. A pattern must not rely on a capture from one clock domain into another, since those paths are timed only as crossings.
 
 Scan chains
 -----------
