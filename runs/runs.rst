@@ -43,6 +43,13 @@ eighth, repair (u)        2764cb6  clock tree, repair   +20.3      0          +5
 eighth, global (u)        2764cb6  global route         +13.3      0          +8.0      0                   735 hold buffers
 eighth, detailed (u)      2764cb6  detailed route                                                 0         peak 46.2 GB
 eighth, ECO (v)           2764cb6  ECO, in place        +11.0      0          +1.0      0         0         167,892 instances
+ninth, repair (w)         236a448  clock tree, repair   +10.6      0          +5.0                          1,988 hold buffers
+ninth, global (w)         236a448  global route         +5.1       0          +8.0      0                   735 hold buffers
+ninth, detailed (w)       236a448  detailed route                                                 0         peak 45.5 GB
+ninth, ECO (x)            236a448  ECO, in place        +12.1      0          +1.4      0         0         167,904 instances
+ninth, sign-off (y)       41627c9  full sign-off (y)    +12.1      0          +1.4                0         159,472 cells
+ninth, ECO again (z)      39844cd  ECO, rerouted        +8.0       0          +4.7      0         0         168,346 instances
+ninth, sign-off (y2)      39844cd  full sign-off        +8.0       0          +4.7                0         159,914 cells
 sixth, extracted (o)      91d2a80  detailed route (e)   +95.3      0          -12.7
 sixth, ECO (o)            91d2a80  ECO, rerouted (h)    +95.1      0          +5.5      0         0         169,304 instances
 sixth, sign-off (p)       190e03b  full sign-off        +95.4      0          +5.5                0         160,888 cells (j)
@@ -98,4 +105,14 @@ seventh, sign-off (t)     f60877e  full sign-off        +103.0     0          +1
 
 (v) 16 flavour changes in place, every wire kept. Sign-off's full run on the final database failed setup in shift and capture at SS (-235.6 ps, core_rst_n through the test-mode reset path), hold in shift at FF (-0.7 ps) and the buffer check on test_mode, all from the flow SDC's case analysis on test_mode (route-eighth.rst).
 
-Records: route-eighth.rst, route-seventh.rst, release-1.0.rst, route-sixth.rst, hold-tails.rst, route-fifth.rst, route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
+(w) The eighth run's databases up to scan stitching, whose inputs did not change, laid out again from placement with commit 236a448's flow SDC, which leaves test_mode free, and its place stage, which gives test_mode an input buffer (route-ninth.rst). Slack as in (b).
+
+(x) 18 flavour changes in place in one round, every wire kept.
+
+(y) Sign-off's full runs with --record on the final database of (x), at commits 236a448 and 41627c9, failed the clock-pin slew at the typical corner: 65.2 ps against 60 ps at 37 pins of two lane leaf nets (route-ninth.rst). Nothing of (x) is signed off.
+
+(z) The ECO of commit 39844cd reads the typical corner, moved the two leaf buffers to their flops and routed the design again from the kept guides, as in (h); hold at SS +18.7 ps, typical clock-pin slew at most 56.0 ps in an own session (route-ninth.rst).
+
+(y2) Sign-off's full run with --record on the final database of (z): SIGNOFF PASS, 28 checks passed, in 2 hours 23 minutes (route-ninth.rst). Its figures are signoff.csv.
+
+Records: route-ninth.rst, route-eighth.rst, route-seventh.rst, release-1.0.rst, route-sixth.rst, hold-tails.rst, route-fifth.rst, route-memory.rst, floorplan-regions.rst, port-slack.rst, handoff-readback.rst, area-cuts.rst (lane area before the first synthesis), bist-fault.rst, mutants.rst, place-first.rst, place-second.rst, clock-tree.rst, route-first.rst, route-second.rst, route-third.rst, route-fourth.rst, signoff-first.rst, own-checks.rst, netlist-sims.rst, coverage.rst.
